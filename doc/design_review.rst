@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, each hunting one kind of failure: ordinary
+operation, limits and mode changes, and the budgets. A second reading of the
+plan added cases S1 to S4. Each row gives the failing case as found, the fix
+now in the specification, and the bench run or flow run that covers it. Bench
+runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Only spill to the east reached a neighbour tile. With ``u = (-2, 0)``
+       column 0 landed on cell -1 and was lost, and tile column 31 got no
+       tap; at 3.75 samples 44% of a block's samples were lost.
+     - high
+     - Each tile gathers from its 3 x 3 neighbourhood out of a resent region.
+       The scatter runs ``W + 2`` steps behind the matcher, with a vector line
+       buffer in the current banks. Lane 1 walks east to west, so both lanes
+       reach the seam in the same step and swap seam vectors.
+     - ``spill`` (opposite vectors in every neighbour and across the seam)
+   * - R2
+     - The zero-weight fallback replicated sample 15 at tile column 31; with
+       samples 100 and 900 on either side of a block edge it gave 100 where
+       the bilinear upscale gives 500.
+     - high
+     - The fallback reads the region at the cell less the own vector, and
+       samples are replicated only at the frame edges.
+     - ``fallback`` (first frame, zero prior weight, ramps across block edges)
+   * - R3
+     - Accumulator entries were never cleared, so column 8 added onto column
+       0 and the weight sum wrapped in band 4 of the first tile.
+     - high
+     - A valid bit per entry outside its clock gate, cleared by the drain; an
+       invalid entry reads as zero.
+     - ``still`` (several tiles of a still picture)
+   * - R4
+     - With ``u = +15`` on the west neighbour and ``-15`` on the own block, a
+       fixed drain left columns short of taps, or stalled 4 to 16 cycles a
+       band.
+     - high
+     - Each band merges all groups in order of first landing column and skips
+       samples with no tap in the tile; the drain waits on the scatter's
+       column.
+     - ``divergent`` prints its pixels per cycle; ``workload`` holds the
+       figure at 2.95 or more
+   * - R5
+     - The macros needed 161.7 um of a 152 um lane half, and mirroring turned
+       lane 1's pins to the die edge.
+     - high
+     - One north row per lane: current SRAMs stacked, then four 16.72 um
+       columns with 8 um channels, 150.1 um in all; pin edges face the
+       centre line (MY in lane 0, R0 in lane 1).
+     - floorplan run, its picture, and the floorplan check in CI
+   * - R6
+     - About 1,070 stream signals had to cross the accumulator regions with
+       1.1 um left for the stream interface.
+     - medium
+     - Stream pins take the central 100 um of the south edge; long buses run
+       on M6 and M7 over the accumulator region.
+     - congestion map at global route
+   * - R7
+     - A 600 ps accumulate loop left 6 to 16 ps after clock to output, setup,
+       OCV and uncertainty.
+     - medium
+     - The loop gets 520 ps of logic and 40 ps for skew.
+     - placed timing of the loop path at SS
+   * - R8
+     - Port registers reset only at a clock edge, so a beat moved while the
+       lane was in reset.
+     - medium
+     - Superseded by S2: the ports close at a clock edge one cycle before the
+       logic behind them is reset.
+     - ``reset_core``, ``reset_apb``, ``reset_both``
+   * - R9
+     - With three tiles in flight, the next frame's first window needed a
+       centre that did not exist yet, and a snapshot at frame start changed
+       the parameters of the last tiles.
+     - medium
+     - Frames do not overlap; the configuration holds for a whole frame.
+     - ``frames`` (three frames, moving centre, configuration change)
+   * - S1
+     - The centre reached ``pclk`` only at frame end, so software programmed
+       the fabric with the previous centre and a 3-sample pan was counted
+       twice.
+     - high
+     - The core sends its status whenever it changes, so the centre crosses
+       right after step ``N - 1`` with its frame number, and again after a
+       reset of either domain.
+     - ``frames`` reads ``CENTRE`` in the tail of each frame
+   * - S2
+     - An asynchronously asserted reset changed ``tready`` inside the
+       fabric's capture window; no exception can align it with ``clk``.
+     - high
+     - Reset assertion is synchronized too. The third stage of each reset
+       chain clears the port registers, the fourth resets the logic.
+     - ``reset_both`` (reset just before an edge with a transfer offered)
+   * - S3
+     - After a core reset alone the rest of the old frame was taken as the
+       start of a new one, and every later frame stayed shifted.
+     - high
+     - A core reset clears ``run``, and the core restarts only after seeing
+       ``run`` at 0 and then 1; every ``tready`` stays low until a frame
+       starts.
+     - ``reset_core``
+   * - S4
+     - With ``ux = -15`` the fallback of column 31 needs region sample 20,
+       which a 24 x 24 region lacks.
+     - medium
+     - The region is 25 x 25 (samples -4 to 20), sent as 4 beats a row
+       (100 beats). The low-res stream load rises to 52%.
+     - ``fallback`` (extreme vectors on both axes)
+
+The reviewers found sound: the per-tile stream beats against the interleaved
+streams, the single-port bank schedule, the matcher's cycle count, the pin
+count and the accumulator widths.

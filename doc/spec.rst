@@ -1,0 +1,525 @@
+woodpecker_tsr specification
+============================
+
+``woodpecker_tsr`` upscales the luma plane of a 4K frame to 8K. Each new
+low-res frame is matched block by block against the previous low-res frame,
+its samples are splatted onto the 2x grid at their block's vector, and the
+splat is fused with the high-res history that the fabric sends back in. The
+block is one flat ASAP7 macro clocked at 1.35 GHz (740.7 ps), with two stripe
+lanes that each own half of the frame width and retire two high-res pixels a
+cycle. The ports, beat formats and registers are in the interface note
+(woodpecker_tsr interface); this note gives the function, the schedule and the
+implementation plan.
+
+The top parameter ``LANES`` (1 or 2, default 2) sets the lane count. Pins and
+the register map do not change with it.
+
+Samples and vectors
+-------------------
+
+Samples and values are 10-bit unsigned. Vectors are in quarter low-res
+samples. A high-res cell is half a low-res sample, so a vector ``u`` moves a
+sample by ``u / 2`` high-res cells. Block coordinates ``(x, y)`` count
+low-res samples from the block's north-west sample, tile coordinates
+``(X, Y)`` count high-res cells from the tile's north-west cell (0 to 31).
+
+The fabric fetches each block's window and each tile's prior at the block
+position plus the centre ``c``, the global vector in whole samples. The block
+works only with local vectors ``u`` around that centre, within plus or minus
+15 quarter samples. ``c`` is reported for the fabric and carried from frame to
+frame.
+
+Bilinear sample
+~~~~~~~~~~~~~~~
+
+The matcher and the fallback read samples at quarter positions. For a
+position ``(qx, qy)`` in quarter samples, with ``ix = qx >> 2``,
+``fx = qx & 3`` (arithmetic shift, so ``ix`` is the floor) and likewise for
+``y``::
+
+    B(qx, qy) = ( (4-fx)(4-fy) s(ix,iy) + fx(4-fy) s(ix+1,iy)
+                + (4-fx)fy s(ix,iy+1) + fx fy s(ix+1,iy+1) + 8 ) >> 4
+
+At a whole-sample position ``B`` is the sample itself.
+
+Block matcher
+-------------
+
+The current block ``C(x, y)`` is 16 x 16. The window holds the previous frame
+at ``(x, y)`` from -4 to 19 around the block, ``P(x, y) = window(x+4, y+4)``.
+The cost of a candidate ``u = (ux, uy)`` is::
+
+    SAD(u) = sum over x, y in 0..15 of | C(x, y) - B(4x + ux, 4y + uy) |
+
+with ``B`` taken over ``P``. The search has three passes, and in each a
+candidate replaces the best only if its SAD is strictly lower, so ties go to
+the earlier candidate:
+
+1. Integer pass: ``u = (4 dx, 4 dy)`` for ``dy`` from -3 to 3 (outer) and ``dx``
+   from -3 to 3 (inner), 49 candidates.
+2. Half pass: the best so far first, then its 8 neighbours at a step of 2, in
+   raster order (``ky`` from -1 to 1 outer, ``kx`` from -1 to 1 inner, skipping
+   0, 0).
+3. Quarter pass: the same around the best of the half pass, at a step of 1.
+
+The result is ``u`` in -15 to 15 on each axis, its SAD (18 bits) and the
+confidence ``conf = max(0, 15 - (SAD >> sad_shift))``. Positions reach -4 to
+19 on each axis, which the window covers.
+
+Scatter and accumulation
+------------------------
+
+Tile ``t`` gathers the splat of every current sample that lands in it. Those
+come from its own block and its eight neighbours, all inside the 25 x 25
+region of the tile (samples -4 to 20). A region sample at ``(x, y)`` belongs
+to the neighbour group ``g = (gx, gy)``, with ``gx = -1`` for ``x < 0``, 0 for
+``x`` in 0 to 15 and +1 for ``x >= 16``, likewise ``gy``. Its vector and
+confidence are those of block ``g``. A group outside the frame contributes
+nothing. Across the stripe seam the group is the other lane's block.
+
+In half-cell units the sample lands at ``hx = 4x + ux``, ``hy = 4y + uy``. On
+each axis it touches cell ``hx / 2`` with weight 2 when ``hx`` is even, and
+cells ``(hx - 1) / 2`` and ``(hx + 1) / 2`` with weight 1 each when it is odd.
+A tap's weight, in quarter units, is the product of its two axis weights
+(4, 2 or 1) times ``conf`` of the group, at most 60. Taps outside cells 0 to 31
+are dropped. The tile's current sums for each cell are::
+
+    S = sum of weight x sample         (20 bits)
+    W = sum of weight                  (10 bits)
+
+Four groups can overlap on a cell, so ``W`` stays within 240 and ``S`` within
+245,520. Only samples from -4 to 19 can reach the tile. The order in which taps
+are added changes no sum.
+
+Accumulator ring
+~~~~~~~~~~~~~~~~
+
+The tile is accumulated in 8 bands of 4 high-res rows. The global column of
+cell ``(X, Y)`` is ``g = 32 * (Y / 4) + X``, and its entry in the register file
+is ``(g mod 8) * 4 + (Y mod 4)``. For each band the scatter visits, in order of
+first landing column, every sample of every group that has a tap inside the
+band, and adds its taps in the band. A visit writes the entries of its 2 x 2
+cells, up to four at once. The drain takes two cells a cycle, rows 0 and 1 of
+a column and then rows 2 and 3, so one column every two cycles, and waits
+while the scatter has not passed the column. The scatter in turn waits while a
+visit would reach a column 8 or more ahead of the drain.
+
+Each entry has a valid bit. The drain clears it, and a visit reads an invalid
+entry as zero, as it does an entry that the drain takes in the same cycle. A
+visit reads its four entries in one stage and adds and writes in the next. A
+tap that hits an entry written in the cycle before takes the adder's result
+through the bypass, so the bypass select, the 20-bit add and the write select
+are one single-cycle loop.
+
+Fusion
+------
+
+For each cell, with the prior value ``P0`` and weight ``Wp0`` of the prior
+tile and the current sums ``S`` and ``W``:
+
+1. Decay: ``Wd = Wp0 - (Wp0 >> decay_shift)``; a shift of 0 drops the prior.
+2. Rejection: where ``|S - P0 * W| > threshold * W`` the prior is dropped,
+   ``Wp = 0``; otherwise ``Wp = Wd``. With ``W = 0`` the prior is kept.
+3. With ``D = W + Wp`` greater than zero, the output value is
+   ``min(1023, floor((2 * (S + P0 * Wp) + D) / (2 * D)))``, the weighted mean
+   rounded half up, and the output weight is ``min(255, D)``.
+4. With ``D = 0`` the output is the bilinear upscale of the current frame at the
+   cell less the own block's vector, ``B(2X - ux, 2Y - uy)`` over the region,
+   with weight 0. The positions reach samples -4 to 20, which the region
+   holds.
+
+Global vector
+-------------
+
+A block is reliable when ``conf >= reliable_min``. Over the blocks of frame
+``f`` in both lanes, the core sums the reliable local vectors ``sx``, ``sy``
+and counts them (``n``). After step ``N - 1`` of the frame, when the last block
+has been matched, the centre becomes::
+
+    cx' = clamp(cx + floor((sx + 2n) / (4n)), -64, 64)
+
+and likewise for ``cy``. This is the mean absolute vector rounded half up to
+whole samples. With ``n = 0`` the centre is kept, and its frame number still
+moves to frame ``f``, since software waits for it. A core reset sets the
+centre to 0.
+
+Frame, stripes and steps
+------------------------
+
+A frame is two stripes of ``W`` blocks and ``R`` rows, ``N = W x R`` blocks a
+lane. Lane 0 walks its stripe west to east and lane 1 east to west, row by row,
+so both lanes reach the seam at the end of every row. The scatter of tile
+``t`` needs the vectors of block ``t + W + 1``, so it runs ``W + 2`` steps
+behind the matcher:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step ``j``
+     - block matcher
+     - scatter and fusion
+   * - load phase
+     - idle
+     - idle
+   * - 0 to ``W + 1``
+     - block ``j``
+     - idle
+   * - ``W + 2`` to ``N - 1``
+     - block ``j``
+     - tile ``j - W - 2``
+   * - ``N`` to ``N + W + 1``
+     - idle
+     - tile ``j - W - 2``
+
+During step ``j`` the streams load the data of step ``j + 1`` into the free
+banks and send the fused tile of step ``j``. A step ends when every unit of
+both lanes has finished, the loads for the next step are complete and the
+fused tile has left the lane. Steps take 512 cycles in steady state, set by the
+fusion at two cells a cycle. Frames do not overlap, so the tail of each frame
+costs ``W + 2`` steps (0.75% on an 8K frame). The configuration is snapshot
+at the start of each frame and holds for all its steps.
+
+Throughput
+~~~~~~~~~~
+
+With step length ``L`` cycles, two lanes retire ``2048 N / ((N + W + 2) L)``
+pixels a cycle. On an 8K frame (``W = 120``, ``R = 135``) at ``L = 520`` that
+is 3.91; 8K120 needs 2.95. The bench's sustained workload (``W = 16``,
+``R = 8``) gives ``2048 x 128 / (146 L)``, which must be at least 2.95, so the
+bench's steps must average at most 608 cycles with every stream at full rate.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - work in a step
+   * - block matcher
+     - ``u_match``
+     - 49 integer, 8 half and 8 quarter candidates, at most 450 cycles
+   * - scatter unit
+     - ``u_scatter``
+     - one sample visit a cycle, four taps each
+   * - accumulator register file
+     - ``u_accum``
+     - 32 entries of 20-bit value sum and 10-bit weight sum, 4 read and 4 write ports for the splat, 2 read ports for the drain
+   * - fusion unit
+     - ``u_fuse``
+     - two cells a cycle, 512 cycles
+   * - lane control
+     - ``u_lane_ctrl``
+     - stream write repacking, bank selection, block position, vector line buffer, current-bank arbitration
+
+Shared units
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - stream interface
+     - ``u_stream``
+     - port registers and skid buffers of the four streams, lane demultiplexing, output merging, ``tlast`` checks
+   * - tile scheduler
+     - ``u_sched``
+     - run control, snapshot request, frame geometry, step counter, step start and end
+   * - global vector
+     - ``u_gvec``
+     - sums of reliable vectors, the centre update after step ``N - 1``
+   * - APB registers
+     - ``u_apb``
+     - register file in the ``pclk`` domain
+   * - clock-domain crossing
+     - ``u_cdc``
+     - configuration snapshot into ``clk``, status into ``pclk``, ``run``
+   * - resets
+     - ``u_reset``
+     - the reset chain of each domain, and each domain's reset state to the other
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``tsr_sram_256x128``, ``tsr_sram_64x256``,
+``tsr_sram_256x64``). The macros register their read data and give X while
+``ce_in`` is low, so a wrapper holds the last read word until the next read.
+Read data are valid in the cycle after the read. Writes replace the whole word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (each lane)
+     - macro
+     - contents
+   * - ``u_win0``, ``u_win1``
+     - fakeram_256x128
+     - window of block ``k`` in bank ``k mod 2``: words 0 to 47, 12 samples a
+       word, sample ``i`` at bits ``10i+9 : 10i``, two words a window row
+   * - ``u_cur0``, ``u_cur1``
+     - fakeram7_64x256
+     - see the bank map below
+   * - ``u_pval0``, ``u_pval1``
+     - fakeram_256x64
+     - prior values of tile ``t`` in bank ``t mod 2``: word ``g`` (the global
+       column) holds rows 0 to 3 at bits ``10r+9 : 10r``
+   * - ``u_pwgt0``, ``u_pwgt1``
+     - fakeram_256x64
+     - prior weights of tile ``t`` in bank ``t mod 2``: word ``g`` holds rows 0
+       to 3 at bits ``8r+7 : 8r``
+
+.. list-table:: Current bank ``k mod 2``
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 0 to 15
+     - block ``k``, row ``y`` in word ``y``, sample ``x`` at bits ``10x+9 : 10x``
+   * - 16 to 40
+     - region of tile ``k``, row ``y`` (-4 to 20) in word ``20 + y``, sample
+       ``x`` at bits ``10(x+4)+9 : 10(x+4)``
+   * - 41 to 63
+     - vector line buffer: entry ``e`` in word ``41 + e / 18`` at bits
+       ``14(e mod 18)+13 : 14(e mod 18)``, as ``{conf, uy, ux}``
+
+The vector of block ``k`` goes into bank ``k mod 2`` at entry
+``(k / 2) mod (W + 2)``, so the two banks hold the last ``2W + 4`` blocks, one
+more than the ``2W + 3`` that a tile needs (blocks ``t - W - 1`` to
+``t + W + 1``). A write of a vector reads its word first. Each lane keeps the
+other lane's seam vectors (walk column ``W - 1``) of the last four rows in
+registers, by row modulo 4.
+
+A current bank takes about 140 accesses in a step: 16 block and 25 region
+writes, the matcher's block reads, the neighbour reads and the vector write,
+and the region reads of the scatter and the fusion. They are served by fixed
+priority: fusion, scatter, matcher, vector line buffer, stream writes.
+
+Unit boundaries
+---------------
+
+All units of a lane run on ``clk`` with the core logic reset ``rst_n`` from
+``u_reset`` (active low). Inside the core every reset is synchronous to its
+clock, because the reset chain already synchronizes assertion and the kit has
+no scan flip-flop with an asynchronous reset. Pulses last
+one cycle. Signed fields are two's complement.
+
+.. list-table:: Step control (``u_sched`` to each lane)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``step_start``
+     - 1
+     - pulse: a step begins; the fields below hold until the next pulse
+   * - ``step_load``
+     - 1
+     - this is the load phase (no unit works, only loads for step 0)
+   * - ``match_en``
+     - 1
+     - the matcher works on block ``j`` in this step
+   * - ``tile_en``
+     - 1
+     - the scatter and fusion work on tile ``j - W - 2`` in this step
+   * - ``load_block``, ``load_tile``
+     - 1 each
+     - the loads of this step bring block ``j + 1`` and tile ``j - W - 1``
+   * - ``block_row``, ``block_col``
+     - 8 each
+     - row and walk column of block ``j``
+   * - ``tile_row``, ``tile_col``
+     - 8 each
+     - row and walk column of tile ``j - W - 2``
+   * - ``cfg_width``, ``cfg_rows``
+     - 8 each
+     - ``W`` and ``R`` after clamping
+   * - ``cfg_sad_shift``, ``cfg_decay_shift``, ``cfg_threshold``
+     - 4, 3, 10
+     - snapshot fields
+   * - ``lane_done``
+     - 1, from each lane
+     - level: the lane has finished every unit and load of this step, and
+       its fused tile has left for the stream interface; low from the
+       ``step_start`` pulse on
+
+.. list-table:: Inside a lane
+   :header-rows: 1
+
+   * - from, to
+     - signals
+   * - lane control to matcher
+     - ``start`` pulse, window bank select; block rows through the current-bank port
+   * - matcher to lane control
+     - ``vec_valid`` pulse with ``vec_ux``, ``vec_uy`` (5 each), ``vec_conf`` (4), ``vec_sad`` (18)
+   * - lane control to scatter
+     - ``start`` pulse, nine groups of ``{exists, conf, uy, ux}`` in raster order
+       (north-west first); region rows through the current-bank port
+   * - scatter to accumulator
+     - four taps a cycle: ``valid``, ``entry`` (5), ``weight`` (6), ``value`` (16, weight times sample)
+   * - scatter to fusion
+     - ``scatter_column`` (9): every tap of the global columns below it has
+       been written and is visible to the drain
+   * - fusion to scatter
+     - ``drain_column`` (9): the global columns below it have been drained
+   * - fusion to accumulator
+     - two drain ports: ``read``, ``entry`` (5); the accumulator returns ``S``
+       (20) and ``W`` (10) in the next cycle and clears the valid bits
+   * - lane control to fusion
+     - ``start`` pulse, own vector ``ux``, ``uy``; prior bank select; region rows through the current-bank port
+   * - fusion to stream interface
+     - fused beat (144) with ``valid`` and ``ready``, and ``last`` on beat 127
+
+.. list-table:: Lane boundary (``tsr_lane``, parameters ``LANE`` and ``LANES``)
+   :header-rows: 1
+
+   * - signals
+     - meaning
+   * - ``lr_valid``, ``lr_data`` (80), ``lr_ready``
+     - this lane's low-res beats, in packet order
+   * - ``win_valid``, ``win_data`` (160), ``win_ready``
+     - this lane's window beats
+   * - ``pri_valid``, ``pri_data`` (144), ``pri_ready``
+     - this lane's prior beats
+   * - ``fus_valid``, ``fus_data`` (144), ``fus_last``, ``fus_ready``
+     - this lane's fused beats
+   * - ``vec_valid``, ``vec_ux``, ``vec_uy``, ``vec_conf``
+     - each matched block's result, to ``u_gvec``
+   * - ``seam_out_valid``, ``seam_out`` (14); ``seam_in_valid``, ``seam_in`` (14)
+     - the vector ``{conf, uy, ux}`` of each block at walk column ``W - 1``,
+       to and from the other lane, with its row in ``seam_out_row`` and
+       ``seam_in_row`` (8)
+
+The lane takes at most the beats of its step's packets and holds its
+``*_ready`` low after them until the next ``step_start``.
+
+A current-bank port is ``req``, ``addr`` (6) and ``grant`` in the same cycle,
+with the word in the next cycle. A unit keeps ``req`` and ``addr`` until it
+sees ``grant``.
+
+Resets and clocks
+-----------------
+
+``clk`` and ``pclk`` are asynchronous. Each reset runs through a chain of four
+flip-flops in its own domain. The first two synchronize the pin, the third
+clears the port registers (every ``tready`` and ``m_fus_tvalid``, or
+``pready``), and the fourth resets the logic behind them. Assertion is
+synchronized too, so a port changes only at a clock edge, and the logic is
+reset one cycle after the ports have closed. On release the logic comes out
+first and the ports a cycle later. ``test_mode`` bypasses the chains, so scan
+drives the resets from the pins.
+
+What each reset alone clears:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n``
+     - every ``clk`` register: scheduler, lanes, stream buffers, snapshot,
+       centre, frame count, status; in ``pclk`` it clears ``CTRL.run`` and
+       marks the status invalid (``core_ready`` = 0)
+     - the APB registers but ``run``
+   * - ``presetn``
+     - every ``pclk`` register: the register file, the status copies
+     - the frame in progress, with its snapshot; the core stops at its end,
+       since ``run`` is 0, and sends its status again
+
+Each reset lasts at least 20 ns with both clocks running: 4 ``pclk`` cycles,
+enough for the 4-stage chain in ``pclk`` and for the ``clk`` domain to see
+the other side's reset state through 2 synchronizer stages and abort any
+handshake in flight.
+
+Crossings
+~~~~~~~~~
+
+The configuration crosses into ``clk`` by a four-phase handshake that the
+scheduler starts at each frame start. ``pclk`` captures the registers into a
+holding register at the edge where it sees the request, and raises the
+acknowledge; ``clk`` takes the holding register when it sees the acknowledge.
+The snapshot is committed only if the ``pclk`` domain stayed out of reset from
+the request until three ``clk`` cycles after the capture; otherwise the
+previous configuration stays and the frame does not start. The status crosses
+into ``pclk`` the same way, started by the core whenever its status word has
+changed and no transfer is in flight. ``run`` and each domain's reset state
+cross as levels through two-stage synchronizers.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``pclk``
+     - case analysis
+   * - ``func``
+     - 740.7 ps
+     - 5 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Full scan uses 8 chains of SDFH flip-flops, 0 to 6 on ``clk`` and 7 on
+``pclk``, stitched by location after the first global placement. The reset
+chains stay outside them. Clock gates are ICG cells behind ``tsr_clock_gate``,
+with the test enable on ``scan_en``. Synchronizers sit behind
+``tsr_sync``.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - ``s_lr_*``, ``s_win_*`` inputs, ``m_fus_tready``
+     - 333 ps outside, 385 ps inside after 22 ps of uncertainty
+   * - ``s_pri_*`` inputs
+     - 296 ps outside, 422 ps inside
+   * - ``m_fus_*`` outputs and every ``tready``
+     - 370 ps outside, 348 ps inside
+   * - APB
+     - 2.5 ns outside each way on ``pclk``, 2.35 ns inside
+   * - SRAM read
+     - 218 ps clock to output plus 10% derate, then one register
+   * - accumulate loop
+     - bypass select, 20-bit add and write select in 520 ps of logic, 40 ps for skew
+
+Every stream port is registered within 20 um of its pin. ``tready`` comes from
+a register through a two-entry skid buffer. Buses from the port registers to a
+lane get a second register stage at the lane. OCV is 5%, setup uncertainty
+22 ps on ``clk`` and 150 ps on ``pclk``, hold uncertainty 8 ps, hold also at FF.
+Port drivers are BUFx4_ASAP7_75t_L, loads 4 fF on stream outputs and 10 fF on
+APB and scan outputs. In ``shift`` every port has 30% of the period each way.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the long edge south. Lane 0 takes the west
+half and lane 1 mirrors it in the east half. Each lane has one row of macro
+columns along the north edge, from the outer edge inward: the two current
+SRAMs stacked (33.25 x 93.6 um) with an 18 um channel, then four columns of
+16.72 x 84 um (``u_win0``, ``u_win1``, ``u_pval0`` over ``u_pval1``,
+``u_pwgt0`` over ``u_pwgt1``), each followed by an 8 um channel, 150.1 um of
+the lane's half. Every macro's pin edge faces the die's vertical centre line:
+MY in lane 0, R0 in lane 1. Logic takes the south band below the macros and
+the channels. The matcher sits below the window SRAMs, and the accumulator,
+scatter and fusion below the prior SRAMs, next to the stream interface at the
+centre, each lane's three within a 110 x 110 um box. Stream pins take the
+central 100 um of the south edge on M5. Long buses from the port registers run
+on M6 and M7 over the accumulator region. The power grid has M1 and M2 rails
+and straps on M5, M6 and M7; the supply pins are the M7 straps, and M8 and M9
+are left to the chip's grid. The outline is fixed at the first synthesis from
+62% utilization.
+
+Static IR drop is held to 2% per rail, with 2.0 mW for each 256x64 and 64x256
+SRAM and 3.0 mW for each 256x128.
