@@ -1,0 +1,36 @@
+// Window SRAM wrapper: holds the last read word while the macro is idle.
+module tsr_sram_256x128 (
+  input  logic         clk,
+  input  logic         read,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata           // from the cycle after a read until the next read
+);
+
+  logic [127:0] macro_rdata;
+  logic [127:0] held_rdata;
+  logic         read_last;
+
+  fakeram_256x128 u_ram (
+    .rd_out  (macro_rdata),
+    .addr_in (addr),
+    .we_in   (write),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (read | write)
+  );
+
+  // READ DATA HOLD
+  always_ff @(posedge clk) begin
+    read_last <= read;
+  end
+
+  // The hold register reloads what the wrapper shows, so it shares the output multiplexer.
+  always_ff @(posedge clk) begin
+    held_rdata <= rdata;
+  end
+
+  assign rdata = read_last ? macro_rdata : held_rdata;
+
+endmodule
