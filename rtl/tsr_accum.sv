@@ -198,8 +198,20 @@ module tsr_accum (
   end
 
   // PROTOCOL CHECKS
+  // The checks start after the first reset, since the state before it is arbitrary.
+  // Only the checks read this flag, so synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int k = 0; k < PORTS; k++) begin
         assert (!tap_valid[k] || {tap_entry[5*k+2], tap_entry[5*k]} == 2'(k));
       end

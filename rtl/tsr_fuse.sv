@@ -303,8 +303,8 @@ module tsr_fuse (
 
   assign beat_written = stage_valid[7] && stage_odd[7] && stage_half[7];
 
-  // Decode slot and quarter to constant selects, because synthesis turns a variable part-select
-  // target into a shift by a negative amount, which some simulators read as all zeros.
+  // Decode slot and quarter to constant selects. Synthesis reads a variable part-select target
+  // as a select that starts below bit 0, and some simulators read that as all zeros.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 3; slot++) begin
       for (int quarter = 0; quarter < 4; quarter++) begin
