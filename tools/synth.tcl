@@ -1,0 +1,90 @@
+set netlist [lindex $argv 0]
+set out_dir [file dirname $netlist]
+set sdc_file [lindex $argv 1]
+set sources [lrange $argv 2 end]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# LIBRARIES
+# LVT comes first, so that flops, ties and port buffers take the low-leakage
+# flavour; the SRAM views come last, because the first file sets the units.
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Every register must have a scan twin, and only rising-edge flops and the
+# clock gates that the RTL places are wanted.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+flow_source $platform/setRC.tcl
+
+# SETTINGS
+set_thread_count 2
+set_flatten_separator /
+set_keep_hierarchy -all -across
+set_keep_registers
+set_register_policy keep
+set_design_rules -same_polarity
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_port_buffer BUFx2_ASAP7_75t_L
+
+# DESIGN
+read_rtl -top woodpecker_tsr {*}$sources
+read_sdc -read_dir /opt/signoff $sdc_file
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+synthesize -stages $out_dir/stages
+report_results
+write_netlist -flat -paths $netlist
+
+# REPORTS
+report_cell_usage > $out_dir/synth_cells.txt
+report_design_area > $out_dir/synth_area.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
+
+# CELLS BY INSTANCE
+# Counts go by the first two levels of each flat name (u_lane0/u_accum), and
+# the SLVT share is held against its limit of 28% of all cells.
+set counts [dict create]
+foreach cell [get_cells *] {
+  set path [lrange [split [get_full_name $cell] /] 0 end-1]
+  set group [expr {[llength $path] ? [join [lrange $path 0 1] /] : "(top)"}]
+  set ref [get_property $cell ref_name]
+  dict incr counts "$group cells"
+  dict incr counts "total cells"
+  if {[string match *_SL $ref]} {
+    dict incr counts "$group slvt"
+    dict incr counts "total slvt"
+  }
+  if {[regexp {^(DFF|SDF)} $ref]} {
+    dict incr counts "$group registers"
+    dict incr counts "total registers"
+  }
+}
+set groups [lsort -unique [lmap key [dict keys $counts] {lindex $key 0}]]
+set report [open $out_dir/synth_hier.txt w]
+puts $report [format "%-24s %8s %10s %8s" instance cells registers slvt]
+foreach group [concat [lsearch -all -inline -not $groups total] total] {
+  set row {}
+  foreach kind {cells registers slvt} {
+    lappend row [expr {[dict exists $counts "$group $kind"] ? [dict get $counts "$group $kind"] : 0}]
+  }
+  puts $report [format "%-24s %8d %10d %8d" $group {*}$row]
+}
+set share [expr {100.0 * [dict get $counts "total slvt"] / [dict get $counts "total cells"]}]
+puts $report [format "SLVT share %.1f%% of cells, limit 28%%" $share]
+close $report
+if {$share > 28.0} {
+  puts stderr [format "SLVT share %.1f%% is over the limit of 28%%" $share]
+  exit 1
+}

@@ -1,0 +1,40 @@
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl with the netlist to write, the SDC and the RTL;
+# its reports go beside the netlist.
+SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_REFERENCE = gatesyn ref --top woodpecker_tsr
+
+# SIMULATION
+# A random two-state start of the design; SEED is set by the caller.
+SIMULATION = poppy sim
+SIMULATION_RANDOM_START = --two-state=random:$(SEED) --two-state-module woodpecker_tsr
+
+# EQUIVALENCE
+# eqcheck takes a job file, run from the real folder above its inputs.
+EQUIVALENCE = eqcheck --config
+
+# LAYOUT
+# laypnr runs the stock flow's stages and the flow's own scripts. It takes
+# OpenROAD's commands, so every script under flow/ also runs in openroad.
+LAYPNR = /usr/local/bin/laypnr
+LAYOUT_SCRIPT = $(LAYPNR) -exit
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+  RESULTS_DIR=$(abspath $(RESULTS)) \
+  REPORTS_DIR=$(abspath $(REPORTS)) \
+  LOG_DIR=$(abspath $(LAYOUT_DIR)/logs) \
+  OBJECTS_DIR=$(abspath $(LAYOUT_DIR)/objects) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(NUM_CORES) \
+  OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# The platform bars the scan flops and clock gates, which the design needs,
+# and allows DFFHQx4, which has no scan twin.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
+
+# FOUR-STATE RUN
+# One bench run in the four-state simulator: make sim-fourstate TEST=spill
+FOURSTATE_SIM = poppy sim -f tb/files.f --top tsr_tb --seed 1
