@@ -1,0 +1,113 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+NUM_CORES = 6
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+BUILD_DIR ?= build
+SYNTH_DIR = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/woodpecker_tsr.v
+LAYOUT_DIR = $(BUILD_DIR)/flow
+OUTLINE_FILE = $(LAYOUT_DIR)/outline.mk
+RESULTS = $(LAYOUT_DIR)/results
+REPORTS = $(LAYOUT_DIR)/reports
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/regions.tcl flow/pdn.tcl flow/port_registers.tcl flow/stream_pins.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_report.tcl
+
+.PHONY: synth floorplan place cts route finish picture place-timing cts-timing clean-layout
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) $@ constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	cat $(SYNTH_DIR)/synth_hier.txt
+
+# FLOORPLAN
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(OUTLINE_FILE): $(SYNTH_NETLIST) flow/outline.tcl
+	mkdir -p $(LAYOUT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$@ \
+	  $(LAYOUT_SCRIPT) flow/outline.tcl > $(LAYOUT_DIR)/outline.log 2>&1 || (tail -20 $(LAYOUT_DIR)/outline.log; exit 1)
+	cat $@
+
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/func.sdc $(OUTLINE_FILE)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/write_def.tcl
+	$(LAYOUT_FLOW) do-floorplan
+	$(call write-def,$@)
+
+# PLACEMENT
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(LAYOUT_FLOW) do-place
+	$(call write-def,$@)
+
+# Each stage's database also goes out as DEF, which other tools read.
+define write-def
+	DATABASE=$(1) DEF=$(1:.odb=.def) $(LAYOUT_SCRIPT) flow/write_def.tcl > $(1:.odb=.def).log 2>&1 \
+	  || (tail -20 $(1:.odb=.def).log; exit 1)
+endef
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl
+	$(LAYOUT_FLOW) do-cts
+	$(call write-def,$@)
+
+# ROUTING
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(LAYOUT_FLOW) do-route
+	$(call write-def,$@)
+
+# FINISH
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(LAYOUT_FLOW) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(LAYOUT_FLOW) -o $(abspath $(RESULTS)/6_final.def) -o $(abspath $(LAYOUT_DIR)/logs/6_report.log) $(abspath $@)
+
+# REPORTS
+picture: runs/placed.png
+
+runs/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(<:.odb=.def) IMAGE=$(abspath $(LAYOUT_DIR)/placed.png) \
+	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
+	magick $(LAYOUT_DIR)/placed.png -resize 1200x -colors 32 $@
+
+place-timing: $(RESULTS)/3_place.odb flow/timing.tcl
+	$(call report-timing,$<,0,$(LAYOUT_DIR)/timing/place)
+
+cts-timing: $(RESULTS)/4_cts.odb flow/timing.tcl
+	$(call report-timing,$<,1,$(LAYOUT_DIR)/timing/cts)
+
+# Setup at SS and hold at FF, by path class.
+define report-timing
+	mkdir -p $(3)
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(1) CLOCK_TREE_BUILT=$(2) CORNER=$$corner SDC=constraints/func.sdc OUT_DIR=$(3) \
+	    $(LAYOUT_SCRIPT) flow/timing.tcl > $(3)/timing_$$corner.log 2>&1 || { tail -20 $(3)/timing_$$corner.log; exit 1; }; \
+	done
+	cat $(3)/summary_SS.txt $(3)/summary_FF.txt
+endef
+
+clean-layout:
+	rm -rf $(RESULTS) $(REPORTS) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/objects $(LAYOUT_DIR)/timing $(OUTLINE_FILE)
+include checks/checks.mk

@@ -1,0 +1,57 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME = woodpecker_tsr
+export DESIGN_NICKNAME = woodpecker_tsr
+export PLATFORM = asap7
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+# LVT is named first, so that flops, taps, fill and clock buffers take it;
+# SLVT is there for the repairs.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAMS = fakeram_256x128 fakeram7_64x256 fakeram_256x64
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# FLOORPLAN
+# The outline is computed from the synthesized area until the RTL is frozen.
+include $(OUTLINE_FILE)
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/port_registers.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# CLOCK TREE
+# The stock repair after the tree is skipped: the hook repairs once the SDC
+# has been read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export FUNC_SDC = $(SDC_FILE)
+# Hold is repaired 10 ps past zero: the block's hold reads a few ps worse
+# inside the chip than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINISH
+# The kit's SRAM models have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,0 +1,68 @@
+# SRAM ROW
+# Each lane has one row of SRAM columns along the north edge of the core,
+# listed from the lane's outer edge inward, each followed by its channel.
+# Lane 0 fills the west half with MY and lane 1 mirrors it with R0, so every
+# macro's pin edge faces the die's vertical centre line.
+
+# Stacked macros stand 1 um apart. The lower one's top pins lie within 1 um
+# of its edge, and wires to them broke M4 spacing to the upper one's supply
+# bar when the two abutted.
+set stack_gap 1.0
+set columns {
+  {u_cur0 u_cur1} 18.0
+  {u_win0}        8.0
+  {u_win1}        8.0
+  {u_pval0 u_pval1} 8.0
+  {u_pwgt0 u_pwgt1} 8.0
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Macros go by their path from the lane down, whatever generate block holds
+# the lane.
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    regexp {(?:^|[/.])(u_lane\d+/.*)$} [string map {\\/ /} [$inst getName]] -> path
+    dict set macros $path $inst
+  }
+}
+
+set placed 0
+foreach lane {0 1} orientation {MY R0} {
+  if {![dict exists $macros u_lane$lane/u_cur0/u_ram]} continue
+  set inward 0.0
+  foreach {stack channel} $columns {
+    set top $core_top
+    set column_width 0.0
+    foreach name $stack {
+      set inst [dict get $macros u_lane$lane/$name/u_ram]
+      set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+      set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+      set x [expr {$lane == 0 ? $core_left + $inward : $core_right - $inward - $width}]
+      # place_macro puts the pins on tracks and may round upward, so a macro
+      # that ends above its place is moved down by a track at a time.
+      set y [expr {$top - $height}]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+      while {double([[$inst getBBox] yMax]) / $dbu > $top + 0.0005} {
+        set y [expr {$y - 0.048}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+      }
+      set top [expr {double([[$inst getBBox] yMin]) / $dbu - $stack_gap}]
+      $inst setPlacementStatus FIRM
+      set column_width [expr {max($column_width, $width)}]
+      incr placed
+    }
+    set inward [expr {$inward + $column_width + $channel}]
+  }
+}
+
+if {$placed != [dict size $macros]} {
+  error "the SRAM row places $placed of [dict size $macros] macros"
+}

@@ -1,0 +1,52 @@
+# CORE FROM THE SYNTHESIZED AREA
+# The core is a 2:1 rectangle, long edge south, at 62% utilization of the
+# cells and SRAMs together. Each lane's half must also hold its SRAM row
+# (150.13 um from the outer edge to the centre line, channels included), and
+# that width wins if the area gives less.
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design woodpecker_tsr
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set lanes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[regexp {(?:^|[/.])u_lane(\d+)/} [string map {\\/ /} [$inst getName]] -> lane]} { set lanes [expr {max($lanes, $lane + 1)}] }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.62
+set site_width 0.054
+set row_height 0.27
+set lane_row 150.13
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set width [expr {max(sqrt(2.0 * $core_area), $lanes * $lane_row)}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($width / 2.0 / $row_height) * $row_height}]
+
+# The margin is whole sites and rows, so that rows and tracks stay in step.
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set core [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+set die [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
+
+set outline [open $::env(OUTLINE_FILE) w]
+puts $outline [format "# cells %.1f um2, SRAMs %.1f um2, %d lanes, core %.3f x %.3f um" \
+  $cell_area $macro_area $lanes $width $height]
+puts $outline "export CORE_AREA = [lmap value $core {format %.3f $value}]"
+puts $outline "export DIE_AREA = [lmap value $die {format %.3f $value}]"
+close $outline
