@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] load_layout.tcl]
 set limit_um 110.0
 set lanes {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp {^u_lane([01])[./]u_(accum|scatter|fuse)[./]} $name -> lane unit]} {
+  set name [string map {\\/ /} [$inst getName]]
+  if {![regexp {(?:^|[/.])u_lane([01])/u_(accum|scatter|fuse)/} $name -> lane unit]} {
     continue
   }
   set box [$inst getBBox]
