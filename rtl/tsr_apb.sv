@@ -55,6 +55,7 @@ module tsr_apb #(
   logic        complete;
   logic        fault;
   logic [31:0] read_data;
+  logic        error_q;
   logic [2:0]  error_flags;
   logic        write_ok;
 
@@ -117,13 +118,17 @@ module tsr_apb #(
   end
 
   // RESPONSE
+  // The error flag is cleared only by the logic reset, one pclk edge after
+  // the port reset, so it is masked like pready to stay known from power-up.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      pslverr <= 1'b0;
+      error_q <= 1'b0;
     end else if (access) begin
-      pslverr <= fault;
+      error_q <= fault;
     end
   end
+
+  assign pslverr = error_q && apb_port_en;
 
   always_ff @(posedge pclk) begin
     if (access) begin

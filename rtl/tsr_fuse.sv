@@ -2,6 +2,7 @@
 module tsr_fuse (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic [4:0]   own_ux,
@@ -51,14 +52,22 @@ module tsr_fuse (
   logic [4:0] offset_y;                // 16 - uy
   logic [2:0] tile_decay_shift;
   logic [9:0] tile_threshold;
+  logic       tile_clock;
 
-  always_ff @(posedge clk) begin
+  tsr_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
     if (!rst_n) begin
       offset_x <= 5'd16;
       offset_y <= 5'd16;
       tile_decay_shift <= 3'd0;
       tile_threshold <= 10'd0;
-    end else if (start) begin
+    end else begin
       offset_x <= 5'd16 - own_ux;
       offset_y <= 5'd16 - own_uy;
       tile_decay_shift <= decay_shift;
@@ -171,7 +180,6 @@ module tsr_fuse (
       next_column <= 9'h100;
       issue_valid <= 1'b0;
       issue_half <= 1'b0;
-      issue_column <= 8'd0;
       drain_column <= 9'd0;
       pri_read <= 1'b0;
       pri_addr <= 8'd0;
@@ -188,7 +196,6 @@ module tsr_fuse (
       end else if (launch) begin
         issue_valid <= 1'b1;
         issue_half <= 1'b0;
-        issue_column <= next_column[7:0];
         next_column <= next_column + 9'd1;
       end else begin
         issue_valid <= 1'b0;
@@ -201,11 +208,37 @@ module tsr_fuse (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      issue_position <= column_sample[6:2];
-      issue_fraction <= column_sample[1:0];
+  // ISSUED COLUMN
+  // These gates take launch directly, because it depends on scatter_column and fus_ready of the
+  // same cycle and can't be registered a cycle earlier.
+  logic issue_clock;
+  logic position_clock;
+
+  tsr_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      ((launch && !start) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    if (!rst_n) begin
+      issue_column <= 8'd0;
+    end else begin
+      issue_column <= next_column[7:0];
     end
+  end
+
+  tsr_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
+    issue_position <= column_sample[6:2];
+    issue_fraction <= column_sample[1:0];
   end
 
   assign drain_read = {2{issue_valid}};
@@ -251,6 +284,7 @@ module tsr_fuse (
 
   tsr_fuse_bilinear u_bilinear (
     .clk          (clk),
+    .scan_en      (scan_en),
     .fill         (fill),
     .fill_slot    (fill_slot),
     .fill_left    (fill_left),
@@ -303,15 +337,24 @@ module tsr_fuse (
 
   assign beat_written = stage_valid[7] && stage_odd[7] && stage_half[7];
 
-  // Decode slot and quarter to constant selects. Synthesis reads a variable part-select target
-  // as a select that starts below bit 0, and some simulators read that as all zeros.
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        if (stage_valid[7] && write_slot == 2'(slot) && {stage_odd[7], stage_half[7]} == 2'(quarter)) begin
-          beat_store[slot][36*quarter +: 36] <= cell_pair;
-        end
+  // QUARTER GATES
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      logic        quarter_clock;
+      logic [35:0] cells;
+
+      tsr_clock_gate u_quarter_gate (
+        .clk         (clk),
+        .enable      (stage_valid[7] && write_slot == 2'(slot) && {stage_odd[7], stage_half[7]} == 2'(quarter)),
+        .test_enable (scan_en),
+        .gated_clk   (quarter_clock)
+      );
+
+      always_ff @(posedge quarter_clock) begin
+        cells <= cell_pair;
       end
+
+      assign beat_store[slot][36 * quarter +: 36] = cells;
     end
   end
 

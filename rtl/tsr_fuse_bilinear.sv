@@ -1,6 +1,7 @@
 // Region row store and bilinear upscale for the zero-weight fallback of one column.
 module tsr_fuse_bilinear (
   input  logic         clk,
+  input  logic         scan_en,
 
   // ROW STORE
   input  logic         fill,
@@ -21,16 +22,37 @@ module tsr_fuse_bilinear (
 );
 
   // ROW STORE
-  logic [9:0] row_store [4][25];
+  logic [249:0] row_store [4];
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
-      for (int x = 0; x < 25; x++) begin
-        if (fill && fill_slot == 2'(slot) && (x < 15 ? fill_left : fill_right)) begin
-          row_store[slot][x] <= fill_row[10 * x +: 10];
-        end
-      end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic         left_clock;
+    logic         right_clock;
+    logic [149:0] left_samples;        // samples -4 to 10
+    logic [99:0]  right_samples;       // samples 11 to 20
+
+    tsr_clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (fill && fill_slot == 2'(slot) && fill_left),
+      .test_enable (scan_en),
+      .gated_clk   (left_clock)
+    );
+
+    tsr_clock_gate u_right_gate (
+      .clk         (clk),
+      .enable      (fill && fill_slot == 2'(slot) && fill_right),
+      .test_enable (scan_en),
+      .gated_clk   (right_clock)
+    );
+
+    always_ff @(posedge left_clock) begin
+      left_samples <= fill_row[149:0];
     end
+
+    always_ff @(posedge right_clock) begin
+      right_samples <= fill_row[249:150];
+    end
+
+    assign row_store[slot] = {right_samples, left_samples};
   end
 
   // SAMPLE PAIRS
@@ -46,8 +68,8 @@ module tsr_fuse_bilinear (
       right_select[j] = 10'd0;
       for (int x = 0; x < 24; x++) begin
         if (position == 5'(x)) begin
-          left_select[j] = row_store[{select_upper, 1'(j)}][x];
-          right_select[j] = row_store[{select_upper, 1'(j)}][x + 1];
+          left_select[j] = row_store[{select_upper, 1'(j)}][10 * x +: 10];
+          right_select[j] = row_store[{select_upper, 1'(j)}][10 * x + 10 +: 10];
         end
       end
     end

@@ -139,6 +139,7 @@ module tsr_lane #(
   tsr_match u_match (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (match_start),
     .sad_shift (cfg_sad_shift),
     .done      (match_done),
@@ -162,6 +163,7 @@ module tsr_lane #(
   tsr_scatter u_scatter (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (scatter_start),
     .group_exists   (group_exists),
     .group_conf     (group_conf),
@@ -199,6 +201,7 @@ module tsr_lane #(
   tsr_fuse u_fuse (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (fuse_start),
     .own_ux         (own_ux),
     .own_uy         (own_uy),

@@ -2,6 +2,7 @@
 module tsr_match (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic [3:0]   sad_shift,
@@ -62,8 +63,9 @@ module tsr_match (
   logic [3:0]  load_row;
   logic        load_last;
   logic        load_arrive;            // a block row is on cur_rdata
-  logic [15:0][159:0] block;           // row 0 of the pass at index 0
+  logic [159:0] block [16];            // row 0 of the pass at index 0
   logic        block_advance;
+  logic        block_shift;
   logic [159:0] block_current;
 
   logic [7:0]  integer_count;          // {dy + 3, row, right half}
@@ -82,6 +84,8 @@ module tsr_match (
   logic [4:0]  centre_x;
   logic [4:0]  centre_y;
   logic [2:0]  centre_shift;
+  logic        centre_load;
+  logic        centre_clock;
 
   logic [119:0] word_last;             // window word read two cycles ago
   logic [119:0] word_before;           // three cycles ago
@@ -91,6 +95,8 @@ module tsr_match (
   logic [179:0] row_entering;
   logic [179:0] row_upper;
   logic [179:0] row_lower;
+  logic        buffer_shift;
+  logic        buffer_clock;
 
   logic [527:0] sample;
   logic [90:0]  group_sum;
@@ -109,7 +115,9 @@ module tsr_match (
   logic [12:0] acc_partner [8];
 
   logic        queue_load;
-  logic [7:0][17:0] queue;
+  logic [6:0][17:0] queue;
+  logic [17:0] queue_last;             // entry 7, written only at a load
+  logic        queue_clock;
   logic        compare_run;
   logic [2:0]  compare_index;
   logic [2:0]  compare_batch;
@@ -196,14 +204,30 @@ module tsr_match (
   // BLOCK ROWS
   // Rows rotate through index 0, so every pass reads them in order without a row multiplexer.
   assign block_advance = sad_token.advance;
+  assign block_shift = load_arrive || block_advance;
 
-  always_ff @(posedge clk) begin
-    if (load_arrive || block_advance) begin
-      for (int i = 0; i < 15; i++) begin
-        block[i] <= block[i+1];
+  for (genvar r = 0; r < 16; r++) begin : g_block_row
+    logic         row_clock;
+    logic [159:0] row;
+
+    tsr_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (block_shift),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    if (r < 15) begin : g_shift
+      always_ff @(posedge row_clock) begin
+        row <= block[r+1];
       end
-      block[15] <= load_arrive ? cur_rdata[159:0] : block[0];
+    end else begin : g_entry
+      always_ff @(posedge row_clock) begin
+        row <= load_arrive ? cur_rdata[159:0] : block[0];
+      end
     end
+
+    assign block[r] = row;
   end
 
   // INTEGER SEQUENCE
@@ -276,11 +300,21 @@ module tsr_match (
 
   // PASS CENTRE
   // The centre steers the window address, so it is reset to keep win_addr known while idle.
-  always_ff @(posedge clk) begin
+  // The reset opens its gate, since the flops only see the reset through their gated clock.
+  assign centre_load = pass_done || !rst_n;
+
+  tsr_clock_gate u_centre_gate (
+    .clk         (clk),
+    .enable      (centre_load),
+    .test_enable (scan_en),
+    .gated_clk   (centre_clock)
+  );
+
+  always_ff @(posedge centre_clock) begin
     if (!rst_n) begin
       centre_x <= '0;
       centre_y <= '0;
-    end else if (pass_done) begin
+    end else begin
       centre_x <= best_x;
       centre_y <= best_y;
     end
@@ -311,11 +345,18 @@ module tsr_match (
   assign row_padded = {word_last, word_before, 10'd0};
   assign row_entering = 180'(row_padded >> (10 * centre_shift));
 
-  always_ff @(posedge clk) begin
-    if (sub_run && sub_phase == 2'd2) begin
-      row_upper <= row_lower;
-      row_lower <= row_entering;
-    end
+  assign buffer_shift = sub_run && sub_phase == 2'd2;
+
+  tsr_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_shift),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    row_upper <= row_lower;
+    row_lower <= row_entering;
   end
 
   tsr_match_interp u_interp (
@@ -426,17 +467,26 @@ module tsr_match (
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_acc
+    logic        acc_clock;
+    logic [17:0] total;
     logic [17:0] base;
     logic [12:0] partner;
 
-    assign base = acc_token.first ? 18'd0 : acc[s];
+    assign base = acc_token.first ? 18'd0 : total;
     assign partner = integer_pass ? 13'd0 : acc_partner[s];
 
-    always_ff @(posedge clk) begin
-      if (acc_token.valid && acc_enable[s]) begin
-        acc[s] <= base + 18'(acc_main[s]) + 18'(partner);
-      end
+    tsr_clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (acc_token.valid && acc_enable[s]),
+      .test_enable (scan_en),
+      .gated_clk   (acc_clock)
+    );
+
+    always_ff @(posedge acc_clock) begin
+      total <= base + 18'(acc_main[s]) + 18'(partner);
     end
+
+    assign acc[s] = total;
   end
 
   // COMPARE QUEUE
@@ -450,12 +500,23 @@ module tsr_match (
       queue[4] <= integer_pass ? acc[4] : acc[5];
       queue[5] <= integer_pass ? acc[5] : acc[6];
       queue[6] <= integer_pass ? acc[6] : acc[4];
-      queue[7] <= acc[7];
     end else begin
-      for (int i = 0; i < 7; i++) begin
+      for (int i = 0; i < 6; i++) begin
         queue[i] <= queue[i+1];
       end
+      queue[6] <= queue_last;
     end
+  end
+
+  tsr_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    queue_last <= acc[7];
   end
 
   assign compare_last = compare_index == (integer_pass ? 3'd6 : 3'd7);

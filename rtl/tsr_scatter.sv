@@ -2,6 +2,7 @@
 module tsr_scatter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic [8:0]   group_exists,   // raster order, north-west first
@@ -45,6 +46,7 @@ module tsr_scatter (
   logic [35:0]       tile_conf;
   logic [44:0]       tile_ux;
   logic [44:0]       tile_uy;
+  logic              tile_clock;
   logic              group_live [GROUPS];    // exists, and its taps carry weight
   logic [3:0]        conf_of    [GROUPS];
   logic signed [4:0] ux_of      [GROUPS];
@@ -67,7 +69,6 @@ module tsr_scatter (
   // STREAMS
   logic [STREAMS-1:0] stream_init_valid;
   logic [3:0]         stream_init_row   [STREAMS];  // sample row less 2 * band - 4
-  logic [3:0]         stream_row        [STREAMS];
   logic [STREAMS-1:0] stream_capture;
   logic [STREAMS-1:0] stream_pick;
   logic [STREAMS-1:0] stream_active;
@@ -86,7 +87,7 @@ module tsr_scatter (
   logic [3:0] pending_first;
   logic [3:0] request_row;
   logic       arriving;
-  logic [3:0] arriving_row;
+  logic [3:0] arriving_row [3];                      // row less k, for stream k of a source
 
   // CURSOR
   logic [5:0]         cursor;
@@ -135,13 +136,18 @@ module tsr_scatter (
   logic [8:0] column_delay [2];
 
   // TILE GROUPS
-  always_ff @(posedge clk) begin
-    if (start) begin
-      tile_exists <= group_exists;
-      tile_conf   <= group_conf;
-      tile_ux     <= group_ux;
-      tile_uy     <= group_uy;
-    end
+  tsr_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
+    tile_exists <= group_exists;
+    tile_conf   <= group_conf;
+    tile_ux     <= group_ux;
+    tile_uy     <= group_uy;
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -214,12 +220,11 @@ module tsr_scatter (
 
       // Band being visited
       logic                  run_odd_x;
-      logic signed [4:0]     run_uy;
+      logic [1:0]            run_uy_quarter;     // quarter-sample part of the vector
       logic [3:0]            run_conf;
       logic [INDEX_BITS-1:0] end_index;
-      logic signed [5:0]     run_row_offset;
-      logic signed [3:0]     run_first_row;
       logic [1:0]            run_row_half;
+      logic [3:0]            band_row;           // sample row of stream 0 less 2 * band - 4
 
       assign live      = init_band[2] ? group_live[LOWER] : group_live[UPPER];
       assign uy        = init_band[2] ? uy_of[LOWER] : uy_of[UPPER];
@@ -256,9 +261,9 @@ module tsr_scatter (
       assign first_row  = 4'(row_offset >>> 2);
 
       // Last sample with a tap in column 31 or below
-      assign run_odd_x   = band[2] ? ux_of[LOWER][0] : ux_of[UPPER][0];
-      assign run_uy      = band[2] ? uy_of[LOWER] : uy_of[UPPER];
-      assign run_conf    = band[2] ? conf_of[LOWER] : conf_of[UPPER];
+      assign run_odd_x      = band[2] ? ux_of[LOWER][0] : ux_of[UPPER][0];
+      assign run_uy_quarter = band[2] ? uy_of[LOWER][1:0] : uy_of[UPPER][1:0];
+      assign run_conf       = band[2] ? conf_of[LOWER] : conf_of[UPPER];
 
       if (col == 0) begin : g_west_end
         assign end_index = 2'd3;
@@ -276,11 +281,18 @@ module tsr_scatter (
         end
       end
 
-      assign run_row_offset = 6'sd2 - 6'(run_uy);
-      assign run_first_row  = 4'(run_row_offset >>> 2);
+      // Keep the first stream row of the band in a register, so that every
+      // segment gate is enabled from registers. In the cycle after a start the
+      // row is still that of the last tile, but a segment caught then is loaded
+      // again before the first pick, because band 0 requests every row it needs.
+      always_ff @(posedge clk) begin
+        if (band_init) begin
+          band_row <= stream_init_row[3*SOURCE];
+        end
+      end
 
       // Vectors of 3 mod 4 put the first row's taps on rows -1 and 0
-      assign run_row_half = (run_uy[1:0] == 2'b11) ? 2'd0 : (run_uy[1] ? 2'd2 : 2'd1);
+      assign run_row_half = (run_uy_quarter == 2'b11) ? 2'd0 : (run_uy_quarter[1] ? 2'd2 : 2'd1);
 
       for (genvar k = 0; k < 3; k++) begin : g_row
         localparam int STREAM = 3 * SOURCE + k;
@@ -301,10 +313,9 @@ module tsr_scatter (
 
         assign stream_init_valid[STREAM] = live & columns_ok & row_ok & ((k < 2) || uy[1:0] == 2'b11);
         assign stream_init_row[STREAM]   = 4'(first_row + 4'sd4 + 4'(k));
-        assign stream_row[STREAM]        = 4'(run_first_row + 4'sd4 + 4'(k));
-        assign stream_capture[STREAM]    = arriving & stream_active[STREAM] & (stream_row[STREAM] == arriving_row);
+        assign stream_capture[STREAM]    = arriving & stream_active[STREAM] & (band_row == arriving_row[k]);
         assign stream_odd_x[STREAM]      = run_odd_x;
-        assign stream_odd_y[STREAM]      = run_uy[0];
+        assign stream_odd_y[STREAM]      = run_uy_quarter[0];
         assign stream_tap_row[STREAM]    = 3'(2 * k) + {1'b0, run_row_half};
         assign stream_conf[STREAM]       = run_conf;
 
@@ -314,6 +325,7 @@ module tsr_scatter (
         ) u_stream (
           .clk        (clk),
           .rst_n      (rst_n),
+          .scan_en    (scan_en),
           .init       (band_init),
           .init_valid (stream_init_valid[STREAM]),
           .init_head  (start_head),
@@ -383,8 +395,12 @@ module tsr_scatter (
     end else if (!cur_req || cur_grant) begin
       request_row <= pending_first;
     end
-    if (cur_req && cur_grant) begin
-      arriving_row <= request_row;
+  end
+
+  // The arriving rows are read only while a row arrives, so they load in every cycle.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      arriving_row[k] <= request_row - 4'(k);
     end
   end
 

@@ -5,6 +5,7 @@ module tsr_scatter_stream #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // BAND SET-UP
   input  logic                  init,
@@ -27,11 +28,17 @@ module tsr_scatter_stream #(
 
   logic [10*SAMPLES-1:0] segment;
   logic [INDEX_BITS-1:0] index;
+  logic                  segment_clock;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      segment <= row_data;
-    end
+  tsr_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clock)
+  );
+
+  always_ff @(posedge segment_clock) begin
+    segment <= row_data;
   end
 
   always_ff @(posedge clk) begin
