@@ -22,7 +22,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # FLOORPLAN
-# The outline is computed from the synthesized area until the RTL is frozen.
+# The outline was frozen with the RTL.
 include $(OUTLINE_FILE)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -42,6 +42,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # The stock repair after the tree is skipped: the hook repairs once the SDC
 # has been read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export FUNC_SDC = $(SDC_FILE)
 # Hold is repaired 10 ps past zero: the block's hold reads a few ps worse

@@ -38,9 +38,11 @@ set width [expr {max(sqrt(2.0 * $core_area), $lanes * $lane_row)}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($width / 2.0 / $row_height) * $row_height}]
 
-# The margin is whole sites and rows, so that rows and tracks stay in step.
-set margin_x [expr {20 * $site_width}]
+# The margins are whole sites and rows, so that rows and tracks stay in
+# step. The side margins are sized so that the die, not only the core, is as
+# near 2:1 as whole sites allow.
 set margin_y [expr {4 * $row_height}]
+set margin_x [expr {round((2.0 * ($height + 2 * $margin_y) - $width) / 2 / $site_width) * $site_width}]
 set core [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set die [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 

@@ -8,9 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] stream_pins.tcl]
 
 # REGISTERS BY PIN
-# An input's registers are the flops that it reaches through at most two
-# gates, and an output's the flop that drives it through them.
-set wanted [stream_pin_registers $block 2]
+# An input's registers are the flops that it reaches through at most three
+# gates, and an output's the flops that drive it through them.
+set wanted [stream_pin_registers $block 3]
 
 # FREE ROWS
 # The rows below the SRAM row are filled from the bottom; taps and endcaps
