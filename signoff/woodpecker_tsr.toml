@@ -34,3 +34,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are 32-bit words, so the byte offset is unread, and no register field lies above bit 25"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_pin.first"]
+modes = ["func"]
+reason = "rst_n is asserted at any time and its release is synchronized to clk by a four-stage chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_pin.first"]
+modes = ["func"]
+reason = "presetn is asserted at any time and its release is synchronized to pclk by a four-stage chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reg_run", "u_cdc.cfg_ack", "u_cdc.cfg_req", "u_cdc.status_ack", "u_cdc.status_req", "u_reset.apb_logic_stage", "u_reset.core_logic_stage"]
+reason = "run level, the four-phase request and acknowledge of both handshakes, and each domain's reset state seen by the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_hold"]
+to = ["u_cdc.cfg_taken"]
+reason = "the configuration holding register is stable while the acknowledge is high, and clk takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold"]
+to = ["u_cdc.status_taken"]
+reason = "the status holding register is stable while the request is high, and pclk takes it only on the synchronized request"
