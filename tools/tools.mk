@@ -2,16 +2,11 @@
 # gatesyn runs tools/synth.tcl with the netlist to write, the SDC and the RTL;
 # its reports go beside the netlist.
 SYNTHESIS = gatesyn tools/synth.tcl
-SYNTHESIS_REFERENCE = gatesyn ref --top woodpecker_tsr
 
 # SIMULATION
 # A random two-state start of the design; SEED is set by the caller.
 SIMULATION = poppy sim
 SIMULATION_RANDOM_START = --two-state=random:$(SEED) --two-state-module woodpecker_tsr
-
-# EQUIVALENCE
-# eqcheck takes a job file, run from the real folder above its inputs.
-EQUIVALENCE = eqcheck --config
 
 # LAYOUT
 # laypnr runs the stock flow's stages and the flow's own scripts. It takes
