@@ -9,7 +9,7 @@ BUILD_DIR ?= build
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/woodpecker_tsr.v
 LAYOUT_DIR = $(BUILD_DIR)/flow
-OUTLINE_FILE = $(LAYOUT_DIR)/outline.mk
+OUTLINE_FILE = flow/outline.mk
 RESULTS = $(LAYOUT_DIR)/results
 REPORTS = $(LAYOUT_DIR)/reports
 
@@ -17,7 +17,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/pins.txt flow/pins.tcl flow/scan_swap.tc
   flow/regions.tcl flow/pdn.tcl flow/port_registers.tcl flow/stream_pins.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_report.tcl
 
-.PHONY: synth floorplan place cts route finish picture place-timing cts-timing clean-layout
+.PHONY: outline synth floorplan place cts route finish picture place-timing cts-timing clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -31,11 +31,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(OUTLINE_FILE): $(SYNTH_NETLIST) flow/outline.tcl
+# The outline was frozen with the RTL. This writes it afresh from the
+# current netlist, for comparison only.
+outline: $(SYNTH_NETLIST) flow/outline.tcl
 	mkdir -p $(LAYOUT_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$(LAYOUT_DIR)/outline.mk \
 	  $(LAYOUT_SCRIPT) flow/outline.tcl > $(LAYOUT_DIR)/outline.log 2>&1 || (tail -20 $(LAYOUT_DIR)/outline.log; exit 1)
-	cat $@
+	diff flow/outline.mk $(LAYOUT_DIR)/outline.mk || true
 
 $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/func.sdc $(OUTLINE_FILE)
 	mkdir -p $(RESULTS)
@@ -63,7 +65,7 @@ endef
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts.tcl
 	$(LAYOUT_FLOW) do-cts
 	$(call write-def,$@)
 
@@ -109,5 +111,9 @@ define report-timing
 endef
 
 clean-layout:
-	rm -rf $(RESULTS) $(REPORTS) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/objects $(LAYOUT_DIR)/timing $(OUTLINE_FILE)
+	rm -rf $(RESULTS) $(REPORTS) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/objects $(LAYOUT_DIR)/timing
 include checks/checks.mk
+include checks/netlist.mk
+include checks/route.mk
+include tools/netlist_sim.mk
+include tools/equivalence.mk

@@ -2,7 +2,7 @@
 PLACED_DEF = $(RESULTS)/3_place.def
 CHECK_ENV = LAYOUT_DEF=$(PLACED_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
 
-.PHONY: checks checks-selftest early model-test bench-signoff ci
+.PHONY: checks checks-selftest early model-test bench-signoff sim-fourstate ci
 
 checks: $(PLACED_DEF)
 	$(CHECK_ENV) openroad -no_splash -exit checks/floorplan_check.tcl
@@ -17,11 +17,53 @@ early: $(PLACED_DEF)
 	signoff run signoff/woodpecker_tsr.toml --early $(PLACED_DEF)
 
 bench-signoff:
-	signoff run signoff/woodpecker_tsr.toml --only lock,design,bench,mutants
+	signoff run signoff/woodpecker_tsr.toml --only lock,design,bench,mutants,coverage
+
+# One bench run in the four-state simulator, with the tests' data.
+TEST ?= workload
+sim-fourstate:
+	$(FOURSTATE_SIM) +test=$(TEST)
 
 model-test:
 	cd model && python3 -m unittest discover -s .
 
+# OWN CHECKS ON THE ROUTED LAYOUT
+# Placement box and SLVT share of the final layout, and the clock insertion,
+# skew and port registers' arrivals at both corners, from the extracted
+# parasitics.
+FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_ENV = LAYOUT_DEF=$(FINAL_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
+
+.PHONY: final-checks
+
+final-checks: $(RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT_DIR)/checks
+	$(FINAL_ENV) openroad -no_splash -exit checks/box_report.tcl | tee $(LAYOUT_DIR)/checks/box_report.log
+	$(FINAL_ENV) openroad -no_splash -exit checks/vt_share.tcl | tee $(LAYOUT_DIR)/checks/vt_share.log
+	for corner in SS FF; do \
+	  $(FINAL_ENV) SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$$corner \
+	    openroad -no_splash -threads $(NUM_CORES) -exit checks/clock_report.tcl > $(LAYOUT_DIR)/checks/clock_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(clk|pclk|FAIL|CHECK)' $(LAYOUT_DIR)/checks/clock_$$corner.log | head -20; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# SIGN-OFF RUN
+# Rebuilds to the GDS, runs the sign-off command, then the own scripts on
+# the final netlist and layout. Every step runs, and the target fails at the
+# end if any of them failed.
+.PHONY: signoff
+
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/woodpecker_tsr.toml -j 4 || status=1; \
+	$(MAKE) --no-print-directory netlist-sims || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
+	exit $$status
+
 # The landing test: bench and mutants, the model, the flow at full size
-# through placement, the constraints before routing, and the own checks.
-ci: bench-signoff model-test place early checks checks-selftest
+# through detailed routing, the constraints before routing, the own checks,
+# the checks of the routed layout, and the proof that the flow's last
+# netlist equals the RTL.
+ci: bench-signoff model-test place early checks checks-selftest route-checks equivalence
