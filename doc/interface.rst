@@ -329,7 +329,7 @@ Where requests meet
        beats taken up to then are discarded; ``run`` is cleared, the centre
        and frame count return to 0; the APB registers keep their values
    * - APB reset (``presetn``) alone, in mid-traffic
-     - ``pready`` falls at the third ``pclk`` edge; registers return to their
+     - ``pready`` and ``pslverr`` fall at the third ``pclk`` edge; registers return to their
        reset values, so ``run`` is 0 and the core stops at the end of the
        frame in progress with the snapshot it took; the core then sends its
        status again

@@ -470,8 +470,13 @@ Modes
 Full scan uses 8 chains of SDFH flip-flops, 0 to 6 on ``clk`` and 7 on
 ``pclk``, stitched by location after the first global placement. The reset
 chains stay outside them. Clock gates are ICG cells behind ``tsr_clock_gate``,
-with the test enable on ``scan_en``. Synchronizers sit behind
-``tsr_sync``.
+with the test enable on ``scan_en``. In the matcher, the scatter, the
+accumulator, the fusion unit and the lane's load paths, each group of eight
+or more register bits that loads behind one enable is clock-gated, so that no
+hold multiplexer is built for it. Smaller groups, control state and registers
+whose enable comes late in the cycle keep their multiplexer, and so do the
+stream port registers, whose clock must arrive with the tree's mean. Synchronizers sit
+behind ``tsr_sync``.
 
 Timing budget
 -------------
@@ -518,8 +523,47 @@ centre, each lane's three within a 110 x 110 um box. Stream pins take the
 central 100 um of the south edge on M5. Long buses from the port registers run
 on M6 and M7 over the accumulator region. The power grid has M1 and M2 rails
 and straps on M5, M6 and M7; the supply pins are the M7 straps, and M8 and M9
-are left to the chip's grid. The outline is fixed at the first synthesis from
-62% utilization.
+are left to the chip's grid. The outline was fixed at the RTL freeze from 62%
+utilization (see RTL freeze below).
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` and ``pclk`` each get a buffered tree from the flow's tree builder,
+over every register and clock gate. The SRAM clock pins are taken off ``clk``
+before the tree is built. Each SRAM then gets a BUFx6f of its own, 3 um
+outside its pin edge, fed from the net that drives the nearest leaf buffer.
+An SRAM is thus clocked at the level of the registers around it. Its inputs
+need 50 ps of hold, and a separate SRAM tree, clocked apart from those
+registers, would need far more hold buffers. The registers on port paths must
+be clocked within 5% of the period of their mean arrival, from which the port
+budgets count (the constraints read the mean once the tree is built, and the
+repair after the tree works against it).
 
 Static IR drop is held to 2% per rail, with 2.0 mW for each 256x64 and 64x256
 SRAM and 3.0 mW for each 256x128.
+
+RTL freeze
+----------
+
+The RTL is frozen at the netlist of 98,529 cells, 27,354 of them registers.
+The outline is fixed from it at 62% utilization of 15,244.8 um2 of cells and
+17,460.2 um2 of SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - width
+     - height
+   * - core
+     - 324.810 um
+     - 162.540 um
+   * - die
+     - 329.454 um
+     - 164.700 um
+
+The long edge is south. The core starts 2.322 um from the west and east die
+edges and 1.080 um from the south and north, whole sites and rows, which keeps
+the die 2:1 to within one site. A later RTL change needs a reason from a
+report, a review or a failing test, and it keeps this outline.
