@@ -20,9 +20,11 @@ module tsr_reset (
   logic core_pin_sync;
   logic core_port_stage;
   logic core_logic_stage;
+  logic core_bypass_n;
   logic apb_pin_sync;
   logic apb_port_stage;
   logic apb_logic_stage;
+  logic apb_bypass_n;
 
   // CORE CHAIN
   tsr_sync u_core_pin (
@@ -39,8 +41,16 @@ module tsr_reset (
     core_logic_stage <= core_pin_sync | core_port_stage;
   end
 
-  assign core_port_en = test_mode ? rst_n : core_port_stage;
-  assign core_rst_n   = test_mode ? rst_n : core_logic_stage;
+  // The pin reaches the bypass only through its own test-mode gate, so that
+  // test_mode = 0 holds it off however the choice below is mapped.
+  tsr_test_reset u_core_bypass (
+    .test_mode   (test_mode),
+    .reset_pin_n (rst_n),
+    .bypass_n    (core_bypass_n)
+  );
+
+  assign core_port_en = test_mode ? core_bypass_n : core_port_stage;
+  assign core_rst_n   = test_mode ? core_bypass_n : core_logic_stage;
 
   // APB CHAIN
   tsr_sync u_apb_pin (
@@ -55,8 +65,14 @@ module tsr_reset (
     apb_logic_stage <= apb_pin_sync | apb_port_stage;
   end
 
-  assign apb_port_en = test_mode ? presetn : apb_port_stage;
-  assign apb_rst_n   = test_mode ? presetn : apb_logic_stage;
+  tsr_test_reset u_apb_bypass (
+    .test_mode   (test_mode),
+    .reset_pin_n (presetn),
+    .bypass_n    (apb_bypass_n)
+  );
+
+  assign apb_port_en = test_mode ? apb_bypass_n : apb_port_stage;
+  assign apb_rst_n   = test_mode ? apb_bypass_n : apb_logic_stage;
 
   // RESET STATE ACROSS
   tsr_sync u_apb_state (
