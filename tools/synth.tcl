@@ -32,6 +32,9 @@ flow_source $platform/setRC.tcl
 set_thread_count 2
 set_flatten_separator /
 set_keep_hierarchy -all -across
+# The test-mode reset gates keep their borders, so that test_mode = 0 holds
+# the raw reset pins off every register but the first synchronizer stages.
+set_keep_hierarchy tsr_test_reset
 set_keep_registers
 set_register_policy keep
 set_design_rules -same_polarity

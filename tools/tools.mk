@@ -33,3 +33,12 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
 # FOUR-STATE RUN
 # One bench run in the four-state simulator: make sim-fourstate TEST=spill
 FOURSTATE_SIM = poppy sim -f tb/files.f --top tsr_tb --seed 1
+
+# TOOL CHECK
+# The four tools that the project names, checked before the landing test.
+PROJECT_TOOLS = gatesyn laypnr poppy eqcheck
+.PHONY: tools-check
+tools-check:
+	@for tool in $(PROJECT_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
