@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, each hunting one kind of failure: ordinary
 operation, limits and mode changes, and the budgets. A second reading of the
-plan added cases S1 to S4. Each row gives the failing case as found, the fix
-now in the specification, and the bench run or flow run that covers it. Bench
-runs are named by their ``+test=`` argument.
+plan added cases S1 to S4, and a review of the clock gating added C1 to C3.
+Each row gives the failing case as found, the fix now in the specification,
+and the bench run or flow run that covers it. Bench runs are named by their
+``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,46 @@ runs are named by their ``+test=`` argument.
      - The region is 25 x 25 (samples -4 to 20), sent as 4 beats a row
        (100 beats). The low-res stream load rises to 52%.
      - ``fallback`` (extreme vectors on both axes)
+   * - C1
+     - Each SRAM's clock buffer is fed from the net above the nearest leaf
+       buffer found by walking the tree, and the walk stops at clock gates.
+       ``u_lane0/u_win0`` was then clocked 41.5 ps after the gated register
+       ``u_load/win_beat[15]`` that writes it, and its input hold at FF
+       came out at +5.5 ps, below the flow's 10 ps repair margin.
+     - medium
+     - None yet. Hold at the SRAM inputs passes in the sign-off run
+       (runs/freeze_signoff.rst). Choosing the feed net by arrival time, not
+       by tree position, is the fix when the margin is needed.
+     - sign-off ``slack`` (hold at FF); open in signoff/pending if it fails
+   * - C2
+     - The fusion unit's issue and position registers (15 bits, one group of
+       7) are gated on ``launch``, which arrives late in the cycle, against
+       the rule that late enables keep their multiplexer. The gate's early
+       clock leaves that enable 154 ps less than a register path.
+     - low
+     - The specification now names the exception. Setup meets at SS.
+     - sign-off ``slack`` (setup at SS)
+   * - C3
+     - Gated branches arrive apart from the free ones, and hold repair adds
+       about 20,000 buffers; utilization reaches 71% at the finish against
+       the frozen 62%.
+     - low
+     - The specification and runs/clock_gating.rst record the cost. The
+       layout routes with no violation.
+     - ``make route-checks``
 
 The reviewers found sound: the per-tile stream beats against the interleaved
 streams, the single-port bank schedule, the matcher's cycle count, the pin
 count and the accumulator widths.
+
+Rows C1 to C3 come from a later review of the clock gating and the clock
+tree of the RTL freeze, by a reviewer with only the requirements, the
+specification, the RTL and the clock scripts. It also listed weaknesses that
+it could not turn into a failing case. The ``scan_en`` path to the clock
+gates' test enable is untimed, since both modes hold ``scan_en`` constant,
+which matters only for capture at speed. Equivalence is proved with
+``scan_en`` at 0, and the gates' test enable is covered only by the
+zero-delay scan shift run. A mutant that forces the enable of an accumulator
+port or drain gate to 1 changes nothing visible, so it survives by
+construction. The accumulate loop now crosses two gated subtrees against its
+40 ps skew allowance, though setup meets.

@@ -409,7 +409,10 @@ clears the port registers (every ``tready`` and ``m_fus_tvalid``, or
 synchronized too, so a port changes only at a clock edge, and the logic is
 reset one cycle after the ports have closed. On release the logic comes out
 first and the ports a cycle later. ``test_mode`` bypasses the chains, so scan
-drives the resets from the pins.
+drives the resets from the pins. Each pin reaches the bypass through an AND
+gate with ``test_mode`` that synthesis keeps as a cell of its own, so that in
+functional mode the raw pin reaches no register but the first stage of its
+chain.
 
 What each reset alone clears:
 
@@ -475,7 +478,10 @@ accumulator, the fusion unit and the lane's load paths, each group of eight
 or more register bits that loads behind one enable is clock-gated, so that no
 hold multiplexer is built for it. Smaller groups, control state and registers
 whose enable comes late in the cycle keep their multiplexer, and so do the
-stream port registers, whose clock must arrive with the tree's mean. Synchronizers sit
+stream port registers, whose clock must arrive with the tree's mean. One
+exception stands: the fusion unit's issue column (8 bits) and issue position
+(7 bits) are gated on ``launch``, which comes late in the cycle; their gates'
+enable path meets setup at SS. Synchronizers sit
 behind ``tsr_sync``.
 
 Timing budget
@@ -538,7 +544,10 @@ need 50 ps of hold, and a separate SRAM tree, clocked apart from those
 registers, would need far more hold buffers. The registers on port paths must
 be clocked within 5% of the period of their mean arrival, from which the port
 budgets count (the constraints read the mean once the tree is built, and the
-repair after the tree works against it).
+repair after the tree works against it). The tree builder balances the
+gated branches against the free ones only coarsely, so hold repair adds
+about 20,000 buffers, and utilization rises from the frozen 62% to 71% at
+the finish.
 
 Static IR drop is held to 2% per rail, with 2.0 mW for each 256x64 and 64x256
 SRAM and 3.0 mW for each 256x128.
@@ -567,3 +576,18 @@ The long edge is south. The core starts 2.322 um from the west and east die
 edges and 1.080 um from the south and north, whole sites and rows, which keeps
 the die 2:1 to within one site. A later RTL change needs a reason from a
 report, a review or a failing test, and it keeps this outline.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - cells after
+   * - test-mode reset gates ``tsr_test_reset`` in front of the bypass
+       choice of each reset chain
+     - the sign-off crossing check found ``rst_n`` wired to 1,023 registers
+       through the mapped bypass choice, with ``test_mode`` at 0
+     - 97,877
+
