@@ -106,6 +106,6 @@ estimate_parasitics -placement
 # SLEW AND SETUP REPAIR
 # The scan enable reaches every flop, and its buffer tree is sized again
 # here against the clock tree's placement.
-repair_design
+repair_design_helper
 repair_timing_helper
 detailed_placement
