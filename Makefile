@@ -39,10 +39,10 @@ outline: $(SYNTH_NETLIST) flow/outline.tcl
 	  $(LAYOUT_SCRIPT) flow/outline.tcl > $(LAYOUT_DIR)/outline.log 2>&1 || (tail -20 $(LAYOUT_DIR)/outline.log; exit 1)
 	diff flow/outline.mk $(LAYOUT_DIR)/outline.mk || true
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/func.sdc $(OUTLINE_FILE)
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/func.sdc constraints/flow_free.sdc $(OUTLINE_FILE)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cat constraints/func.sdc constraints/flow_free.sdc > $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/write_def.tcl

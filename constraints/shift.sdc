@@ -14,6 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # resets straight from the reset pins.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The reset pins stay inactive while the chains shift, as the scan shift run
+# of the netlist holds them.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -37,7 +40,7 @@ set apb_clock [at_mean_arrival pclk]
 
 # CORE CLOCK
 # Every port has 30% of the shift period each way.
-set core_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+set core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   s_lr_tdata[*] s_lr_tvalid s_lr_tlast s_win_tdata[*] s_win_tvalid s_win_tlast s_pri_tdata[*] s_pri_tvalid s_pri_tlast m_fus_tready}]
 set_input_delay {*}$core_clock -max 3000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -47,7 +50,7 @@ set_output_delay {*}$core_clock -max 3000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # APB CLOCK
-set apb_inputs [get_ports {presetn scan_in[7] psel penable pwrite paddr[*] pwdata[*]}]
+set apb_inputs [get_ports {scan_in[7] psel penable pwrite paddr[*] pwdata[*]}]
 set_input_delay {*}$apb_clock -max 3000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set apb_outputs [get_ports {scan_out[7] prdata[*] pready pslverr}]

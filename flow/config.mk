@@ -47,7 +47,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export FUNC_SDC = $(SDC_FILE)
+# The hook reads the flow's constraints again: the functional ones, with the
+# scan enable and test mode left free (constraints/flow_free.sdc).
+export FUNC_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # Hold is repaired 10 ps past zero: the block's hold reads a few ps worse
 # inside the chip than alone.
 export HOLD_SLACK_MARGIN = 10
