@@ -50,9 +50,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # The hook reads the flow's constraints again: the functional ones, with the
 # scan enable and test mode left free (constraints/flow_free.sdc).
 export FUNC_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-# Hold is repaired 10 ps past zero: the block's hold reads a few ps worse
-# inside the chip than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 20 ps past zero. The block's hold reads a few ps worse
+# inside the chip than alone, and routing took 10 ps from an SRAM address
+# input after the repair (-2.6 ps at sign-off with a 10 ps margin).
+export HOLD_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

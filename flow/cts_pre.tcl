@@ -21,3 +21,39 @@ if {[llength $::sram_clock_pins] != 16} {
   error "expected 16 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
 
+
+# PORT BUFFERS
+# Every read input but the clocks reaches its loads through a buffer or an
+# inverter of its own.
+# Synthesis leaves none where a port meets a kept module, as rst_n does.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [$bterm getName]
+  set plain [string map {"\[" _ "\]" _} $name]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$plain]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${plain}_buffered]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  puts "cts: input $name buffered"
+}
