@@ -140,8 +140,8 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - sign-off ``slack`` (setup at SS)
    * - C3
      - Gated branches arrive apart from the free ones, and hold repair adds
-       about 20,000 buffers; utilization reaches 71% at the finish against
-       the frozen 62%.
+       about 20,000 buffers at a 10 ps margin (38,000 at the 20 ps now
+       used); utilization reaches 74% at the finish against the frozen 62%.
      - low
      - The specification and runs/clock_gating.rst record the cost. The
        layout routes with no violation.

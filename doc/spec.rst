@@ -545,9 +545,9 @@ registers, would need far more hold buffers. The registers on port paths must
 be clocked within 5% of the period of their mean arrival, from which the port
 budgets count (the constraints read the mean once the tree is built, and the
 repair after the tree works against it). The tree builder balances the
-gated branches against the free ones only coarsely, so hold repair adds
-about 20,000 buffers, and utilization rises from the frozen 62% to 71% at
-the finish.
+gated branches against the free ones only coarsely, so hold repair, run to
+20 ps past zero, adds about 38,000 buffers, and utilization rises from the
+frozen 62% to 74% at the finish.
 
 Static IR drop is held to 2% per rail, with 2.0 mW for each 256x64 and 64x256
 SRAM and 3.0 mW for each 256x128.
