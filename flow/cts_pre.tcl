@@ -27,6 +27,8 @@ if {[llength $::sram_clock_pins] != 16} {
 # inverter of its own.
 # Synthesis leaves none where a port meets a kept module, as rst_n does.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers {}
+set port_nets {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk}} {
     continue
@@ -56,4 +58,15 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
   puts "cts: input $name buffered"
+  lappend port_buffers $buffer
+  lappend port_nets $net
+}
+
+# The repair after the tree would take these buffers out again to speed up
+# the path, so they and the port nets are not touched from here on.
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
+foreach net $port_nets {
+  $net setDoNotTouch 1
 }
