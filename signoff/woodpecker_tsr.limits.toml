@@ -83,3 +83,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_px_per_cycle"       # high-res pixels retired per core cycle, sustained workload
 min = 2.95                          # 8K120
+
+[[goal]]
+figure = "die_area_um2"             # frozen outline: 62% of the RTL freeze netlist, 2:1, long edge south
+max = 54262                         # die 329.454 x 164.700 um
