@@ -3,10 +3,11 @@
 # its reports go beside the netlist.
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# SIMULATION
-# A random two-state start of the design; SEED is set by the caller.
-SIMULATION = poppy sim
-SIMULATION_RANDOM_START = --two-state=random:$(SEED) --two-state-module woodpecker_tsr
+# RANDOM START
+# One bench run with every register and memory of the design drawn at random
+# in two states from a seed: $(call random-start-sim,SEED,PLUSARGS)
+random-start-sim = poppy sim -f tb/files.f --top tsr_tb --threads 4 --build-threads 4 --seed $(1) \
+  --two-state=random:$(1) --two-state-module woodpecker_tsr $(2)
 
 # LAYOUT
 # laypnr runs the stock flow's stages and the flow's own scripts. It takes
