@@ -2,7 +2,7 @@
 PLACED_DEF = $(RESULTS)/3_place.def
 CHECK_ENV = LAYOUT_DEF=$(PLACED_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
 
-.PHONY: checks checks-selftest early model-test bench-signoff sim-fourstate ci
+.PHONY: checks checks-selftest early model-test bench-signoff sim-fourstate reset-random ci
 
 checks: $(PLACED_DEF)
 	$(CHECK_ENV) openroad -no_splash -exit checks/floorplan_check.tcl
@@ -23,6 +23,29 @@ bench-signoff:
 TEST ?= workload
 sim-fourstate:
 	$(FOURSTATE_SIM) +test=$(TEST)
+
+# The reset runs, each from several random start states of the design. The
+# seed also moves the bench's own draws, such as the phase of each reset.
+RESET_RUNS = reset_core reset_apb reset_both
+RESET_SEEDS = 1 2 3 4
+RESET_DIR = $(BUILD_DIR)/reset_random
+
+reset-random:
+	mkdir -p $(RESET_DIR)
+	status=0; \
+	for seed in $(RESET_SEEDS); do \
+	  for run in $(RESET_RUNS); do \
+	    log=$(RESET_DIR)/$$run.$$seed.log; \
+	    if $(call random-start-sim,$$seed,+test=$$run +seed=$$seed) > $$log 2>&1 \
+	        && tail -n 1 $$log | grep -q '^BENCH PASS'; then \
+	      echo "$$run from random start $$seed: pass"; \
+	    else \
+	      echo "$$run from random start $$seed: FAIL, see $$log"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 model-test:
 	cd model && python3 -m unittest discover -s .
@@ -62,8 +85,9 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	exit $$status
 
-# The landing test: bench and mutants, the model, the flow at full size
+# The landing test: bench and mutants, the reset runs from random starts,
+# the model, the flow at full size
 # through detailed routing, the constraints before routing, the own checks,
 # the checks of the routed layout, and the proof that the flow's last
 # netlist equals the RTL.
-ci: bench-signoff model-test place early checks checks-selftest route-checks equivalence
+ci: bench-signoff reset-random model-test place early checks checks-selftest route-checks equivalence
