@@ -47,8 +47,8 @@ module tsr_tb;
     clk_cycle <= clk_cycle + 1;
 
   // DUT
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic [79:0] s_lr_tdata = '0;
   logic s_lr_tvalid = 1'b0;
   logic s_lr_tready;
@@ -787,17 +787,37 @@ module tsr_tb;
       @(posedge clk);
   endtask
 
-  // Resets both domains at the start of a segment and releases the sources
-  // with the segment's first beats already offered.
-  task automatic fresh_start(input real length);
+  function automatic void hold_sources();
     source_hold = 1'b1;
     expect_traffic = 1'b0;
     closed_until_run = 1'b1;
-    #0.2;
-    pulse_resets(1'b1, 1'b1, length);
+  endfunction
+
+  function automatic void release_sources();
     restart_pointers();
     last_progress = clk_cycle;
     source_hold = 1'b0;
+  endfunction
+
+  // Resets both domains at the start of a segment and releases the sources
+  // with the segment's first beats already offered.
+  task automatic fresh_start(input real length);
+    hold_sources();
+    #0.2;
+    pulse_resets(1'b1, 1'b1, length);
+    release_sources();
+  endtask
+
+  // Powers up with each reset alone for the minimum length, the second one
+  // 30 ns after the first has ended, so that it meets its domain's start
+  // state while the other domain is out of reset and running.
+  task automatic staggered_start(input bit core_last);
+    hold_sources();
+    #0.2;
+    pulse_resets(!core_last, core_last, RESET_MIN);
+    #30.0;
+    pulse_resets(core_last, !core_last, RESET_MIN);
+    release_sources();
   endtask
 
   // FRAME FOLLOWING
@@ -1119,7 +1139,7 @@ module tsr_tb;
     scenes.push_back(scene);
     prepare_segment();
     ready_pct = 70;
-    fresh_start(30.0);
+    staggered_start(1'b1);
     check_register_file();
     program_scene(scene);
     watchdog_cycles = clk_cycle + 200000;
@@ -1199,7 +1219,7 @@ module tsr_tb;
     prepare_segment();
     gap_pct = 10;
     ready_pct = 80;
-    fresh_start(30.0);
+    staggered_start(1'b0);
     check_register_file();
     program_scene(first);
     watchdog_cycles = clk_cycle + 40000 + 1500 * segment_steps();
