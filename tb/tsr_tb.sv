@@ -24,6 +24,7 @@ module tsr_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   longint clk_cycle = 0;
+  realtime clk_rise_time = 0.0;
 
   initial begin : clock_core
     real edge_time;
@@ -33,6 +34,8 @@ module tsr_tb;
     forever begin
       edge_time = edge_time + clk_period / 2.0;
       #(edge_time - $realtime) clk = ~clk;
+      if (clk)
+        clk_rise_time = $realtime;
     end
   end
 
@@ -74,6 +77,7 @@ module tsr_tb;
   logic pready;
   logic pslverr;
   logic [7:0] scan_out;
+  logic test_mode = 1'b0;
 
   woodpecker_tsr dut (
     .clk          (clk),
@@ -105,7 +109,7 @@ module tsr_tb;
     .pready       (pready),
     .pslverr      (pslverr),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (8'h00),
     .scan_out     (scan_out)
   );
@@ -463,7 +467,8 @@ module tsr_tb;
   // RESET WINDOWS
   // Ports close at the third edge after a reset falls and open no earlier
   // than the fifth after it rises. A sample at edge e shows the state after
-  // edge e - 1.
+  // edge e - 1. With test_mode high the pins bypass the chains, so the ports
+  // must already be closed at the first edge.
   int core_fall_edges = 0;
   int core_rise_edges = 99;
   int apb_fall_edges = 0;
@@ -490,9 +495,9 @@ module tsr_tb;
       if ((s_lr_tready !== 1'b0 && s_lr_tready !== 1'b1) || (s_win_tready !== 1'b0 && s_win_tready !== 1'b1) ||
           (s_pri_tready !== 1'b0 && s_pri_tready !== 1'b1))
         fail("a tready is unknown after reset");
-      if (rst_n === 1'b0 && core_fall_edges >= 4 && !stream_ports_quiet())
-        fail($sformatf("stream ports open at edge %0d of rst_n", core_fall_edges - 1));
-      if (rst_n === 1'b1 && core_rise_edges <= 5 && !stream_ports_quiet())
+      if (rst_n === 1'b0 && core_fall_edges >= (test_mode ? 1 : 4) && !stream_ports_quiet())
+        fail($sformatf("stream ports open at edge %0d of rst_n (test_mode %b)", core_fall_edges - 1, test_mode));
+      if (!test_mode && rst_n === 1'b1 && core_rise_edges <= 5 && !stream_ports_quiet())
         fail($sformatf("stream ports open at edge %0d after rst_n rose", core_rise_edges - 1));
       if (closed_until_run && frames_allowed == 0 && !stream_ports_quiet())
         fail("stream ports opened after a core reset before CTRL.run was set");
@@ -513,9 +518,9 @@ module tsr_tb;
     if (judge_apb) begin
       if (pready !== 1'b0 && pready !== 1'b1)
         fail("pready unknown after reset");
-      if (presetn === 1'b0 && apb_fall_edges >= 4 && pready !== 1'b0)
-        fail($sformatf("pready high at pclk edge %0d of presetn", apb_fall_edges - 1));
-      if (presetn === 1'b1 && apb_rise_edges <= 5 && pready !== 1'b0)
+      if (presetn === 1'b0 && apb_fall_edges >= (test_mode ? 1 : 4) && pready !== 1'b0)
+        fail($sformatf("pready high at pclk edge %0d of presetn (test_mode %b)", apb_fall_edges - 1, test_mode));
+      if (!test_mode && presetn === 1'b1 && apb_rise_edges <= 5 && pready !== 1'b0)
         fail($sformatf("pready high at pclk edge %0d after presetn rose", apb_rise_edges - 1));
     end
   end
@@ -537,8 +542,8 @@ module tsr_tb;
   //
   // One process drives every access and checks it for exactly one wait
   // state, except an access that starts within five pclk edges of an APB
-  // reset, which may be extended. A read can also be checked against an
-  // expected value.
+  // reset in functional mode, which may be extended. A read can also be
+  // checked against an expected value.
   typedef enum int {
     ACCESS_READ,
     ACCESS_WRITE,
@@ -567,7 +572,7 @@ module tsr_tb;
       request = apb_requests.pop_front();
       waits = 0;
       @(posedge pclk);
-      relaxed = apb_rise_edges <= 5;
+      relaxed = !test_mode && apb_rise_edges <= 5;
       psel <= 1'b1;
       penable <= 1'b0;
       pwrite <= request.kind == ACCESS_WRITE;
@@ -777,6 +782,15 @@ module tsr_tb;
     fail("no input transfer was offered to reset against");
   endtask
 
+  // Moves to a time at least 50 ps from every rising edge of clk and pclk,
+  // so that a pin changed there is never sampled in the same time step.
+  task automatic wait_clear_of_edges();
+    @(posedge pclk);
+    #1.0;
+    while ($realtime - clk_rise_time < 0.05 || clk_rise_time + clk_period - $realtime < 0.05)
+      #0.05;
+  endtask
+
   task automatic wait_clk(input int cycles);
     repeat (cycles)
       @(posedge clk);
@@ -818,6 +832,33 @@ module tsr_tb;
     #30.0;
     pulse_resets(core_last, !core_last, RESET_MIN);
     release_sources();
+  endtask
+
+  // Starts the programmed frame and resets the core alone for the minimum
+  // length at a clk edge where a beat is taken, once the given number of
+  // fused beats is out. Five clk cycles into the reset the sources start
+  // again from the first beat, of a segment built afresh from next where
+  // rebuild is set.
+  task automatic reset_core_in_frame(input int fused, input bit rebuild, input scene_t next);
+    expect_traffic = 1'b1;
+    last_progress = clk_cycle;
+    set_run(1'b1, 1);
+    wait_fused(fused);
+    wait_transfer_edge();
+    fork
+      pulse_resets(1'b1, 1'b0, RESET_MIN);
+      begin
+        wait_clk(5);
+        #0.1;
+        hold_sources();
+        if (rebuild) begin
+          scenes.delete();
+          scenes.push_back(next);
+          prepare_segment();
+        end
+        release_sources();
+      end
+    join
   endtask
 
   // FRAME FOLLOWING
@@ -1143,28 +1184,9 @@ module tsr_tb;
     check_register_file();
     program_scene(scene);
     watchdog_cycles = clk_cycle + 200000;
-    expect_traffic = 1'b1;
-    last_progress = clk_cycle;
-    set_run(1'b1, 1);
-    wait_fused(300 + random_range(0, 200));
-    wait_transfer_edge();
-    fork
-      pulse_resets(1'b1, 1'b0, RESET_MIN);
-      begin
-        wait_clk(5);
-        #0.1;
-        source_hold = 1'b1;
-        expect_traffic = 1'b0;
-        closed_until_run = 1'b1;
-        scene.target_x = -6;
-        scene.target_y = 1;
-        scenes.delete();
-    scenes.push_back(scene);
-        prepare_segment();
-        restart_pointers();
-        source_hold = 1'b0;
-      end
-    join
+    scene.target_x = -6;
+    scene.target_y = 1;
+    reset_core_in_frame(300 + random_range(0, 200), 1'b1, scene);
     expect_read(GEOM, scene.geom);
     wait_core_ready(data);
     if (data !== 32'h0000_0001)
@@ -1308,6 +1330,86 @@ module tsr_tb;
       abort_and_check(offset, scene);
     end
     run_segment();
+    test_mode_resets();
+  endtask
+
+  // TEST MODE
+  // With test_mode high each reset pin acts on the logic at once. The first
+  // access after a release must take exactly one wait state, and a pin held
+  // low across a single clock edge must reset its domain.
+  task automatic test_mode_resets();
+    scene_t scene = base_scene(2, 2);
+    logic [31:0] data;
+    bit err;
+    scene.target_x = 7;
+    scene.target_y = -6;
+    scene.jitter = 1;
+    scenes.delete();
+    scenes.push_back(scene);
+    prepare_segment();
+    hold_sources();
+    wait_clear_of_edges();
+    test_mode = 1'b1;
+    pulse_resets(1'b1, 1'b1, RESET_MIN);
+    release_sources();
+    check_register_file();
+
+    // Core reset in mid-traffic
+    program_scene(scene);
+    watchdog_cycles = clk_cycle + 100000;
+    reset_core_in_frame(100 + random_range(0, 200), 1'b0, scene);
+    wait_core_ready(data);
+    if (data !== 32'h0000_0001)
+      fail($sformatf("STATUS 0x%08h after rst_n in test mode", data));
+    expect_read(CTRL, 32'h0);
+    expect_read(CENTRE, 32'h0);
+    run_segment(1'b0);
+    if (frame_centre[0][15:0] == 16'h0)
+      fail("the test-mode frame left the centre at 0, so its reset cannot be seen");
+
+    // rst_n across one clk edge
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    for (int polls = 0; ; polls++) begin
+      if (polls == 50)
+        fail($sformatf("STATUS 0x%08h after rst_n across one clk edge in test mode, expected 0x00000001",
+                       data));
+      apb_read(STATUS, data, err);
+      if (!err && data === 32'h0000_0001)
+        break;
+    end
+    expect_read(CENTRE, 32'h0);
+
+    // presetn across one pclk edge
+    apb_write(GEOM, 32'h0000_0305);
+    apb_write(MATCH, 32'h0000_0a03);
+    apb_write(FUSE, 32'h0123_0005);
+    expect_read(GEOM, 32'h0000_0305);
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    expect_read(GEOM, 32'h0000_0810);
+    expect_read(MATCH, 32'h0000_0808);
+    expect_read(FUSE, 32'h0040_0002);
+    expect_read(CTRL, 32'h0);
+
+    // presetn at the minimum length
+    apb_write(GEOM, 32'h0000_0305);
+    wait_clear_of_edges();
+    pulse_resets(1'b0, 1'b1, RESET_MIN);
+    expect_read(GEOM, 32'h0000_0810);
+    wait_core_ready(data);
+    if (data !== 32'h0000_0001)
+      fail($sformatf("STATUS 0x%08h after presetn in test mode", data));
+    @(posedge clk);
+    test_mode = 1'b0;
   endtask
 
   // Misplaced tlast on one beat of each input in frame 1, missing tlast on
