@@ -1443,7 +1443,7 @@ module tsr_tb;
     logic [31:0] data;
     bit err;
     logic [31:0] seen = 32'h0;
-    while (fus_taken < frame_fus_start[frame] + 256) begin
+    while (fus_taken < frame_fus_end[frame] - 256) begin
       apb_read(ERROR, data, err);
       if (err || (data & ~32'h7) !== 32'h0 || (data & seen) !== seen)
         fail($sformatf("ERROR read 0x%08h (pslverr %0d) while waiting for 0x%08h", data, err, bits));
@@ -1451,7 +1451,7 @@ module tsr_tb;
       if ((data & bits) === bits)
         return;
     end
-    fail($sformatf("ERROR reached only 0x%08h by the first fused tile of frame %0d, expected 0x%08h", seen,
+    fail($sformatf("ERROR reached only 0x%08h by the last fused tile of frame %0d, expected 0x%08h", seen,
                    frame + 1, bits));
   endtask
 
@@ -1467,9 +1467,14 @@ module tsr_tb;
     scenes.push_back(first);
     scenes.push_back(second);
     prepare_segment();
-    flip_tlast("lr", 0, 1, 0, 5);
-    flip_tlast("win", 0, 2, 1, 10);
-    flip_tlast("pri", 0, 4, 0, 50);
+
+    // The errors of frame 1 arrive while a status transfer is in flight: the
+    // low-res and window ones with the frame start's, the prior one (step
+    // N + 1, at the start of step N) with the centre's. Each flag must then
+    // wait in the core for the next transfer.
+    flip_tlast("lr", 0, 0, 0, 0);
+    flip_tlast("win", 0, 0, 1, 0);
+    flip_tlast("pri", 0, 7, 0, 16);
     flip_tlast("lr", 1, 0, 1, 31);
     flip_tlast("win", 1, 1, 0, 35);
     flip_tlast("pri", 1, 4, 1, 127);
