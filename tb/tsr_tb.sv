@@ -1134,7 +1134,7 @@ module tsr_tb;
   endtask
 
   task automatic test_frames();
-    scene_t first = base_scene(2, 2);
+    scene_t first = base_scene(20, 3);
     scene_t second = base_scene(3, 2);
     scene_t third = base_scene(0, 3);
     first.target_x = 6;
