@@ -13,16 +13,40 @@ OUTLINE_FILE = flow/outline.mk
 RESULTS = $(LAYOUT_DIR)/results
 REPORTS = $(LAYOUT_DIR)/reports
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
-  flow/regions.tcl flow/pdn.tcl flow/port_registers.tcl flow/stream_pins.tcl
+# STAGE INPUTS
+# The netlist and the stage databases are passed on by date. The stock flow's
+# scripts and the tool's release count as settings of every layout stage.
+SDC_HELPER = /opt/signoff/sdc.tcl
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc $(SDC_HELPER) tools/synth.tcl
+STOCK_FLOW_FILES = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk) \
+  $(PLATFORM_DIR)/config.mk
+LAYOUT_SETTINGS = flow/config.mk $(OUTLINE_FILE) constraints/func.sdc constraints/flow_free.sdc $(SDC_HELPER) \
+  $(STOCK_FLOW_FILES)
+FLOORPLAN_SCRIPTS = flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
+  flow/port_registers.tcl flow/stream_pins.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_report.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl
+
+# STAGE STAMPS
+# A stage is redone when the content of its inputs changes, not their dates,
+# so that a fresh checkout over a build folder restored from a cache redoes
+# nothing. Each stamp is named by the hash of its stage's inputs and replaces
+# the stage's older stamps when it is made. An edit that is undone before the
+# next build therefore redoes nothing either.
+STAMP_DIR = $(BUILD_DIR)/stamps
+stamp = $(STAMP_DIR)/$(1).$(shell { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-16)
+
+$(STAMP_DIR)/%:
+	mkdir -p $(@D)
+	rm -f $(STAMP_DIR)/$(basename $*).*
+	touch $@
 
 .PHONY: outline synth floorplan place cts route finish picture place-timing cts-timing clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_STAMP))
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) $@ constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -39,20 +63,20 @@ outline: $(SYNTH_NETLIST) flow/outline.tcl
 	  $(LAYOUT_SCRIPT) flow/outline.tcl > $(LAYOUT_DIR)/outline.log 2>&1 || (tail -20 $(LAYOUT_DIR)/outline.log; exit 1)
 	diff flow/outline.mk $(LAYOUT_DIR)/outline.mk || true
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/func.sdc constraints/flow_free.sdc $(OUTLINE_FILE)
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,layout,$(LAYOUT_SETTINGS),$(LAYOUT_STAMP))
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cat constraints/func.sdc constraints/flow_free.sdc > $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/write_def.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS))
 	$(LAYOUT_FLOW) do-floorplan
 	$(call write-def,$@)
 
 # PLACEMENT
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place,$(PLACE_SCRIPTS))
 	$(LAYOUT_FLOW) do-place
 	$(call write-def,$@)
 
@@ -65,7 +89,7 @@ endef
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,$(CTS_SCRIPTS))
 	$(LAYOUT_FLOW) do-cts
 	$(call write-def,$@)
 
@@ -88,7 +112,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # REPORTS
 picture: runs/placed.png
 
-runs/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
+runs/placed.png: $(RESULTS)/3_place.odb $(call stamp,picture,flow/picture.tcl)
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(<:.odb=.def) IMAGE=$(abspath $(LAYOUT_DIR)/placed.png) \
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
