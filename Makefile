@@ -41,6 +41,9 @@ $(STAMP_DIR)/%:
 	rm -f $(STAMP_DIR)/$(basename $*).*
 	touch $@
 
+# A stage that fails leaves no output that looks current.
+.DELETE_ON_ERROR:
+
 .PHONY: outline synth floorplan place cts route finish picture place-timing cts-timing clean-layout
 
 # SYNTHESIS
