@@ -3,6 +3,9 @@
 # its reports go beside the netlist.
 SYNTHESIS = gatesyn tools/synth.tcl
 
+# Synthesis is redone for a new release of gatesyn or a new command line.
+SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(SYNTHESIS)
+
 # SIMULATION
 # A random two-state start of the design; SEED is set by the caller.
 SIMULATION = poppy sim
@@ -29,6 +32,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The platform bars the scan flops and clock gates, which the design needs,
 # and allows DFFHQx4, which has no scan twin.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
+
+# Every layout stage is redone for a new release of laypnr or a new list of
+# barred cells.
+LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE)
 
 # FOUR-STATE RUN
 # One bench run in the four-state simulator: make sim-fourstate TEST=spill
