@@ -56,13 +56,14 @@ $(EQUIVALENCE_INPUTS):
 	mkdir -p $@
 
 # INPUTS
-$(EQUIVALENCE_INPUTS)/reference.v: $(RTL_FILES) tools/equivalence.mk | $(EQUIVALENCE_INPUTS)
+$(EQUIVALENCE_INPUTS)/reference.v: $(call stamp,reference,$(RTL_FILES) tools/equivalence.mk,$(shell gatesyn --version 2>&1)) \
+  | $(EQUIVALENCE_INPUTS)
 	$(SYNTHESIS_REFERENCE) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
 	  $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) \
 	  --findings $(EQUIVALENCE_INPUTS)/findings.txt -o $@ $(RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
 
-$(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_NETLIST) tools/equivalence_netlist.py | $(EQUIVALENCE_INPUTS)
+$(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_NETLIST) $(call stamp,netlist,tools/equivalence_netlist.py) | $(EQUIVALENCE_INPUTS)
 	python3 tools/equivalence_netlist.py $< $@ \
 	  $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) \
 	  $(foreach pattern,$(EQUIVALENCE_PHYSICAL_CELLS),--drop-cells '$(pattern)')
@@ -70,7 +71,8 @@ $(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_NETLIST) tools/equivalence_netlis
 # PROOF
 # The checker refuses a path through a symbolic link, and build/ is one, so
 # it runs from the real folder. A failed or open proof removes the stamp.
-$(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_INPUTS)/netlist.v tools/equivalence.mk
+$(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_INPUTS)/netlist.v \
+  $(call stamp,proof,tools/equivalence.mk,$(shell eqcheck --version 2>&1))
 	rm -rf $@ $(EQUIVALENCE_INPUTS)/stages $(EQUIVALENCE_DIR)/report.json
 	$(file > $(EQUIVALENCE_DIR)/job.yaml,$(EQUIVALENCE_JOB))
 	if [ -f $(SYNTH_DIR)/stages/hints.lec ]; then \
