@@ -1,11 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
-  read_lef $lef
-}
-foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] .. flow read_layout.tcl]
+read_block_lefs $platform
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
