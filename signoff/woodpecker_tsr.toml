@@ -72,3 +72,8 @@ scheme = "qualified"
 from = ["u_cdc.status_hold"]
 to = ["u_cdc.status_taken"]
 reason = "the status holding register is stable while the request is high, and pclk takes it only on the synchronized request"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "doc/woodpecker_tsr.pins"
+built = "build/views/woodpecker_tsr.pins"
