@@ -1,0 +1,12 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+source [file join [file dirname [info script]] read_layout.tcl]
+
+# The SDC has no drivers: the model writer would count the clock port's
+# driver into every arc, and the chip's own drivers act through the model's
+# tables.
+read_routed_block $platform $corner $::env(LAYOUT_DEF) $::env(SPEF) $::env(SDC)
+
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name woodpecker_tsr_[string tolower $corner] -cell_name woodpecker_tsr $::env(MODEL)
