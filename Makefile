@@ -115,5 +115,6 @@ clean-layout:
 include checks/checks.mk
 include checks/netlist.mk
 include checks/route.mk
+include flow/views.mk
 include tools/netlist_sim.mk
 include tools/equivalence.mk

@@ -49,13 +49,15 @@ final-checks: $(RESULTS)/6_final.gds
 	done
 
 # SIGN-OFF RUN
-# Rebuilds to the GDS, runs the sign-off command, then the own scripts on
-# the final netlist and layout. Every step runs, and the target fails at the
-# end if any of them failed.
+# Rebuilds to the GDS, builds the hand-off views, whose committed pin order
+# the sign-off command compares, runs the sign-off command, then the own
+# scripts on the final netlist and layout. Every step runs, and the target
+# fails at the end if any of them failed.
 .PHONY: signoff
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/woodpecker_tsr.toml -j 4 || status=1; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
