@@ -1,0 +1,367 @@
+woodpecker_tsr integration notes
+================================
+
+``woodpecker_tsr`` is one flat ASAP7 macro of 329.454 x 164.700 um with 16
+SRAMs inside, clocked by ``clk`` at 1.35 GHz and ``pclk`` at 200 MHz. The
+chip has one instance. Its streams enter and leave on the south edge, along
+the memory fabric, and APB, clocks, resets and scan on the west edge. Signal
+routing and the block's power grid end on M7, so the chip's grid runs over
+the block on M8 and M9.
+
+``make views`` builds the hand-off views from the routed layout into
+``build/views/`` and reads each one back. ``make signoff`` builds them
+before the sign-off run. The views are not committed, except the pin-order
+file. Figures below come from two runs, named in every table:
+
+- **freeze**: the recorded sign-off run of the frozen RTL
+  (runs/freeze_signoff.rst, runs/signoff.csv).
+- **views**: ``make views`` on the current routed layout, which is being
+  closed again. Its figures will be refreshed with the next sign-off run.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/views/``
+     - made from, and read back by
+   * - GDS
+     - ``woodpecker_tsr.gds``
+     - the flow's GDS. Each SRAM is an empty cell named exactly as its LEF
+       macro, at the place and orientation of the routed DEF
+       (``checks/gds_cells.py``).
+   * - LEF abstract
+     - ``woodpecker_tsr.lef``
+     - the routed DEF (``flow/abstract.tcl``). Read into a fresh database with
+       the kit's technology LEF and compared pin by pin with the routed DEF
+       (``checks/lef_readback.tcl``).
+   * - Liberty
+     - ``woodpecker_tsr_ss.lib`` (0.63 V, 100 C), ``woodpecker_tsr_ff.lib``
+       (0.77 V, 0 C)
+     - the routed netlist with its parasitics, one session a corner, in the
+       functional mode (``flow/timing_model.tcl``). Timed in a chip stand-in
+       and compared with flat timing of the block (``checks/liberty_readback.tcl``).
+   * - netlist
+     - ``woodpecker_tsr.v``
+     - the final netlist with the scan chains stitched, without fill, tap or
+       decap cells
+   * - parasitics
+     - ``woodpecker_tsr.spef``
+     - the flow's extraction of the routed layout. The kit has one set of
+       extraction rules, so the same SPEF serves SS and FF.
+   * - constraints
+     - ``sdc/woodpecker_tsr_func.sdc``, ``sdc/woodpecker_tsr_shift.sdc``
+     - the block's own constraints of each mode, as signed off
+   * - pin order
+     - ``woodpecker_tsr.pins``, committed as ``doc/woodpecker_tsr.pins``
+     - the routed DEF (``flow/pin_order.tcl``), which fails where the south
+       pins differ from the order of the interface note
+   * - placement box
+     - ``box_report.txt``
+     - the placed database (``checks/box_report.tcl``)
+
+``make views`` took about 5 minutes on 4 threads, most of it in the flat
+timing of the block at the two corners.
+
+Outline and pins
+----------------
+
+The die is 329.454 x 164.700 um with its long edge south, and the macro is
+placed unrotated (R0). The core starts 2.322 um inside the west and east
+edges and 1.080 um inside the south and north edges. The abstract gives no
+symmetry, because a mirror would reverse the order of the stream pins.
+
+Every signal pin is a 0.024 x 0.084 um shape at the die edge. The full list,
+with layer and centre of each pin, is ``doc/woodpecker_tsr.pins``. The south
+pins follow the order of the interface note, west to east, each bus in
+ascending bit order, 0.144 um apart (3 M5 tracks). The west pins run south to
+north, each bus in ascending bit order, 0.192 um apart (4 M4 tracks).
+
+.. list-table:: Pin spans (views)
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - from
+     - to
+   * - ``s_lr_tdata[0]`` to ``s_lr_tlast``
+     - south, M5
+     - x = 125.916 um
+     - x = 137.724 um
+   * - ``s_win_tdata[0]`` to ``s_win_tlast``
+     - south, M5
+     - x = 137.868 um
+     - x = 161.196 um
+   * - ``s_pri_tdata[0]`` to ``s_pri_tlast``
+     - south, M5
+     - x = 161.340 um
+     - x = 182.364 um
+   * - ``m_fus_tdata[0]`` to ``m_fus_tlast``
+     - south, M5
+     - x = 182.508 um
+     - x = 203.532 um
+   * - ``pclk`` to ``pslverr`` (APB)
+     - west, M4
+     - y = 23.148 um
+     - y = 38.892 um
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west, M4
+     - y = 39.084 um
+     - y = 42.732 um
+
+Power
+-----
+
+The supply pins are the block's M7 straps, 30 for ``VDD`` and 30 for
+``VSS``, each 0.544 um wide at a pitch of 10.8 um, running the height of the
+core (y = 1.071 to 163.629 um for ``VDD``, to 163.737 um for ``VSS``). Each
+``VSS`` strap lies 1.024 um west of its ``VDD`` strap, the left edges of
+the first pair at x = 3.050 and 4.074 um. Below them the grid has straps on M6 and M5 and rails
+on M1 and M2, and the SRAMs' M4 supply bars join the M5 straps.
+
+The chip's M8 straps cross the M7 pins at right angles and connect to every
+one of them by V7 vias. The block's drop was computed with every M7 pin held
+at the supply along its whole length, so the chip should reach every strap,
+and its own drop down to the M7 pins adds to the block's. Static IR drop is
+limited to 2% per rail at the block. In a hierarchy the drops of the levels
+add, so the block takes its own share, given below, from the chip's limit.
+
+.. list-table:: Power and IR drop (freeze)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload at 1.35 GHz
+     - 156.8 mW, 2.5 mW of it leakage at TT
+   * - static IR drop inside the block, fed at its M7 pins
+     - 1.15% per rail, of the 2% limit
+
+Clocks
+------
+
+Both clocks have their own buffered tree inside the block, and every SRAM
+hangs on a buffer of the register tree next to it. The port budgets of the
+specification count from the mean clock arrival of the block's registers, so
+at the chip the fabric's port registers must be clocked that much after the
+block's clock pin. The reference arrival is that of the register nearest the
+mean, late for setup and early for hold. It includes the 5% derates and the
+BUFx4 driver that the constraints assume at the clock port.
+
+.. list-table:: Clock insertion from the clock pin, in ps (views)
+   :header-rows: 1
+
+   * - clock, corner
+     - registers: least to most, mean (late)
+     - port registers: mean, worst offset (5% window)
+     - reference arrival, early to late
+     - Liberty clock-tree path, least to most
+   * - ``clk``, SS
+     - 280.4 to 367.0, 304.9
+     - 309.0, -16.8 (37.0)
+     - 259.0 to 306.0
+     - 227.8 to 327.6
+   * - ``clk``, FF
+     - 165.6 to 230.8, 185.4
+     - 188.3, -14.6 (37.0)
+     - 160.1 to 184.2
+     - 140.0 to 211.4
+   * - ``pclk``, SS
+     - 168.9 to 172.2, 170.8
+     - 171.0, -1.9 (250.0)
+     - 146.9 to 170.8
+     - 143.9 to 152.8
+   * - ``pclk``, FF
+     - 111.3 to 113.9, 112.5
+     - 112.6, -1.3 (250.0)
+     - 97.4 to 112.5
+     - 96.5 to 103.0
+
+The register columns come from ``checks/clock_report.tcl`` with the block's
+constraints, and the Liberty column from the clock-tree paths of the views,
+which are written without a port driver. The freeze run measured a mean latency of 287 ps at SS, 82.5 ps
+of skew, and the port registers within 17.1 ps of their mean (37.0 ps
+allowed).
+
+Timing at the chip
+------------------
+
+The Liberty views describe the functional mode, with ``scan_en`` and
+``test_mode`` at 0. Every port but these two and the unread inputs
+(``paddr[1:0]``, ``pwdata[31:26]``) carries an arc: setup and hold against
+its clock for inputs, clock to output for outputs, and the pins'
+capacitance. The chip times the block with it as follows:
+
+- Hold ``scan_en`` and ``test_mode`` at 0 at the instance, by case analysis.
+- Derate the block's cell like every other cell (5%). The setup and hold arcs
+  already hold the block's own derates and the clock-to-output arcs do not.
+- Count the port budgets from the reference arrival of the table above. The
+  block's constraints, read at the chip, count them from the model's clock
+  pin, its only register, so an input's launch and an output's capture must
+  be moved that much later.
+- Bound the paths to ``rst_n`` and ``presetn`` as the block does, by one
+  period of their own clock without clock latency and with no hold check.
+  Inside the block ``rst_n`` takes 81.6 ps of its 740.7 ps at SS. The
+  model's arcs for the reset pins count from the clock pin and are too
+  optimistic by the clock latency.
+- Read the parasitics ahead of the constraints in a session that re-times the
+  block flat, because the reference register is chosen when the constraints
+  are read.
+
+The read-back times the Liberty in a top of its own (``tests/cases/views_top.v``)
+under the block's functional constraints, with the budgets moved to the
+reference arrival, and compares each class of port paths with flat timing of
+the routed block and its parasitics at the same corner. It fails where the
+two differ by more than 3 ps or a slack is negative.
+
+.. list-table:: Worst slack in ps, Liberty against flat timing (views)
+   :header-rows: 1
+
+   * - paths
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - stream inputs
+     - 5.82 / 5.23
+     - 65.27 / 65.56
+     - 165.05 / 164.45
+     - 26.97 / 27.03
+   * - prior-plane inputs
+     - 41.91 / 53.31
+     - 86.08 / 98.45
+     - 212.49 / 218.40
+     - 35.51 / 42.90
+   * - stream outputs
+     - 66.43 / 68.01
+     - 121.62 / 120.61
+     - 182.16 / 184.09
+     - 63.40 / 62.07
+   * - APB inputs
+     - 1680.44 / 1690.64
+     - 83.18 / 80.38
+     - 1981.23 / 1987.23
+     - 46.89 / 43.94
+   * - APB outputs
+     - 2014.43 / 2014.23
+     - 152.07 / 152.05
+     - 2160.52 / 2160.59
+     - 91.63 / 91.61
+   * - scan outputs
+     - 180.91 / 182.64
+     - 91.17 / 90.20
+     - 249.21 / 251.10
+     - 41.56 / 40.37
+
+The prior-plane and APB inputs read up to 12.4 ps worse in the Liberty. The
+model writer times an AO32x1 of the prior-plane port path and an OA332x1 of
+the APB read mux about 10 ps apart from the sign-off timer on the same
+parasitics. This stands open in ``signoff/pending``. The error is on the safe
+side, and the read-back fails on any Liberty figure better than flat timing
+by more than 3 ps.
+
+Scan shift is not in the Liberty, so the chip times it flat: the block's
+netlist and SPEF read under the instance (``read_spef -path``), with the
+block's shift constraints, in which ``scan_en``, ``test_mode``, ``rst_n`` and
+``presetn`` are held at 1 and every port has 30% of the 10 ns period each
+way. The freeze run met shift setup by 6.19 ns and hold by 7.8 ps at FF.
+
+.. list-table:: Block timing (freeze)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, functional
+     - +9.0 ps
+   * - hold at FF, functional and shift
+     - +7.8 ps
+   * - setup at SS, shift at 100 MHz
+     - +6.19 ns
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and asynchronous. Each runs through
+a four-stage chain in its own clock domain, which also synchronizes its
+assertion. Each must stay asserted for at least 20 ns with both clocks
+running (4 ``pclk`` cycles, 27 ``clk`` cycles). Either can be asserted or
+released alone, in either order, and both together; what each clears and
+when the ports close and open again are given in the interface note, section
+Resets. In scan shift ``test_mode`` bypasses the chains, and both reset pins
+are held inactive.
+
+Scan
+----
+
+Full scan uses 8 chains of SDFH flip-flops, stitched by location, with
+``scan_in[i]`` and ``scan_out[i]`` on the west edge. Shift runs at 100 MHz with ``scan_en`` and
+``test_mode`` at 1 and both resets inactive. ``scan_en`` is also the test
+enable of every clock gate.
+
+.. list-table:: Scan chains (views)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+   * - 0 and 3
+     - ``clk``
+     - 3,873
+   * - 1, 2, 4, 5 and 6
+     - ``clk``
+     - 3,874
+   * - 7
+     - ``pclk``
+     - 226
+
+A full load takes 3,874 shift cycles, 38.7 us at 100 MHz.
+
+Keep-outs and halos
+-------------------
+
+The abstract blocks M1 to M7 over the whole die, except a cut-out of one
+spacing around each pin on its own layer, so the chip can reach every signal
+pin from outside the outline and drop V7 vias onto every supply pin. M8 and
+M9 carry no shape of the block. Inside the block each SRAM has a 2 um halo
+free of cells and of the core grid. The chip needs no keep-out of its own
+beyond the outline, but the 540 south pins take 77.6 um of the edge at
+0.144 um, so the fabric's port wires arrive on M5 at that pitch.
+
+Physical verification
+---------------------
+
+The kit's SRAM models have no layout. In the GDS each SRAM is an empty cell
+with exactly its LEF name: 4 of ``fakeram_256x128``, 4 of ``fakeram7_64x256``
+and 8 of ``fakeram_256x64``. The block's DRC therefore sees nothing inside
+them, and its LVS takes them as black boxes with the pins of their LEF. The
+freeze run had no DRC violation beyond the classes that stock blocks show
+and a clean LVS on that basis. The chip must merge the SRAM layouts into
+these cells and run DRC and LVS again over them.
+
+Estimates
+---------
+
+The SRAMs have one timing view, typical, used at every corner with a 10%
+derate. Every slack of the block through an SRAM is therefore an estimate,
+the freeze setup and hold figures included. No port arc of the Liberty
+passes an SRAM, since every port is registered next to its pin, so the
+Liberty's arcs rest on the cells' own corner views. The power and the IR drop
+take the specification's SRAM power (2.0 mW for each 256x64 and 64x256,
+3.0 mW for each 256x128), so they are estimates too.
+
+Known limits
+------------
+
+- The Liberty is functional only; shift is timed flat.
+- The prior-plane and APB inputs read up to 12.4 ps pessimistic in the
+  Liberty (``signoff/pending``).
+- The model's arcs for ``rst_n`` and ``presetn`` count clock latency, which
+  the block's own bound for these pins leaves out.
+- The model writer leaves out the exceptions that name their end by clock,
+  the bounds between ``clk`` and ``pclk``, which cover only paths between
+  the block's own registers.
+- The SPEF is the flow's extraction, one set of rules for both corners.
+  Sign-off extracts afresh.
+- The figures of the views run come from a layout that is being closed
+  again, and will change with it.
