@@ -50,14 +50,21 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # The hook reads the flow's constraints again: the functional ones, with the
 # scan enable and test mode left free (constraints/flow_free.sdc).
 export FUNC_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-# Hold is repaired 20 ps past zero. The block's hold reads a few ps worse
-# inside the chip than alone, and routing took 10 ps from an SRAM address
-# input after the repair (-2.6 ps at sign-off with a 10 ps margin).
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired 10 ps past zero before routing, and 7 ps past zero on the
+# extracted wires once routed; the SRAM inputs get 6 ps more before routing
+# (constraints/flow_free.sdc). The figures come from the frozen layout's
+# correlation with the sign-off's extraction, derived in the specification's
+# timing budget.
+export HOLD_SLACK_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 7
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_cells.tcl
+# Once setup is repaired on the global routes, cells on paths with slack to
+# spare are sized down and moved to higher Vt, for area and leakage.
+export RECOVER_POWER = 100
 
 # FINISH
 # The kit's SRAM models have no layout, so their cells stay empty in the GDS.

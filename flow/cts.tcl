@@ -76,21 +76,29 @@ proc hang_on_tree {pins x y} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM's buffer stands just outside the macro's edge nearest its pin.
+# Each SRAM's buffer stands in the channel beside the macro's pin edge, at
+# the top of the logic band, where the tree's nets run. It drives the wire up
+# the channel to the clock pin near the macro's top.
+set band_top [[$block getCoreArea] yMax]
+foreach entry $::sram_clock_pins {
+  set band_top [expr {min($band_top, [[[$block findInst [lindex $entry 0]] getBBox] yMin])}]
+}
+set sram_buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry name old_net
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set macro [$inst getBBox]
   if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
     set buffer_x [expr {[$macro xMin] - 3 * $units}]
   } else {
     set buffer_x [expr {[$macro xMax] + 3 * $units}]
   }
-  puts "cts: $name clocked by [hang_on_tree [list $pin] $buffer_x $pin_y]"
+  set buffer_y [expr {$band_top - 2 * $units}]
+  puts "cts: $name clocked by [hang_on_tree [list $pin] $buffer_x $buffer_y]"
+  lappend sram_buffers [list $name [$block findInst branch_clkbuf_[expr {$branch_count - 1}]]]
 }
 global_connect
 detailed_placement
@@ -102,6 +110,78 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
+
+# SRAM CLOCKS BY ARRIVAL
+# Each SRAM's clock buffer is fed from the tree net, within reach of the
+# buffer, at which the SRAM's clock pin lands nearest the mean arrival of the
+# registers that launch into its inputs. Hold at the SRAM inputs then has no
+# skew to make up for, and the read paths keep the same share of the period.
+set reach [expr {40 * $units}]
+set sram_targets {}
+proc pin_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq ""} {
+    error "no clock arrival at $name"
+  }
+  return $arrival
+}
+foreach entry $sram_buffers {
+  lassign $entry name buffer
+  set through [expr {[pin_arrival $name/clk] - [pin_arrival [$buffer getName]/A]}]
+  set inputs {}
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  set launch {}
+  foreach cell [get_cells -quiet -of_objects [get_fanin -to $inputs -startpoints_only -flat]] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne "" && [get_property $clock_pin is_register_clock]} {
+      lappend launch [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {![llength $launch]} {
+    error "$name: no registers launch into its inputs"
+  }
+  set target [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set best ""
+  set best_error 1e12
+  foreach tree_buffer [dict keys $tree_level] {
+    set inst [$block findInst $tree_buffer]
+    lassign [$inst getLocation] x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+      continue
+    }
+    set error [expr {abs([pin_arrival $tree_buffer/Y] + $through - $target)}]
+    if {$error < $best_error} {
+      set best $inst
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "$name: no tree net within reach of its clock buffer"
+  }
+  set before [pin_arrival $name/clk]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  lappend sram_targets $name $target
+  puts [format "cts: %s fed from %s, launch mean %.1f ps, clock pin %.1f ps before" $name [$best getName] $target $before]
+}
+estimate_parasitics -placement
+foreach {name target} $sram_targets {
+  puts [format "cts: %s clock pin at %.1f ps, %.1f ps from its launch mean" $name [pin_arrival $name/clk] \
+    [expr {[pin_arrival $name/clk] - $target}]]
+}
+
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
+# HOLD CELLS
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 # SLEW AND SETUP REPAIR
 # The scan enable reaches every flop, and its buffer tree is sized again

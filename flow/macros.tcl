@@ -8,8 +8,11 @@
 # of its edge, and wires to them broke M4 spacing to the upper one's supply
 # bar when the two abutted.
 set stack_gap 1.0
+
+# The current SRAMs' 256-bit buses leave their pin edge into the channel
+# beside them. At 18 um its mouth overflowed in global routing.
 set columns {
-  {u_cur0 u_cur1} 18.0
+  {u_cur0 u_cur1} 26.0
   {u_win0}        8.0
   {u_win1}        8.0
   {u_pval0 u_pval1} 8.0

@@ -1,8 +1,9 @@
 # SOUTH AND WEST PINS
-# The stream pins sit three M5 tracks apart, centred on the die, so that all
-# 540 of them take about 78 um of the central 100 um. The west pins sit four
-# M4 tracks apart, centred at a fifth of the die height, inside the logic band
-# below the SRAM row.
+# The stream pins sit five M5 tracks apart, centred on the die, so that all
+# 540 of them take about 130 um. At three tracks (78 um) their registers and
+# the wires fanning out of them overflowed the rows at the centre in global
+# routing. The west pins sit four M4 tracks apart, centred at a fifth of the
+# die height, inside the logic band below the SRAM row.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,7 +27,7 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 set placed 0
-foreach {edge pitch_tracks} {south 3 west 4} {
+foreach {edge pitch_tracks} {south 5 west 4} {
   set pins [dict get $edges $edge]
   set layer [[ord::get_db_tech] findLayer [lindex $pins 0 0]]
   set pitch [expr {$pitch_tracks * double([$layer getPitch]) / $dbu}]

@@ -1,13 +1,20 @@
 # ACCUMULATE REGIONS
 # Each lane's accumulator, scatter and fusion units share one region in the
-# logic band below that lane's prior SRAMs, against the centre line and the
+# logic band below that lane's prior SRAMs, beside the centre line and the
 # stream interface. The region is as tall as the band and as wide as the
-# units need at 60% density, and never over 110 um either way.
+# units need at 48% density, and never over 110 um either way. At 60% the
+# cells piled up against the region's edges and global routing overflowed
+# along them. The two regions stand 24 um apart: the stream unit and the
+# buses from its port registers to both lanes pass between them, and an 8 um
+# channel there overflowed too. The regions start 8 um above the core's
+# bottom edge: the stream port registers fill the lowest rows, and where the
+# regions reached down to them, global routing overflowed at the regions'
+# inner corners.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set gap [expr {round(4.0 * $dbu)}]
+set gap [expr {round(12.0 * $dbu)}]
 set limit [expr {round(110.0 * $dbu)}]
 
 set band_top [$core yMax]
@@ -17,7 +24,8 @@ foreach inst [$block getInsts] {
   }
 }
 set band_top [expr {$band_top - round(2.0 * $dbu)}]
-set height [expr {min($band_top - [$core yMin], $limit)}]
+set bottom [expr {[$core yMin] + round(8.0 * $dbu)}]
+set height [expr {min($band_top - $bottom, $limit)}]
 
 foreach lane {0 1} {
   set members {}
@@ -30,8 +38,10 @@ foreach lane {0 1} {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
-  if {![llength $members]} continue
-  set width [expr {min(round($area / 0.60 / $height), $limit)}]
+  if {![llength $members]} {
+    error "lane $lane has no accumulator, scatter or fusion cells"
+  }
+  set width [expr {min(round($area / 0.48 / $height), $limit)}]
   if {$lane == 0} {
     set right [expr {$centre - $gap}]
     set left [expr {$right - $width}]
@@ -41,7 +51,7 @@ foreach lane {0 1} {
   }
   set region [odb::dbRegion_create $block accumulate_lane$lane]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left [$core yMin] $right [expr {[$core yMin] + $height}]
+  odb::dbBox_create $region $left $bottom $right [expr {$bottom + $height}]
   set group [odb::dbGroup_create $region accumulate_lane$lane]
   foreach inst $members { $group addInst $inst }
   puts [format "region accumulate_lane%d: %d cells, %.1f x %.1f um, %.0f%% full" $lane [llength $members] \

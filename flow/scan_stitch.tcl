@@ -2,7 +2,10 @@
 # Chains 0 to 6 take the clk flops and chain 7 the pclk flops. The clk flops
 # are cut by height into seven strips of equal count; each chain runs east
 # along the lower half of its strip and back west along the upper half, so
-# that it starts and ends near its scan pins on the west edge.
+# that it starts and ends near its scan pins on the west edge. Along the way,
+# the flops of one clock gate follow each other within each 20 um column, so
+# that few links cross from one gate's branch to another's. Once the tree is
+# built, each chain is put in order of clock arrival (scan_reorder.tcl).
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -87,19 +90,45 @@ dict for {inst root} $domain {
   }
 }
 
+proc clock_gate {net} {
+  # The clock gate in front of a clock net, or free for the tree alone.
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return free }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return free }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return free }
+  }
+  return free
+}
+
+proc by_columns {flops direction} {
+  # Columns in the given direction, the flops of one gate together in each.
+  # lsort is stable, so each sort keeps the order of the one before.
+  set column_width [expr {20 * $::scan_units}]
+  set flops [lsort -integer $direction -index 1 $flops]
+  set flops [lsort -index 3 $flops]
+  set keyed [lmap flop $flops {list [expr {[lindex $flop 1] / $column_width}] $flop}]
+  return [lmap entry [lsort -integer $direction -index 0 $keyed] {lindex $entry 1}]
+}
+
 proc serpentine {flops} {
   # Lower half eastward, upper half westward.
   set by_height [lsort -integer -index 2 $flops]
   set half [expr {[llength $by_height] / 2}]
-  set lower [lsort -integer -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $by_height $half end]]
+  set lower [by_columns [lrange $by_height 0 [expr {$half - 1}]] -increasing]
+  set upper [by_columns [lrange $by_height $half end] -decreasing]
   return [lmap flop [concat $lower $upper] {lindex $flop 0}]
 }
 
+set ::scan_units [$block getDbUnitsPerMicron]
 set flops [dict create clk {} pclk {}]
 dict for {inst root} $domain {
   lassign [$inst getLocation] x y
-  dict lappend flops $root [list $inst $x $y]
+  dict lappend flops $root [list $inst $x $y [clock_gate [[$inst findITerm CLK] getNet]]]
 }
 
 set chains {}
@@ -113,6 +142,7 @@ for {set strip 0} {$strip < $strips} {incr strip} {
 lappend chains [serpentine [dict get $flops pclk]]
 
 # STITCHING
+source [file join [file dirname [info script]] scan_link.tcl]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-5s %6s  %s" chain clock flops "first ... last"]
@@ -129,15 +159,7 @@ foreach chain $chains {
   }
 
   [[lindex $chain 0] findITerm SI] connect [port_net $block "scan_in\[$index\]"]
-  for {set position 1} {$position < [llength $chain]} {incr position} {
-    set previous [lindex $chain [expr {$position - 1}]]
-    set output [[$previous findITerm QN] getNet]
-    if {$output eq "NULL"} {
-      set output [odb::dbNet_create $block "scan_link_${index}_$position"]
-      [$previous findITerm QN] connect $output
-    }
-    [[lindex $chain $position] findITerm SI] connect $output
-  }
+  link_scan_chain $block $chain $index scan_link
 
   # The RTL ties scan_out low. The tie cell gives way to the last flop of the
   # chain, through the port's buffer or through a new one.
