@@ -28,15 +28,21 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl)
 
 # The platform bars the scan flops and clock gates, which the design needs,
 # and allows DFFHQx4, which has no scan twin.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
 
-# Every layout stage is redone for a new release of laypnr or a new list of
-# barred cells.
-LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE)
+# The tree builder spends skew on setup unless it is bounded. 50 ps keeps
+# every sink within 40 ps of the mean arrival with room for routing.
+LAYOUT_CTS_ARGS = -max_skew 50
+
+# Every layout stage is redone for a new release of laypnr, a new list of
+# barred cells or new tree settings.
+LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE) $(LAYOUT_CTS_ARGS)
 
 # FOUR-STATE RUN
 # One bench run in the four-state simulator: make sim-fourstate TEST=spill
