@@ -26,7 +26,7 @@ FLOORPLAN_SCRIPTS = flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.t
   flow/port_registers.tcl flow/stream_pins.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl
-ROUTE_SCRIPTS = flow/hold_cells.tcl tools/route_repair.tcl
+ROUTE_SCRIPTS = flow/hold_cells.tcl flow/grt_post.tcl tools/route_repair.tcl
 
 # STAGE STAMPS
 # A stage is redone when the content of its inputs changes, not their dates,

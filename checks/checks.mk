@@ -81,7 +81,7 @@ final-checks: $(RESULTS)/6_final.gds
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/woodpecker_tsr.toml -j 4 || status=1; \
+	signoff run signoff/woodpecker_tsr.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \

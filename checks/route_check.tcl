@@ -255,6 +255,9 @@ if {![file readable $::env(LAYOUT_SPEF)]} {
 } elseif {[catch {read_spef $::env(LAYOUT_SPEF)} spef_error]} {
   fail "read_spef stopped: $spef_error"
 } elseif {[catch {
+    # The SDC is read again, so that the port budgets count from the mean
+    # clock arrival over the routed wires, not over none.
+    read_sdc $::env(SDC)
     set setup_wns [sta::worst_slack -corner ss -max]
     set setup_tns [sta::total_negative_slack -corner ss -max]
     set hold_wns [sta::worst_slack -corner ff -min]

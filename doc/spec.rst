@@ -471,8 +471,13 @@ Modes
      - ``scan_en`` = 1, ``test_mode`` = 1
 
 Full scan uses 8 chains of SDFH flip-flops, 0 to 6 on ``clk`` and 7 on
-``pclk``, stitched by location after the first global placement. The reset
-chains stay outside them. Clock gates are ICG cells behind ``tsr_clock_gate``,
+``pclk``. The ``clk`` flops are cut by height into seven strips of equal count
+after the first global placement, and each chain runs east and back west
+through its strip. Once the clock tree is built, each chain is put in the
+order of a walk down the tree (see Clock tree). The two clocks are
+asynchronous in shift, so the 226 ``pclk`` flops keep a chain of their own and
+no chain crosses between the clocks. The seven ``clk`` chains hold 3,873 or
+3,874 flops each. The reset chains stay outside them. Clock gates are ICG cells behind ``tsr_clock_gate``,
 with the test enable on ``scan_en``. In the matcher, the scatter, the
 accumulator, the fusion unit and the lane's load paths, each group of eight
 or more register bits that loads behind one enable is clock-gated, so that no
@@ -512,42 +517,104 @@ lane get a second register stage at the lane. OCV is 5%, setup uncertainty
 Port drivers are BUFx4_ASAP7_75t_L, loads 4 fF on stream outputs and 10 fF on
 APB and scan outputs. In ``shift`` every port has 30% of the period each way.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times: after the tree and after global routing on the
+flow's estimated wires, and after detailed routing on the flow's own
+extraction. The margins come from the frozen layout (run record of the
+closure), timed at FF at every endpoint within 40 ps of its hold limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - difference at FF
+     - scan inputs
+     - register data
+     - SRAM inputs
+   * - estimate from global routes less sign-off extraction, 90th percentile
+     - 2.4 ps
+     - 3.2 ps
+     - 8.6 ps
+   * - same, largest
+     - 24.7 ps
+     - 23.6 ps
+     - 23.0 ps
+   * - flow's extraction less sign-off extraction, largest
+     - 5.6 ps
+     - 5.4 ps
+     - 6.3 ps
+
+The repair on extracted wires must cover the largest gap between the flow's
+extraction and the sign-off's, so it aims 7 ps past zero. The repairs before
+routing aim that far plus the 90th percentile of the estimate's error, 10 ps
+at registers and 16 ps at SRAM inputs (the flow's constraints give the SRAM
+clock pins 6 ps more hold uncertainty, which the repair on extracted wires
+keeps, so SRAM inputs end at 13 ps there). The rest of the estimate's error, up
+to 25 ps at a few hundred endpoints in the accumulator, is left to the repair
+on extracted wires, which sees it. A margin that covered the largest error
+before routing would pad some 30,000 endpoints that extraction finds safe.
+
 Floorplan
 ---------
 
 The die is a 2:1 rectangle with the long edge south. Lane 0 takes the west
 half and lane 1 mirrors it in the east half. Each lane has one row of macro
 columns along the north edge, from the outer edge inward: the two current
-SRAMs stacked (33.25 x 93.6 um) with an 18 um channel, then four columns of
-16.72 x 84 um (``u_win0``, ``u_win1``, ``u_pval0`` over ``u_pval1``,
-``u_pwgt0`` over ``u_pwgt1``), each followed by an 8 um channel, 150.1 um of
-the lane's half. Every macro's pin edge faces the die's vertical centre line:
-MY in lane 0, R0 in lane 1. Logic takes the south band below the macros and
-the channels. The matcher sits below the window SRAMs, and the accumulator,
-scatter and fusion below the prior SRAMs, next to the stream interface at the
-centre, each lane's three within a 110 x 110 um box. Stream pins take the
-central 100 um of the south edge on M5. Long buses from the port registers run
-on M6 and M7 over the accumulator region. The power grid has M1 and M2 rails
-and straps on M5, M6 and M7; the supply pins are the M7 straps, and M8 and M9
-are left to the chip's grid. The outline was fixed at the RTL freeze from 62%
-utilization (see RTL freeze below).
+SRAMs stacked (33.25 x 94.6 um with their 1 um gap) with a 26 um channel,
+then four columns 16.72 um wide (``u_win0`` and ``u_win1`` 84 um tall,
+``u_pval0`` over ``u_pval1`` and ``u_pwgt0`` over ``u_pwgt1`` 85 um), each
+followed by an 8 um channel,
+158.1 um of the lane's half. Every macro's pin edge faces the die's vertical
+centre line: MY in lane 0, R0 in lane 1. Logic takes the south band below
+the macros and the channels. The matcher sits below the window SRAMs, and
+the accumulator, scatter and fusion below the prior SRAMs, next to the
+stream interface at the centre. Each lane's three share a region 110 um wide
+and 57.9 um tall, 53% full, which keeps them within the 110 x 110 um box.
+The two regions stand 24 um apart, so that the stream unit and the buses from
+its port registers to both lanes have a channel between them, and they start
+8 um above the core's bottom edge, above the rows of port registers. Stream
+pins sit five M5 tracks apart and take the central 130 um of the south edge.
+Long buses from the port registers run on M6 and M7 over the accumulator
+region. The power grid has M1 and M2 rails and straps on M5, M6 and M7; the
+supply pins are the M7 straps, and M8 and M9 are left to the chip's grid.
+The outline was fixed at the RTL freeze from 62% utilization (see RTL freeze
+below).
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` and ``pclk`` each get a buffered tree from the flow's tree builder,
-over every register and clock gate. The SRAM clock pins are taken off ``clk``
-before the tree is built. Each SRAM then gets a BUFx6f of its own, 3 um
-outside its pin edge, fed from the net that drives the nearest leaf buffer.
-An SRAM is thus clocked at the level of the registers around it. Its inputs
-need 50 ps of hold, and a separate SRAM tree, clocked apart from those
-registers, would need far more hold buffers. The registers on port paths must
-be clocked within 5% of the period of their mean arrival, from which the port
-budgets count (the constraints read the mean once the tree is built, and the
-repair after the tree works against it). The tree builder balances the
-gated branches against the free ones only coarsely, so hold repair, run to
-20 ps past zero, adds about 38,000 buffers, and utilization rises from the
-frozen 62% to 74% at the finish.
+The tree of ``clk`` is planned as follows.
+
+* The 258 clock gates stand among their registers, where the placer puts
+  them, and are sinks of the main tree. Each drives a subtree of its own
+  registers. The tree builder balances every gated branch against the free
+  ones, so a gated register is clocked later only by what the gate's own
+  subtree lacks in depth.
+* The tree is built to a skew of its own of at most 50 ps, which leaves room
+  for routing within the target below.
+* The SRAM clock pins are taken off ``clk`` before the tree is built. Each
+  SRAM then gets a BUFx6f of its own, 3 um outside its pin edge. The buffer
+  is fed from the tree net, within 40 um, at which the SRAM's clock pin lands
+  nearest the mean arrival of the registers that launch into its inputs. The
+  SRAM is thus clocked with its own input registers, by arrival and not by
+  tree position. Its inputs need 50 ps of hold.
+* The scan chains are put in tree order once the tree stands. The flops of
+  one leaf net follow each other, then the next leaf of the same branch,
+  the later-clocked branch first. A shift path between two flops of one leaf
+  has the whole clock path in common, so its hold check sees no on-chip
+  variation of the tree, and a link between leaves captures no later than it
+  launches.
+* ``pclk`` has a small tree of its own over 232 registers.
+
+Target, measured by the project's clock report on the extracted layout at
+SS: every ``clk`` sink, SRAM clock pins included, within 40 ps of the mean
+arrival, which is the accumulate loop's skew allowance in the timing budget,
+or at least the loop's own registers within 40 ps and the report giving the
+rest. The registers on port paths stay within 5% of the period of their own
+mean arrival, from which the port budgets count (the constraints read the
+mean once the tree is built, and the repair after the tree works against
+it).
 
 Static IR drop is held to 2% per rail, with 2.0 mW for each 256x64 and 64x256
 SRAM and 3.0 mW for each 256x128.

@@ -62,9 +62,7 @@ export ROUTED_HOLD_MARGIN = 7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_cells.tcl
-# Once setup is repaired on the global routes, cells on paths with slack to
-# spare are sized down and moved to higher Vt, for area and leakage.
-export RECOVER_POWER = 100
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # FINISH
 # The kit's SRAM models have no layout, so their cells stay empty in the GDS.

@@ -116,8 +116,9 @@ estimate_parasitics -placement
 # buffer, at which the SRAM's clock pin lands nearest the mean arrival of the
 # registers that launch into its inputs. Hold at the SRAM inputs then has no
 # skew to make up for, and the read paths keep the same share of the period.
+# The delay from the feeding net to the clock pin is measured on the current
+# feed, so a second round corrects what the move changed in it.
 set reach [expr {40 * $units}]
-set sram_targets {}
 proc pin_arrival {name} {
   set arrival [get_property [get_pins $name] arrival_max_rise]
   if {$arrival eq ""} {
@@ -125,9 +126,18 @@ proc pin_arrival {name} {
   }
   return $arrival
 }
+proc feed_driver {buffer} {
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "[$buffer getName] has no feed"
+}
+
+set sram_targets [dict create]
 foreach entry $sram_buffers {
   lassign $entry name buffer
-  set through [expr {[pin_arrival $name/clk] - [pin_arrival [$buffer getName]/A]}]
   set inputs {}
   foreach pin [get_pins $name/*] {
     if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
@@ -144,36 +154,43 @@ foreach entry $sram_buffers {
   if {![llength $launch]} {
     error "$name: no registers launch into its inputs"
   }
-  set target [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set best ""
-  set best_error 1e12
-  foreach tree_buffer [dict keys $tree_level] {
-    set inst [$block findInst $tree_buffer]
-    lassign [$inst getLocation] x y
-    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
-      continue
-    }
-    set error [expr {abs([pin_arrival $tree_buffer/Y] + $through - $target)}]
-    if {$error < $best_error} {
-      set best $inst
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    error "$name: no tree net within reach of its clock buffer"
-  }
-  set before [pin_arrival $name/clk]
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [[$best findITerm Y] getNet]
-  lappend sram_targets $name $target
-  puts [format "cts: %s fed from %s, launch mean %.1f ps, clock pin %.1f ps before" $name [$best getName] $target $before]
+  dict set sram_targets $name [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
 }
-estimate_parasitics -placement
-foreach {name target} $sram_targets {
-  puts [format "cts: %s clock pin at %.1f ps, %.1f ps from its launch mean" $name [pin_arrival $name/clk] \
-    [expr {[pin_arrival $name/clk] - $target}]]
+
+foreach round {1 2} {
+  foreach entry $sram_buffers {
+    lassign $entry name buffer
+    set target [dict get $sram_targets $name]
+    set through [expr {[pin_arrival $name/clk] - [pin_arrival [feed_driver $buffer]]}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best ""
+    set best_error 1e12
+    foreach tree_buffer [dict keys $tree_level] {
+      set inst [$block findInst $tree_buffer]
+      lassign [$inst getLocation] x y
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+        continue
+      }
+      set error [expr {abs([pin_arrival $tree_buffer/Y] + $through - $target)}]
+      if {$error < $best_error} {
+        set best $inst
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      error "$name: no tree net within reach of its clock buffer"
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+  foreach entry $sram_buffers {
+    lassign $entry name buffer
+    set arrival [pin_arrival $name/clk]
+    puts [format "cts: round %d, %s fed from %s, clock pin at %.1f ps, %.1f ps from its launch mean" $round $name \
+      [feed_driver $buffer] $arrival [expr {$arrival - [dict get $sram_targets $name]}]]
+  }
 }
 
 # SCAN ORDER

@@ -9,16 +9,32 @@
 # a procedure.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] scan_link.tcl]
+set ::scan_link_buffers {}
 
+# The next flop of a chain, also where the placement's repair has put a
+# buffer into the link. Such buffers are noted, for removal once the chain is
+# stitched anew.
 proc scan_next {flop} {
-  set net [[$flop findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach load [$net getITerms] {
-    if {[[$load getMTerm] getName] eq "SI" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      return [$load getInst]
+  set nets [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$load getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+          return $inst
+        }
+        if {[$load isInputSignal] && [string match BUF* $master]} {
+          lappend ::scan_link_buffers $inst
+          lappend next_nets [[$inst findITerm Y] getNet]
+        }
+      }
     }
+    set nets $next_nets
   }
   return ""
 }
@@ -152,3 +168,25 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   puts [format "scan: chain %d, %d flops on %d leaf nets" $index [llength $chain] [dict size $leaves]]
 }
 close $order
+
+# Buffers that served only a scan link drive nothing now.
+set removed 0
+set buffers [lsort -unique $::scan_link_buffers]
+set found 1
+while {$found} {
+  set found 0
+  set kept {}
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    } else {
+      lappend kept $buffer
+    }
+  }
+  set buffers $kept
+}
+puts "scan: $removed buffers of old scan links removed"
