@@ -26,7 +26,7 @@ FLOORPLAN_SCRIPTS = flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.t
   flow/port_registers.tcl flow/stream_pins.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl
-ROUTE_SCRIPTS = flow/hold_cells.tcl flow/grt_post.tcl tools/route_repair.tcl
+ROUTE_SCRIPTS = flow/hold_cells.tcl tools/route_repair.tcl
 
 # STAGE STAMPS
 # A stage is redone when the content of its inputs changes, not their dates,
@@ -100,6 +100,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,$(CTS_SCRIPTS))
 # ROUTING
 route: $(RESULTS)/5_route.odb
 
+$(RESULTS)/5_route.odb: private LAYOUT_DONT_USE = $(LAYOUT_DONT_USE_ROUTING)
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call stamp,route,$(ROUTE_SCRIPTS))
 	$(LAYOUT_FLOW) do-route
 	$(call write-def,$@)

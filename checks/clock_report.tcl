@@ -105,6 +105,9 @@ foreach clock_name {clk pclk} {
     set offset [expr {$arrival - $sink_mean}]
     if {abs($offset) > $sink_allowance} {
       incr outside
+      if {$outside <= 10} {
+        puts [format "%s %s: sink %s is %.1f ps from the mean" $clock_name $corner $name $offset]
+      }
     }
     if {[regexp $loop_pattern $name]} {
       incr loop_count

@@ -61,8 +61,6 @@ export ROUTED_HOLD_MARGIN = 7
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_cells.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # FINISH
 # The kit's SRAM models have no layout, so their cells stay empty in the GDS.

@@ -62,6 +62,22 @@ foreach lane {0 1} orientation {MY R0} {
       set column_width [expr {max($column_width, $width)}]
       incr placed
     }
+
+    # The current SRAMs' pins take the routing at their edge, and matcher
+    # logic placed in the channel beside them overflowed global routing
+    # there. A soft blockage keeps global placement out of that channel;
+    # legalization and the repairs may still use it.
+    if {$name eq "u_cur1"} {
+      set column_bottom [expr {$top + $stack_gap}]
+      if {$lane == 0} {
+        set left [expr {$core_left + $inward + $column_width}]
+      } else {
+        set left [expr {$core_right - $inward - $column_width - $channel}]
+      }
+      set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($column_bottom * $dbu)}] \
+        [expr {round(($left + $channel) * $dbu)}] [expr {round($core_top * $dbu)}]]
+      $blockage setSoft
+    }
     set inward [expr {$inward + $column_width + $channel}]
   }
 }

@@ -28,7 +28,7 @@ proc scan_next {flop} {
         if {[[$load getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
           return $inst
         }
-        if {[$load isInputSignal] && [string match BUF* $master]} {
+        if {[$load isInputSignal] && [regexp {^(BUF|HB)} $master]} {
           lappend ::scan_link_buffers $inst
           lappend next_nets [[$inst findITerm Y] getNet]
         }
