@@ -36,13 +36,19 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and allows DFFHQx4, which has no scan twin.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
 
+# Routing and its repairs may also use the delay cells HB1xp67 to HB4xp67 for
+# hold, once the tree and the port buffers stand. The global route step sets
+# the barred cells anew, so a hook cannot free them there.
+LAYOUT_DONT_USE_ROUTING = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_* INVxp67_* NAND2xp67_* NOR2xp67_* OAI31xp67_* DFFHQx4_* DFFLQ* DHL* DLL*
+
 # The tree builder spends skew on setup unless it is bounded. 50 ps keeps
 # every sink within 40 ps of the mean arrival with room for routing.
 LAYOUT_CTS_ARGS = -max_skew 50
 
 # Every layout stage is redone for a new release of laypnr, a new list of
 # barred cells or new tree settings.
-LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE) $(LAYOUT_CTS_ARGS)
+LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE_ROUTING) $(LAYOUT_CTS_ARGS)
 
 # FOUR-STATE RUN
 # One bench run in the four-state simulator: make sim-fourstate TEST=spill
