@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, each hunting one kind of failure: ordinary
 operation, limits and mode changes, and the budgets. A second reading of the
-plan added cases S1 to S4, and a review of the clock gating added C1 to C3.
+plan added cases S1 to S4, a review of the clock gating added C1 to C3, and
+a review of the closure's clock structure, scan order and hold margins added
+L1 to L11.
 Each row gives the failing case as found, the fix now in the specification,
 and the bench run or flow run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -146,6 +148,89 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The specification and runs/clock_gating.rst record the cost. The
        layout routes with no violation.
      - ``make route-checks``
+   * - L1
+     - The SRAM clock buffer stood at the clock pin, near the macro's top,
+       45 to 100 um from the nearest tree net, so the feed search within
+       40 um found nothing and the buffer kept its first feed, with nothing
+       said.
+     - high
+     - The buffer now stands in the channel at the top of the logic band,
+       a feed out of reach stops the flow, and a second round corrects the
+       choice on the measured delay. The flow log gives each SRAM's arrival
+       against its launch mean.
+     - flow log of the tree step; clock report at SS; sign-off ``slack``
+   * - L2
+     - The SRAM's target is the mean arrival of its launching registers at
+       SS, so launchers earlier than the mean still see skew at FF.
+     - medium
+     - None. An earlier SRAM clock costs setup on the SRAM read paths, which
+       had 3.5 ps at SS in the placed timing of run exp4. Hold repair pads
+       the rest, counted as SRAM inputs in the hold table.
+     - sign-off ``slack``; ``checks/hold_buffers.tcl``
+   * - L3
+     - The scan order ranks sibling branches by the arrival at their own
+       driver, not at their leaves, so a link between branches can capture
+       later than it launches.
+     - medium
+     - None in this closure. The scan links left with hold buffers are
+       counted by ``checks/hold_buffers.tcl`` (916 in run exp4, against
+       24,482 before).
+     - ``checks/hold_buffers.tcl``; sign-off ``slack`` in shift
+   * - L4
+     - A chain read after the tree stopped at the first link that the
+       placement's repair had buffered, and the rest of the chain kept its
+       old order without a word.
+     - medium
+     - The reorder follows links through buffers and stops the flow when a
+       chain's length differs from the stitched one (run exp6 stopped on
+       chain 3, 2,091 of 3,873 flops).
+     - flow log of the tree step; ``make scan-sim``
+   * - L5
+     - The rule that no chain ends on a synchronizer's first stage knows
+       only first stages whose source is a scan flop.
+     - medium
+     - None. The reset synchronizers are not scan flops, and the chain's
+       last flop is kept from the stitching.
+     - sign-off ``crossings``
+   * - L6
+     - A 50 ps bound on the tree's own skew does not keep every sink within
+       40 ps of the mean.
+     - medium
+     - The clock report measures it on the extracted layout (see the run
+       record of the closure).
+     - ``make final-checks`` (clock report)
+   * - L7
+     - Port registers for pins beyond the centre channel had to stand inside
+       the accumulate regions' lowest rows, where the overflow stayed.
+     - medium
+     - The regions start 8 um above the core's bottom edge.
+     - global routing overflow in the flow log
+   * - L8
+     - The 7 ps margin on extracted wires is 0.7 to 1.6 ps above the largest
+       gap to the sign-off's extraction, and flat chip timing reads hold a
+       few ps worse than the block alone.
+     - medium
+     - None. The block's hold slack at FF is stated in the integration
+       notes, and its Liberty model carries it to the chip.
+     - sign-off ``slack``; Liberty read-back of ``make views``
+   * - L9
+     - The SRAM clock pins' extra 6 ps of hold uncertainty stays in the
+       repair on extracted wires, which then aims at 13 ps, not 7.
+     - low
+     - The specification now says so.
+     - ``checks/hold_buffers.tcl``
+   * - L10
+     - The specification's floorplan figures (channel, stack heights) were
+       not the scripts'.
+     - low
+     - Corrected in the specification.
+     - ``make checks`` (floorplan check)
+   * - L11
+     - A lane without accumulator cells got no region, and the SRAM clock
+       pattern of the flow's constraints was not checked, both silently.
+     - low
+     - Both now stop the flow.
+     - flow log
 
 The reviewers found sound: the per-tile stream beats against the interleaved
 streams, the single-port bank schedule, the matcher's cycle count, the pin
@@ -162,3 +247,12 @@ zero-delay scan shift run. A mutant that forces the enable of an accumulator
 port or drain gate to 1 changes nothing visible, so it survives by
 construction. The accumulate loop now crosses two gated subtrees against its
 40 ps skew allowance, though setup meets.
+
+Rows L1 to L11 come from a review of the closure's clock structure, scan
+order, hold margins and congestion changes, by a reviewer with only the
+requirements, the specification and the changed scripts and constraints.
+Three doubts stayed without a failing case: whether the port-register bar is
+5% of the period or 30 ps (the clock report holds the registers to both),
+whether a tree buffer not named ``clkbuf_*`` would cut the walk of the tree
+short, and whether the scan-input figures of the hold correlation, taken on
+the frozen layout, hold for the reordered chains.
