@@ -45,7 +45,7 @@ $(STAMP_DIR)/%:
 # A stage that fails leaves no output that looks current.
 .DELETE_ON_ERROR:
 
-.PHONY: outline synth floorplan place cts route finish picture place-timing cts-timing clean-layout
+.PHONY: outline synth floorplan place cts route finish picture congestion-map place-timing cts-timing clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -122,6 +122,13 @@ runs/placed.png: $(RESULTS)/3_place.odb $(call stamp,picture,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(<:.odb=.def) IMAGE=$(abspath $(LAYOUT_DIR)/placed.png) \
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
 	magick $(LAYOUT_DIR)/placed.png -resize 1200x -colors 32 $@
+
+# Global routing's overflow over the die, drawn from its congestion report.
+SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)
+
+congestion-map: $(RESULTS)/5_route.odb flow/congestion_map.py
+	python3 flow/congestion_map.py $(RESULTS)/4_cts.def $(REPORTS)/congestion.rpt $(LAYOUT_DIR)/congestion.ppm $(SRAM_LEFS)
+	magick $(LAYOUT_DIR)/congestion.ppm -resize 800x -colors 16 runs/congestion_final.png
 
 place-timing: $(RESULTS)/3_place.odb flow/timing.tcl
 	$(call report-timing,$<,0,$(LAYOUT_DIR)/timing/place)

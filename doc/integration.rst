@@ -76,7 +76,7 @@ symmetry, because a mirror would reverse the order of the stream pins.
 Every signal pin is a 0.024 x 0.084 um shape at the die edge. The full list,
 with layer and centre of each pin, is ``doc/woodpecker_tsr.pins``. The south
 pins follow the order of the interface note, west to east, each bus in
-ascending bit order, 0.144 um apart (3 M5 tracks). The west pins run south to
+ascending bit order, 0.240 um apart (5 M5 tracks). The west pins run south to
 north, each bus in ascending bit order, 0.192 um apart (4 M4 tracks).
 
 .. list-table:: Pin spans (views)
@@ -294,7 +294,7 @@ are held inactive.
 Scan
 ----
 
-Full scan uses 8 chains of SDFH flip-flops, stitched by location, with
+Full scan uses 8 chains of SDFH flip-flops, in clock-tree order, with
 ``scan_in[i]`` and ``scan_out[i]`` on the west edge. Shift runs at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1 and both resets inactive. ``scan_en`` is also the test
 enable of every clock gate.

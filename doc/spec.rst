@@ -545,6 +545,11 @@ closure), timed at FF at every endpoint within 40 ps of its hold limit:
      - 5.4 ps
      - 6.3 ps
 
+Hold repair pads with the delay cells HB1xp67 to HB4xp67, which the platform
+bars with its other weak cells. The tree, the port buffers and the placement's
+repairs keep to full-size buffers; the steps from the tree on get the delay
+cells for hold.
+
 The repair on extracted wires must cover the largest gap between the flow's
 extraction and the sign-off's, so it aims 7 ps past zero. The repairs before
 routing aim that far plus the 90th percentile of the estimate's error, 10 ps
@@ -575,8 +580,9 @@ The two regions stand 24 um apart, so that the stream unit and the buses from
 its port registers to both lanes have a channel between them, and they start
 8 um above the core's bottom edge, above the rows of port registers. Stream
 pins sit five M5 tracks apart and take the central 130 um of the south edge.
-Long buses from the port registers run on M6 and M7 over the accumulator
-region. The power grid has M1 and M2 rails and straps on M5, M6 and M7; the
+A soft placement blockage keeps global placement out of the channel beside
+the current SRAMs, whose pins take the routing at their edge. Long buses from
+the port registers run on M6 and M7 over the accumulator region. The power grid has M1 and M2 rails and straps on M5, M6 and M7; the
 supply pins are the M7 straps, and M8 and M9 are left to the chip's grid.
 The outline was fixed at the RTL freeze from 62% utilization (see RTL freeze
 below).
