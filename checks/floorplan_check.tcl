@@ -308,46 +308,50 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set ended 0
   for {set step 0} {$step < 100000} {incr step} {
-    set out_port ""
-    foreach port [$net getBTerms] {
-      if {[$port getName] eq "scan_out\[$chain\]"} {
-        set out_port $port
-      }
-    }
-    if {$out_port ne ""} {
-      set ended 1
-      break
-    }
+    # The next flop's scan input or the chain's scan output, behind up to
+    # six buffers, which the placement's repairs may have put on the link
+    # beside the net's other loads.
     set next ""
-    foreach sink [net_sinks $net] {
-      set inst [$sink getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$sink getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        set next [list flop $inst]
-      } elseif {[regexp {^(BUF|HB)} $master] && $next eq ""} {
-        set next [list buffer $inst]
+    set nets [list $net]
+    for {set depth 0} {$depth <= 6 && $next eq "" && [llength $nets]} {incr depth} {
+      set buffered {}
+      foreach candidate $nets {
+        foreach port [$candidate getBTerms] {
+          if {[$port getName] eq "scan_out\[$chain\]"} {
+            set next [list port $port]
+          }
+        }
+        foreach sink [net_sinks $candidate] {
+          set inst [$sink getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master] && [[$sink getMTerm] getName] eq "SI"} {
+            set next [list flop $inst]
+          } elseif {[regexp {^(BUF|HB)} $master]} {
+            lappend buffered [[$inst findITerm Y] getNet]
+          }
+        }
       }
+      set nets $buffered
     }
     if {$next eq ""} {
       break
     }
-    lassign $next kind inst
-    if {$kind eq "flop"} {
-      if {$on_chain([$inst getName])} {
-        fail "chain $chain visits [plain_name $inst] twice"
-        break
-      }
-      set on_chain([$inst getName]) 1
-      incr length
-      set flop_clock [clock_port [[$inst findITerm CLK] getNet]]
-      if {$flop_clock ne $clock} {
-        fail "chain $chain holds [plain_name $inst] clocked by '$flop_clock'"
-      }
-      set net [[$inst findITerm QN] getNet]
-    } else {
-      set net [[$inst findITerm Y] getNet]
+    if {[lindex $next 0] eq "port"} {
+      set ended 1
+      break
     }
+    set inst [lindex $next 1]
+    if {$on_chain([$inst getName])} {
+      fail "chain $chain visits [plain_name $inst] twice"
+      break
+    }
+    set on_chain([$inst getName]) 1
+    incr length
+    set flop_clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {$flop_clock ne $clock} {
+      fail "chain $chain holds [plain_name $inst] clocked by '$flop_clock'"
+    }
+    set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {
       break
     }

@@ -45,6 +45,10 @@ expect_failure floorplan_check $def "u_lane0/u_win0 is R0, expected MY"
 set def [broken_copy region_box {^(\s*- u_lane0\\/u_fuse\\/\S+ \S+ \+ PLACED) \( \d+ \d+ \)} {\1 ( 1080 1080 )} 0]
 expect_failure box_report $def "exceeds 110 x 110 um"
 
+# one scan input taken off its chain
+set def [broken_copy broken_chain {\( \S+ SI \)} {} 0]
+expect_failure floorplan_check $def "does not reach scan_out"
+
 # every LVT cell turned to SLVT
 set def [broken_copy slvt_share {_ASAP7_75t_L \+} {_ASAP7_75t_SL +}]
 expect_failure vt_share $def "SLVT share"
