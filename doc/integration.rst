@@ -11,12 +11,10 @@ the block on M8 and M9.
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views/`` and reads each one back. ``make signoff`` builds them
 before the sign-off run. The views are not committed, except the pin-order
-file. Figures below come from two runs, named in every table:
-
-- **freeze**: the recorded sign-off run of the frozen RTL
-  (runs/freeze_signoff.rst, runs/signoff.csv).
-- **views**: ``make views`` on the current routed layout, which is being
-  closed again. Its figures will be refreshed with the next sign-off run.
+file. Every figure below comes from the closure run, the recorded sign-off
+run of the closed layout from a clean checkout (run record of the closure).
+It gave SIGNOFF PASS, and the netlist simulations, the checks of the routed
+layout and the equivalence proof that follow it passed too.
 
 Views
 -----
@@ -62,8 +60,10 @@ Views
      - ``box_report.txt``
      - the placed database (``checks/box_report.tcl``)
 
-``make views`` took about 5 minutes on 4 threads, most of it in the flat
-timing of the block at the two corners.
+In the closure run ``make views`` took about 4 minutes on 4 threads, most of
+it in the flat timing of the block at the two corners. Every read-back passed.
+The abstract matched the routed DEF at all 645 pins, the GDS holds the 16
+SRAMs as the DEF places them, and the pin order follows the interface note.
 
 Outline and pins
 ----------------
@@ -79,7 +79,7 @@ pins follow the order of the interface note, west to east, each bus in
 ascending bit order, 0.240 um apart (5 M5 tracks). The west pins run south to
 north, each bus in ascending bit order, 0.192 um apart (4 M4 tracks).
 
-.. list-table:: Pin spans (views)
+.. list-table:: Pin spans (closure)
    :header-rows: 1
 
    * - pins
@@ -88,20 +88,20 @@ north, each bus in ascending bit order, 0.192 um apart (4 M4 tracks).
      - to
    * - ``s_lr_tdata[0]`` to ``s_lr_tlast``
      - south, M5
-     - x = 125.916 um
-     - x = 137.724 um
+     - x = 100.044 um
+     - x = 119.724 um
    * - ``s_win_tdata[0]`` to ``s_win_tlast``
      - south, M5
-     - x = 137.868 um
-     - x = 161.196 um
+     - x = 119.964 um
+     - x = 158.844 um
    * - ``s_pri_tdata[0]`` to ``s_pri_tlast``
      - south, M5
-     - x = 161.340 um
-     - x = 182.364 um
+     - x = 159.084 um
+     - x = 194.124 um
    * - ``m_fus_tdata[0]`` to ``m_fus_tlast``
      - south, M5
-     - x = 182.508 um
-     - x = 203.532 um
+     - x = 194.364 um
+     - x = 229.404 um
    * - ``pclk`` to ``pslverr`` (APB)
      - west, M4
      - y = 23.148 um
@@ -128,28 +128,29 @@ and its own drop down to the M7 pins adds to the block's. Static IR drop is
 limited to 2% per rail at the block. In a hierarchy the drops of the levels
 add, so the block takes its own share, given below, from the chip's limit.
 
-.. list-table:: Power and IR drop (freeze)
+.. list-table:: Power and IR drop (closure)
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload at 1.35 GHz
-     - 156.8 mW, 2.5 mW of it leakage at TT
+     - 153.7 mW, 2.4 mW of it leakage at TT
    * - static IR drop inside the block, fed at its M7 pins
-     - 1.15% per rail, of the 2% limit
+     - 1.21% on ``VDD`` and 1.17% on ``VSS``, of the 2% limit
 
 Clocks
 ------
 
 Both clocks have their own buffered tree inside the block, and every SRAM
-hangs on a buffer of the register tree next to it. The port budgets of the
-specification count from the mean clock arrival of the block's registers, so
-at the chip the fabric's port registers must be clocked that much after the
-block's clock pin. The reference arrival is that of the register nearest the
-mean, late for setup and early for hold. It includes the 5% derates and the
-BUFx4 driver that the constraints assume at the clock port.
+has a buffer of its own, fed from the register tree next to it. The port
+budgets of the specification count from the mean clock arrival of the
+block's registers, so at the chip the fabric's port registers must be
+clocked that much after the block's clock pin. The reference arrival is
+that of the register nearest the mean, late for setup and early for hold. It
+includes the 5% derates and the BUFx4 driver that the constraints assume at
+the clock port.
 
-.. list-table:: Clock insertion from the clock pin, in ps (views)
+.. list-table:: Clock insertion from the clock pin, in ps (closure)
    :header-rows: 1
 
    * - clock, corner
@@ -158,31 +159,34 @@ BUFx4 driver that the constraints assume at the clock port.
      - reference arrival, early to late
      - Liberty clock-tree path, least to most
    * - ``clk``, SS
-     - 280.4 to 367.0, 304.9
-     - 309.0, -16.8 (37.0)
-     - 259.0 to 306.0
-     - 227.8 to 327.6
+     - 319.7 to 373.1, 339.9
+     - 333.9, -6.8 (37.0)
+     - 293.6 to 339.3
+     - 228.5 to 330.2
    * - ``clk``, FF
-     - 165.6 to 230.8, 185.4
-     - 188.3, -14.6 (37.0)
-     - 160.1 to 184.2
-     - 140.0 to 211.4
+     - 187.8 to 227.4, 204.8
+     - 200.7, +7.7 (37.0)
+     - 177.2 to 205.1
+     - 153.6 to 207.4
    * - ``pclk``, SS
-     - 168.9 to 172.2, 170.8
-     - 171.0, -1.9 (250.0)
-     - 146.9 to 170.8
-     - 143.9 to 152.8
+     - 162.6 to 164.6, 163.6
+     - 163.8, -0.9 (250.0)
+     - 142.5 to 163.6
+     - 121.7 to 129.0
    * - ``pclk``, FF
-     - 111.3 to 113.9, 112.5
-     - 112.6, -1.3 (250.0)
-     - 97.4 to 112.5
-     - 96.5 to 103.0
+     - 98.6 to 100.5, 99.7
+     - 99.8, +0.7 (250.0)
+     - 87.1 to 99.7
+     - 80.5 to 85.5
 
 The register columns come from ``checks/clock_report.tcl`` with the block's
 constraints, and the Liberty column from the clock-tree paths of the views,
-which are written without a port driver. The freeze run measured a mean latency of 287 ps at SS, 82.5 ps
-of skew, and the port registers within 17.1 ps of their mean (37.0 ps
-allowed).
+which are written without a port driver. At SS three SRAM clock pins of
+``clk`` arrive 44.4 to 67.0 ps before the registers' mean, and every other
+sink is within 40 ps of it. At FF every sink is within 40 ps. The accumulate
+loop's registers stay within 28.7 ps of the mean at SS. The sign-off
+measured a mean latency of 319.6 ps at SS, 52.4 ps of skew, and the port
+registers within 13.2 ps of their mean (37.0 ps allowed).
 
 Timing at the chip
 ------------------
@@ -202,7 +206,7 @@ capacitance. The chip times the block with it as follows:
   be moved that much later.
 - Bound the paths to ``rst_n`` and ``presetn`` as the block does, by one
   period of their own clock without clock latency and with no hold check.
-  Inside the block ``rst_n`` takes 81.6 ps of its 740.7 ps at SS. The
+  Inside the block ``rst_n`` takes 126.2 ps of its 740.7 ps at SS. The
   model's arcs for the reset pins count from the clock pin and are too
   optimistic by the clock latency.
 - Read the parasitics ahead of the constraints in a session that re-times the
@@ -215,7 +219,7 @@ reference arrival, and compares each class of port paths with flat timing of
 the routed block and its parasitics at the same corner. It fails where the
 two differ by more than 3 ps or a slack is negative.
 
-.. list-table:: Worst slack in ps, Liberty against flat timing (views)
+.. list-table:: Worst slack in ps, Liberty against flat timing (closure)
    :header-rows: 1
 
    * - paths
@@ -224,60 +228,63 @@ two differ by more than 3 ps or a slack is negative.
      - setup FF
      - hold FF
    * - stream inputs
-     - 5.82 / 5.23
-     - 65.27 / 65.56
-     - 165.05 / 164.45
-     - 26.97 / 27.03
+     - 71.55 / 76.83
+     - 47.72 / 50.98
+     - 199.79 / 202.46
+     - 15.09 / 18.04
    * - prior-plane inputs
-     - 41.91 / 53.31
-     - 86.08 / 98.45
-     - 212.49 / 218.40
-     - 35.51 / 42.90
+     - 152.55 / 150.17
+     - 48.40 / 57.49
+     - 280.69 / 278.33
+     - 13.09 / 21.72
    * - stream outputs
-     - 66.43 / 68.01
-     - 121.62 / 120.61
-     - 182.16 / 184.09
-     - 63.40 / 62.07
+     - 107.42 / 110.67
+     - 87.25 / 84.71
+     - 209.01 / 212.32
+     - 43.69 / 41.16
    * - APB inputs
-     - 1680.44 / 1690.64
-     - 83.18 / 80.38
-     - 1981.23 / 1987.23
-     - 46.89 / 43.94
+     - 1780.10 / 1788.24
+     - 43.74 / 59.95
+     - 2030.17 / 2033.93
+     - 22.60 / 34.07
    * - APB outputs
-     - 2014.43 / 2014.23
-     - 152.07 / 152.05
-     - 2160.52 / 2160.59
-     - 91.63 / 91.61
+     - 2099.57 / 2102.96
+     - 151.97 / 149.36
+     - 2196.66 / 2199.59
+     - 91.87 / 89.28
    * - scan outputs
-     - 180.91 / 182.64
-     - 91.17 / 90.20
-     - 249.21 / 251.10
-     - 41.56 / 40.37
+     - 153.77 / 157.31
+     - 108.32 / 105.55
+     - 245.91 / 249.19
+     - 61.82 / 59.31
 
-The prior-plane and APB inputs read up to 12.4 ps worse in the Liberty. The
-model writer times an AO32x1 of the prior-plane port path and an OA332x1 of
-the APB read mux about 10 ps apart from the sign-off timer on the same
-parasitics. This stands open in ``signoff/pending``. The error is on the safe
-side, and the read-back fails on any Liberty figure better than flat timing
-by more than 3 ps.
+The APB and prior-plane inputs read up to 16.2 ps worse in the Liberty at SS
+(11.5 ps at FF), most of it at hold. The stream inputs read up to 5.3 ps
+worse, and the stream, scan and APB outputs up to 3.5 ps worse at setup, just
+past the tolerance. On an earlier layout the model writer timed an AO32x1 of
+the prior-plane port path and an OA332x1 of the APB read mux about 10 ps
+apart from the sign-off timer on the same parasitics. The cells behind the
+closure run's differences were not traced. This stands open in
+``signoff/pending``. The error is on the safe side, and the read-back fails
+on any Liberty figure better than flat timing by more than 3 ps.
 
 Scan shift is not in the Liberty, so the chip times it flat: the block's
 netlist and SPEF read under the instance (``read_spef -path``), with the
 block's shift constraints, in which ``scan_en``, ``test_mode``, ``rst_n`` and
 ``presetn`` are held at 1 and every port has 30% of the 10 ns period each
-way. The freeze run met shift setup by 6.19 ns and hold by 7.8 ps at FF.
+way. The closure run's shift figures are in the table below.
 
-.. list-table:: Block timing (freeze)
+.. list-table:: Block timing (closure)
    :header-rows: 1
 
    * - figure
      - value
    * - setup at SS, functional
-     - +9.0 ps
+     - +22.4 ps
    * - hold at FF, functional and shift
-     - +7.8 ps
+     - +9.0 ps
    * - setup at SS, shift at 100 MHz
-     - +6.19 ns
+     - +6.29 ns
 
 Resets
 ------
@@ -291,15 +298,21 @@ when the ports close and open again are given in the interface note, section
 Resets. In scan shift ``test_mode`` bypasses the chains, and both reset pins
 are held inactive.
 
+The four-state simulation of the closure run's netlist, from an unknown start,
+left no control output unknown in the 549 ``clk`` cycles after the release,
+and none of 12 register reads returned an unknown ``prdata`` or ``pslverr``.
+
 Scan
 ----
 
-Full scan uses 8 chains of SDFH flip-flops, in clock-tree order, with
-``scan_in[i]`` and ``scan_out[i]`` on the west edge. Shift runs at 100 MHz with ``scan_en`` and
+Full scan uses 8 chains of SDFH flip-flops, with ``scan_in[i]`` and
+``scan_out[i]`` on the west edge. The chains are stitched after global
+placement and put in clock-tree order once the tree is built, so the flops of
+one leaf net follow each other. Shift runs at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1 and both resets inactive. ``scan_en`` is also the test
 enable of every clock gate.
 
-.. list-table:: Scan chains (views)
+.. list-table:: Scan chains (closure)
    :header-rows: 1
 
    * - chains
@@ -315,7 +328,9 @@ enable of every clock gate.
      - ``pclk``
      - 226
 
-A full load takes 3,874 shift cycles, 38.7 us at 100 MHz.
+A full load takes 3,874 shift cycles, 38.7 us at 100 MHz. The shift
+simulation of the closure run's netlist, without cell delays, passed every
+chain with no mismatch and no unknown bit.
 
 Keep-outs and halos
 -------------------
@@ -323,10 +338,22 @@ Keep-outs and halos
 The abstract blocks M1 to M7 over the whole die, except a cut-out of one
 spacing around each pin on its own layer, so the chip can reach every signal
 pin from outside the outline and drop V7 vias onto every supply pin. M8 and
-M9 carry no shape of the block. Inside the block each SRAM has a 2 um halo
-free of cells and of the core grid. The chip needs no keep-out of its own
-beyond the outline, but the 540 south pins take 77.6 um of the edge at
-0.144 um, so the fabric's port wires arrive on M5 at that pitch.
+M9 carry no shape of the block. The chip needs no keep-out of its own beyond
+the outline, but the 540 south pins take the central 129.4 um of the edge at
+0.240 um, so the fabric's port wires arrive on M5 at that pitch.
+
+Inside the block, hidden by the abstract:
+
+- Each SRAM has a 2 um halo free of cells and of the core grid.
+- A soft placement blockage covers the 26 um channel beside the current SRAMs
+  of each lane, from the foot of their stack to the top of the core. Global
+  placement keeps out of it, and legalization and the repairs may still use
+  it.
+- Each lane's accumulator, scatter and fusion units are held in a region of
+  110 x 57.9 um, 53% full, which starts 8 um above the core's bottom edge,
+  so that the rows of stream port registers run beneath it. The two regions
+  stand 24 um apart. In the closure run the cells of each region spanned
+  109.94 x 57.78 um from y = 9.18 um.
 
 Physical verification
 ---------------------
@@ -334,28 +361,42 @@ Physical verification
 The kit's SRAM models have no layout. In the GDS each SRAM is an empty cell
 with exactly its LEF name: 4 of ``fakeram_256x128``, 4 of ``fakeram7_64x256``
 and 8 of ``fakeram_256x64``. The block's DRC therefore sees nothing inside
-them, and its LVS takes them as black boxes with the pins of their LEF. The
-freeze run had no DRC violation beyond the classes that stock blocks show
-and a clean LVS on that basis. The chip must merge the SRAM layouts into
-these cells and run DRC and LVS again over them.
+them, and its LVS takes them as black boxes with the pins of their LEF. In
+the closure run:
+
+- DRC found no violation in the rules that it judges. It ran on 113 of the
+  die's 561 windows, so the rest of the die was not checked, and it left
+  63,439 markers in 13 rules that stock blocks break too.
+- The kit has no LVS deck, so the GDS's metal and vias were traced to the
+  cells' pins and no device was extracted. No net of 120,082 was open, none
+  was shorted, and each of the 645 ports had its label on its pin.
+- The kit has no antenna rules, so antennas were not checked.
+
+The chip must merge the SRAM layouts into these cells and run DRC and LVS
+again over them.
 
 Estimates
 ---------
 
 The SRAMs have one timing view, typical, used at every corner with a 10%
-derate. Every slack of the block through an SRAM is therefore an estimate,
-the freeze setup and hold figures included. No port arc of the Liberty
-passes an SRAM, since every port is registered next to its pin, so the
-Liberty's arcs rest on the cells' own corner views. The power and the IR drop
-take the specification's SRAM power (2.0 mW for each 256x64 and 64x256,
-3.0 mW for each 256x128), so they are estimates too.
+derate. Every slack of the block through an SRAM is therefore an estimate.
+The closure run's worst setup at SS and worst hold at FF lie between
+registers and pass no SRAM. No port arc of the Liberty passes an SRAM, since
+every port is registered next to its pin, so the Liberty's arcs rest on the
+cells' own corner views.
+
+The SRAMs take 96.7 mW of the block's power, the sum of their typical Liberty
+(60.7 mW) and the specification's SRAM power (2.0 mW for each 256x64 and
+64x256, 3.0 mW for each 256x128). The power and the IR drop are therefore
+estimates too. The workload's activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 Known limits
 ------------
 
-- The Liberty is functional only; shift is timed flat.
-- The prior-plane and APB inputs read up to 12.4 ps pessimistic in the
-  Liberty (``signoff/pending``).
+- The Liberty is functional only, and shift is timed flat.
+- The APB and prior-plane inputs read up to 16.2 ps pessimistic in the
+  Liberty, and other port classes up to 5.3 ps (``signoff/pending``).
 - The model's arcs for ``rst_n`` and ``presetn`` count clock latency, which
   the block's own bound for these pins leaves out.
 - The model writer leaves out the exceptions that name their end by clock,
@@ -363,5 +404,4 @@ Known limits
   the block's own registers.
 - The SPEF is the flow's extraction, one set of rules for both corners.
   Sign-off extracts afresh.
-- The figures of the views run come from a layout that is being closed
-  again, and will change with it.
+- DRC covered a sample of the die's windows, not the whole die.

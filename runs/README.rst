@@ -67,6 +67,56 @@ they are estimates.
      - 0
      - 21,396 um2 placed; 144,283 cells, 74.1%
 
+   * - frozen layout rebuilt, the closure's starting point (closure.rst)
+     - routed, GDS; timing checks only
+     - +6.1 ps, flow's extraction
+     - 0
+     - +8.7 ps, flow's extraction
+     - 3,200 tracks at the end (671 at the first pass)
+     - 0
+     - 39,473 hold buffers; 144,283 cells, 74.1%
+   * - exp3: tree-order scan chains, derived hold margins, delay cells for
+       hold (closure.rst)
+     - routed, GDS; timing and electrical checks
+     - +13.2 ps flow; sign-off slack check passed
+     - 0
+     - +8.3 ps at FF, sign-off
+     - 484 tracks
+     - 0
+     - 9,127 hold buffers; 114,878 cells, 69.1%
+   * - exp4: regions 24 um apart, pins at five tracks (closure.rst)
+     - routed, GDS
+     - +5.2 ps, flow
+     - 0
+     - +9.6 ps, flow
+     - 470 tracks
+     - 0
+     - 9,762 hold buffers; 115,804 cells, 69.4%
+   * - exp5, exp6 (closure.rst)
+     - stopped at global routing and at the tree
+     -
+     -
+     -
+     - 328 tracks (exp5)
+     -
+     -
+   * - exp7: regions lifted off the port-register rows (closure.rst)
+     - routed, GDS
+     - +21.7 ps, flow
+     - 0
+     - +9.0 ps, flow
+     - 123 tracks
+     - 0
+     - 9,000 hold buffers; 115,497 cells, 69.3%
+   * - exp8 and the closure run, commit 49d54ca (closure.rst)
+     - routed, GDS, whole sign-off run with ``--record``
+     - see closure.rst
+     - 0
+     - see closure.rst
+     - 107 tracks at the end (229 at the first pass)
+     - 0
+     - 7,116 hold buffers; 112,905 cells, 68.9%
+
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run; the
 sign-off command writes it with ``--record``, and its record check compares
 later runs with it.
