@@ -128,10 +128,13 @@ and the bench run or flow run that covers it. Bench runs are named by their
        ``u_load/win_beat[15]`` that writes it, and its input hold at FF
        came out at +5.5 ps, below the flow's 10 ps repair margin.
      - medium
-     - None yet. Hold at the SRAM inputs passes in the sign-off run
-       (runs/freeze_signoff.rst). Choosing the feed net by arrival time, not
-       by tree position, is the fix when the margin is needed.
-     - sign-off ``slack`` (hold at FF); open in signoff/pending if it fails
+     - Closed by the closure (runs/closure.rst). Each SRAM's buffer is fed
+       from the tree net at which its clock pin lands nearest the mean
+       arrival of its own launching registers, chosen in two rounds. In the
+       closure run hold at FF passes with +9.0 ps; three SRAM clock pins
+       arrive 44 to 67 ps before the registers' mean at SS once extracted,
+       which the clock report gives.
+     - sign-off ``slack`` (hold at FF); ``make final-checks`` (clock report)
    * - C2
      - The fusion unit's issue and position registers (15 bits, one group of
        7) are gated on ``launch``, which arrives late in the cycle, against
@@ -145,9 +148,13 @@ and the bench run or flow run that covers it. Bench runs are named by their
        about 20,000 buffers at a 10 ps margin (38,000 at the 20 ps now
        used); utilization reaches 74% at the finish against the frozen 62%.
      - low
-     - The specification and runs/clock_gating.rst record the cost. The
-       layout routes with no violation.
-     - ``make route-checks``
+     - Closed by the closure (runs/closure.rst). The cause was the 20 ps
+       margin and the scan order more than the tree: chains now follow the
+       clock tree, the margins come from the correlation with extraction,
+       and hold repair uses delay cells. The closure run has 7,116 hold
+       buffers and 68.9% utilization, and the registers' arrivals spread
+       53.4 ps at SS.
+     - ``checks/hold_buffers.tcl``; ``make final-checks``
    * - L1
      - The SRAM clock buffer stood at the clock pin, near the macro's top,
        45 to 100 um from the nearest tree net, so the feed search within
