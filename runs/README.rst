@@ -109,10 +109,10 @@ they are estimates.
      - 0
      - 9,000 hold buffers; 115,497 cells, 69.3%
    * - exp8 and the closure run, commit 49d54ca (closure.rst)
-     - routed, GDS, whole sign-off run with ``--record``
-     - see closure.rst
+     - routed, GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +22.4 ps
      - 0
-     - see closure.rst
+     - +9.0 ps
      - 107 tracks at the end (229 at the first pass)
      - 0
      - 7,116 hold buffers; 112,905 cells, 68.9%
