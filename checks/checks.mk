@@ -67,7 +67,7 @@ final-checks: $(RESULTS)/6_final.gds
 	  $(FINAL_ENV) SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$$corner \
 	    openroad -no_splash -threads $(NUM_CORES) -exit checks/clock_report.tcl > $(LAYOUT_DIR)/checks/clock_$$corner.log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(clk|pclk|FAIL|CHECK)' $(LAYOUT_DIR)/checks/clock_$$corner.log | head -20; \
+	  grep -E '^(clk|pclk|FAIL|CHECK)' $(LAYOUT_DIR)/checks/clock_$$corner.log | grep -v ' offset '; \
 	  test $$status -eq 0 || exit 1; \
 	done
 

@@ -117,6 +117,15 @@ they are estimates.
      - 0
      - 7,116 hold buffers; 112,905 cells, 68.9%
 
+   * - release 1.0, commit 69946d3 from a clean checkout (release_1_0.rst)
+     - routed, GDS, whole sign-off run with ``--release``: SIGNOFF PASS
+     - +22.4 ps
+     - 0
+     - +9.0 ps
+     - 107 tracks at the end
+     - 0
+     - 7,116 hold buffers; 112,905 cells, 68.9%
+
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run; the
 sign-off command writes it with ``--record``, and its record check compares
 later runs with it.
