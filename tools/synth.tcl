@@ -19,9 +19,9 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# Every register must have a scan twin, and only rising-edge flops and the
-# clock gates that the RTL places are wanted.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}
+# Every register must have a scan twin, and only rising-edge flops are
+# wanted. Clock gates come only from the RTL and set_clock_gating below.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -45,6 +45,14 @@ set_port_buffer BUFx2_ASAP7_75t_L
 read_rtl -top woodpecker_tsr {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# CLOCK GATING
+# Registers that hold their value behind an enable get a clock gate in place
+# of the hold multiplexer, from 8 bits that share an enable. The release 1.0
+# power report put 3,878 such registers on the free clock at about 2 uW each
+# against 0.4 uW behind a gate. The layout ties each new gate's test enable
+# to scan_en, as the RTL gates have it.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 synthesize -stages $out_dir/stages
 report_results
