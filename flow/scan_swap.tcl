@@ -39,3 +39,34 @@ if {[llength $stray]} {
   error "flops without a scan twin outside the reset chains: [lrange $stray 0 9]"
 }
 puts "scan: $swapped flops swapped, $chain_flops left in the reset chains"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it adds low, and the RTL's
+# gates reach scan_en behind the port buffer. In shift mode every gate must
+# pass the clock, so each one goes onto the scan_en net with the scan flops,
+# whose buffer tree the repair builds.
+set retied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL" && [$net getName] eq [$scan_enable getName]} continue
+  if {$net ne "NULL"} { $test_enable disconnect }
+  $test_enable connect $scan_enable
+  incr retied
+}
+
+# Tie cells left without a load are removed.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      break
+    }
+  }
+}
+puts "scan: $retied clock gate test enables moved onto scan_en"
