@@ -130,6 +130,17 @@ congestion-map: $(RESULTS)/5_route.odb flow/congestion_map.py
 	python3 flow/congestion_map.py $(RESULTS)/4_cts.def $(REPORTS)/congestion.rpt $(LAYOUT_DIR)/congestion.ppm $(SRAM_LEFS)
 	magick $(LAYOUT_DIR)/congestion.ppm -resize 800x -colors 16 runs/congestion_final.png
 
+# Workload power by unit, class and clock gate, and cell area by class, from
+# a sign-off run's power table, activity and layout, with the synthesized
+# netlist for the cells that the layout resized.
+SIGNOFF_RUN_DIR ?= $(BUILD_DIR)/signoff/woodpecker_tsr
+POWER_TABLES ?= $(BUILD_DIR)/power_area.rst
+
+.PHONY: power-tables
+power-tables:
+	openroad -python -no_splash -exit flow/power_area.py $(SIGNOFF_RUN_DIR) $(SYNTH_NETLIST) \
+	  signoff/woodpecker_tsr.limits.toml $(POWER_TABLES)
+
 place-timing: $(RESULTS)/3_place.odb flow/timing.tcl
 	$(call report-timing,$<,0,$(LAYOUT_DIR)/timing/place)
 
