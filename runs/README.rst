@@ -126,6 +126,10 @@ they are estimates.
      - 0
      - 7,116 hold buffers; 112,905 cells, 68.9%
 
+``power_area_1_0.rst`` breaks release 1.0's power on the workload down by
+unit, class and clock gate, and its cell area by class, from the release
+run's sign-off output (``make power-tables``).
+
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run; the
 sign-off command writes it with ``--record``, and its record check compares
 later runs with it.
