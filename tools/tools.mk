@@ -50,6 +50,11 @@ LAYOUT_CTS_ARGS = -max_skew 50
 # barred cells or new tree settings.
 LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE_ROUTING) $(LAYOUT_CTS_ARGS)
 
+# TIMING VIEWS
+# Layout tool settings that flow/timing_model.tcl sources before it writes a
+# Liberty view.
+TIMING_MODEL_SETTINGS = $(abspath tools/timing_model.tcl)
+
 # FOUR-STATE RUN
 # One bench run in the four-state simulator: make sim-fourstate TEST=spill
 FOURSTATE_SIM = poppy sim -f tb/files.f --top tsr_tb --seed 1
