@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] read_layout.tcl]
 # tables.
 read_routed_block $platform $corner $::env(LAYOUT_DEF) $::env(SPEF) $::env(SDC)
 
+# Layout tool's own settings
+if {[info exists ::env(MODEL_SETTINGS)] && $::env(MODEL_SETTINGS) ne ""} {
+  source $::env(MODEL_SETTINGS)
+}
+
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name woodpecker_tsr_[string tolower $corner] -cell_name woodpecker_tsr $::env(MODEL)

@@ -66,9 +66,9 @@ $(VIEWS_DIR)/sdc/model_func.sdc: constraints/func.sdc | $(VIEWS_DIR)/sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n set_driving_cell $@
 
-$(VIEW)_%.lib: $(VIEW_LAYOUT) $(VIEWS_DIR)/sdc/model_func.sdc flow/timing_model.tcl flow/read_layout.tcl
+$(VIEW)_%.lib: $(VIEW_LAYOUT) $(VIEWS_DIR)/sdc/model_func.sdc flow/timing_model.tcl flow/read_layout.tcl $(TIMING_MODEL_SETTINGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$(echo $* | tr a-z A-Z) LAYOUT_DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
-	  SDC=$(VIEWS_DIR)/sdc/model_func.sdc MODEL=$@ \
+	  SDC=$(VIEWS_DIR)/sdc/model_func.sdc MODEL_SETTINGS=$(TIMING_MODEL_SETTINGS) MODEL=$@ \
 	  $(LAYOUT_SCRIPT) -threads $(VIEW_THREADS) flow/timing_model.tcl > $(VIEW_CHECKS)/model_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/model_$*.log; exit 1; }
 
