@@ -218,8 +218,9 @@ under the block's functional constraints, with the budgets moved to the
 reference arrival, and compares each class of port paths with flat timing of
 the routed block and its parasitics at the same corner. It fails where the
 two differ by more than 3 ps or a slack is negative.
+The figures below come from views written anew on the closure run's layout.
 
-.. list-table:: Worst slack in ps, Liberty against flat timing (closure)
+.. list-table:: Worst slack in ps, Liberty against flat timing (closure layout)
    :header-rows: 1
 
    * - paths
@@ -228,25 +229,25 @@ two differ by more than 3 ps or a slack is negative.
      - setup FF
      - hold FF
    * - stream inputs
-     - 71.55 / 76.83
-     - 47.72 / 50.98
-     - 199.79 / 202.46
+     - 79.50 / 76.83
+     - 47.74 / 50.98
+     - 204.94 / 202.46
      - 15.09 / 18.04
    * - prior-plane inputs
-     - 152.55 / 150.17
-     - 48.40 / 57.49
-     - 280.69 / 278.33
-     - 13.09 / 21.72
+     - 152.90 / 150.17
+     - 54.32 / 57.49
+     - 280.87 / 278.33
+     - 18.82 / 21.72
    * - stream outputs
      - 107.42 / 110.67
      - 87.25 / 84.71
      - 209.01 / 212.32
      - 43.69 / 41.16
    * - APB inputs
-     - 1780.10 / 1788.24
-     - 43.74 / 59.95
-     - 2030.17 / 2033.93
-     - 22.60 / 34.07
+     - 1790.60 / 1788.24
+     - 57.36 / 59.95
+     - 2036.62 / 2033.93
+     - 31.82 / 34.07
    * - APB outputs
      - 2099.57 / 2102.96
      - 151.97 / 149.36
@@ -258,15 +259,26 @@ two differ by more than 3 ps or a slack is negative.
      - 245.91 / 249.19
      - 61.82 / 59.31
 
-The APB and prior-plane inputs read up to 16.2 ps worse in the Liberty at SS
-(11.5 ps at FF), most of it at hold. The stream inputs read up to 5.3 ps
-worse, and the stream, scan and APB outputs up to 3.5 ps worse at setup, just
-past the tolerance. On an earlier layout the model writer timed an AO32x1 of
-the prior-plane port path and an OA332x1 of the APB read mux about 10 ps
-apart from the sign-off timer on the same parasitics. The cells behind the
-closure run's differences were not traced. This stands open in
-``signoff/pending``. The error is on the safe side, and the read-back fails
-on any Liberty figure better than flat timing by more than 3 ps.
+The views are written with the inputs of a gate taken one by one, as the
+sign-off timer takes them, through a setting of the layout tool's own
+(``TIMING_MODEL_SETTINGS``). Timed as switching together, two inputs on one
+port net made the views up to 16.2 ps pessimistic at SS (11.5 ps at FF), most
+of it at hold of the APB and prior-plane inputs. Timed so, the AO332x1 behind
+``pwdata[4]`` (``u_apb/_381_``) read 19.6 ps early against 34.2 ps in flat
+timing, and the AO32x1 behind ``s_pri_tdata[10]`` 16.4 against 24.7 ps.
+
+What is left comes from the clock pins. The model puts the whole capacitance
+of a port's net on the pin and times the port's wire from an ideal ramp
+there, so the chip's driver sees a bare load and the wire's delay comes on
+top. At SS the chip stand-in's driver reaches ``pclk`` in 20.6 ps, and the
+arc to ``prdata[18]`` clocks its register 147.0 ps later, where flat timing
+has 26.0 and 138.0 ps. Every register is clocked about 3.5 ps late through
+the Liberty, so inputs read up to 2.7 ps better at setup and 3.2 ps worse at
+hold, and outputs up to 3.5 ps worse at setup and 2.8 ps better at hold. The
+optimistic side stays within the 3 ps tolerance. Input hold and output setup
+exceed it by up to 0.54 ps on the safe side, which stands open in
+``signoff/pending``. The read-back fails on any Liberty figure better than
+flat timing by more than 3 ps.
 
 Scan shift is not in the Liberty, so the chip times it flat: the block's
 netlist and SPEF read under the instance (``read_spef -path``), with the
@@ -395,8 +407,9 @@ Known limits
 ------------
 
 - The Liberty is functional only, and shift is timed flat.
-- The APB and prior-plane inputs read up to 16.2 ps pessimistic in the
-  Liberty, and other port classes up to 5.3 ps (``signoff/pending``).
+- The Liberty clocks the block's registers about 3.5 ps late at SS, so input
+  hold and output setup read up to 3.54 ps pessimistic, against 3 ps allowed
+  (``signoff/pending``).
 - The model's arcs for ``rst_n`` and ``presetn`` count clock latency, which
   the block's own bound for these pins leaves out.
 - The model writer leaves out the exceptions that name their end by clock,
