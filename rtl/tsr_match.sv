@@ -87,6 +87,8 @@ module tsr_match (
   logic        centre_load;
   logic        centre_clock;
 
+  logic [2:0]   read_flight;           // window reads one, two and three cycles ago
+  logic         word_clock;
   logic [119:0] word_last;             // window word read two cycles ago
   logic [119:0] word_before;           // three cycles ago
   logic [29:0]  word_tail;             // samples 9 to 11 of word_before, a cycle later
@@ -118,6 +120,7 @@ module tsr_match (
   logic [6:0][17:0] queue;
   logic [17:0] queue_last;             // entry 7, written only at a load
   logic        queue_clock;
+  logic        shift_clock;
   logic        compare_run;
   logic [2:0]  compare_index;
   logic [2:0]  compare_batch;
@@ -323,7 +326,24 @@ module tsr_match (
   assign centre_shift = {~centre_x[4], centre_x[3:2]};
 
   // WINDOW WORDS
+  // The words move on while a read is in flight and hold otherwise. Every reader takes a word
+  // at most three cycles after its read, and by then the word has its read's data.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_flight <= '0;
+    end else begin
+      read_flight <= {read_flight[1:0], win_read};
+    end
+  end
+
+  tsr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_flight != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     word_last <= win_rdata[119:0];
     word_before <= word_last;
     word_tail <= word_before[119:90];
@@ -359,27 +379,34 @@ module tsr_match (
     row_lower <= row_entering;
   end
 
+  // Only the sub-sample passes read the interpolated samples.
   tsr_match_interp u_interp (
-    .clk        (clk),
-    .half       (half_pass),
-    .half_x     (centre_x[1]),
-    .fraction_y (fraction_y),
-    .row_upper  (row_upper),
-    .row_lower  (row_lower),
-    .sample     (sample)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .vertical_enable (sub_run),
+    .sample_enable   (interp_token.valid && !integer_pass),
+    .half            (half_pass),
+    .half_x          (centre_x[1]),
+    .fraction_y      (fraction_y),
+    .row_upper       (row_upper),
+    .row_lower       (row_lower),
+    .sample          (sample)
   );
 
   // Block row y - 1 has just left index 0 and waits at index 15.
   assign block_current = sad_token.previous ? block[15] : block[0];
 
   tsr_match_sad u_sad (
-    .clk          (clk),
-    .integer_pass (integer_pass),
-    .right_half   (sad_token.phase[0]),
-    .current      (block_current),
-    .window       (integer_window),
-    .sample       (sample),
-    .sum          (group_sum)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .difference_enable (sad_token.valid),
+    .sum_enable        (tree_token.valid),
+    .integer_pass      (integer_pass),
+    .right_half        (sad_token.phase[0]),
+    .current           (block_current),
+    .window            (integer_window),
+    .sample            (sample),
+    .sum               (group_sum)
   );
 
   // PIPELINE TOKENS
@@ -491,7 +518,15 @@ module tsr_match (
 
   // COMPARE QUEUE
   // Entries leave in candidate order: dx for the integer pass, raster order for the sub-sample passes.
-  always_ff @(posedge clk) begin
+  // The queue stands still outside a compare, since only the compare reads it.
+  tsr_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (queue_load || compare_run),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
     if (queue_load) begin
       queue[0] <= acc[0];
       queue[1] <= acc[1];

@@ -1,6 +1,9 @@
 // Bilinear samples of three horizontal candidates at one vertical fraction of a sub-sample pass.
 module tsr_match_interp (
   input  logic         clk,
+  input  logic         scan_en,
+  input  logic         vertical_enable, // a sub-sample pass is running
+  input  logic         sample_enable,   // the blends are of a valid candidate row
 
   input  logic         half,            // candidates 2 quarter samples apart, else 1
   input  logic         half_x,          // centre on a half sample across
@@ -16,6 +19,22 @@ module tsr_match_interp (
 
   logic [11:0] vertical [18];           // 4 times the vertical blend
   logic [12:0] pair [17];               // sum of two neighbouring blends
+  logic        vertical_clock;
+  logic        sample_clock;
+
+  tsr_clock_gate u_vertical_gate (
+    .clk         (clk),
+    .enable      (vertical_enable),
+    .test_enable (scan_en),
+    .gated_clk   (vertical_clock)
+  );
+
+  tsr_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clock)
+  );
 
   // VERTICAL BLEND
   for (genvar m = 0; m < 18; m++) begin : g_column
@@ -40,7 +59,7 @@ module tsr_match_interp (
       endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge vertical_clock) begin
       vertical[m] <= blend;
     end
   end
@@ -66,7 +85,7 @@ module tsr_match_interp (
     assign centre = half_x ? {pair[x+1], 1'b0} : {vertical[x+1], 2'b00};
     assign right = half ? {pair[x+1], 1'b0} : {1'b0, pair[x+1]} + {1'b0, right_heavy, 1'b0};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clock) begin
       sample[11*x +: 11] <= left[13:3];
       sample[176 + 11*x +: 11] <= centre[13:3];
       sample[352 + 11*x +: 11] <= right[13:3];
