@@ -246,11 +246,19 @@ module tsr_fuse (
 
   // PRIOR WORD
   // The next column's word is read during the second half of a column and the bank holds it,
-  // so this copy, taken every cycle, serves both halves with no logic behind the macro.
+  // so this copy, taken in the first half, serves both halves with no logic behind the macro.
   logic [39:0] prior_values;
   logic [31:0] prior_weights;
+  logic        prior_clock;
 
-  always_ff @(posedge clk) begin
+  tsr_clock_gate u_prior_gate (
+    .clk         (clk),
+    .enable      (issue_valid && !issue_half),
+    .test_enable (scan_en),
+    .gated_clk   (prior_clock)
+  );
+
+  always_ff @(posedge prior_clock) begin
     prior_values <= pval_rdata[39:0];
     prior_weights <= pwgt_rdata[31:0];
   end
@@ -271,6 +279,20 @@ module tsr_fuse (
     end
   end
 
+  // STAGE CLOCKS
+  // The data of stage k + 1 is loaded only behind a valid pair in stage k, and every reader
+  // takes it under that pair's valid.
+  logic [6:1] stage_clock;
+
+  for (genvar k = 1; k < 7; k++) begin : g_stage
+    tsr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock[k])
+    );
+  end
+
   always_ff @(posedge clk) begin
     stage_half <= {stage_half[6:1], issue_half};
     stage_odd <= {stage_odd[6:1], issue_column[0]};
@@ -284,6 +306,7 @@ module tsr_fuse (
 
   tsr_fuse_bilinear u_bilinear (
     .clk          (clk),
+    .stage_clock  (stage_clock[5:1]),
     .scan_en      (scan_en),
     .fill         (fill),
     .fill_slot    (fill_slot),
@@ -306,7 +329,7 @@ module tsr_fuse (
     logic [10:0] divisor;
 
     tsr_fuse_blend u_blend (
-      .clk          (clk),
+      .stage_clock  (stage_clock[2:1]),
       .decay_shift  (tile_decay_shift),
       .threshold    (tile_threshold),
       .sum          (drain_sum[20 * i +: 20]),
@@ -318,11 +341,11 @@ module tsr_fuse (
     );
 
     tsr_fuse_divider u_divider (
-      .clk      (clk),
-      .dividend (dividend),
-      .divisor  (divisor),
-      .fallback (fallback[10 * i +: 10]),
-      .fused    (cell_pair[18 * i +: 18])
+      .stage_clock (stage_clock[6:3]),
+      .dividend    (dividend),
+      .divisor     (divisor),
+      .fallback    (fallback[10 * i +: 10]),
+      .fused       (cell_pair[18 * i +: 18])
     );
   end
 

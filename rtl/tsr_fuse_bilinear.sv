@@ -1,6 +1,7 @@
 // Region row store and bilinear upscale for the zero-weight fallback of one column.
 module tsr_fuse_bilinear (
   input  logic         clk,
+  input  logic [5:1]   stage_clock,    // fusion stages 1 to 5, each behind its valid
   input  logic         scan_en,
 
   // ROW STORE
@@ -75,7 +76,7 @@ module tsr_fuse_bilinear (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[1]) begin
     left_sample <= left_select;
     right_sample <= right_select;
     fraction_x_1 <= fraction_x;
@@ -86,9 +87,14 @@ module tsr_fuse_bilinear (
   logic [11:0] horizontal [2];
   logic [11:0] horizontal_previous [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[2]) begin
     for (int j = 0; j < 2; j++) begin
       horizontal[j] <= {1'b0, fraction_x_1[1] ? right_sample[j] : left_sample[j], 1'b0} + {2'd0, left_sample[j]} + {2'd0, fraction_x_1[0] ? right_sample[j] : left_sample[j]};
+    end
+  end
+
+  always_ff @(posedge stage_clock[3]) begin
+    for (int j = 0; j < 2; j++) begin
       horizontal_previous[j] <= horizontal[j];
     end
   end
@@ -126,9 +132,12 @@ module tsr_fuse_bilinear (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[4]) begin
     upper_pair <= {vertical[1], vertical[0]};
     lower_pair <= {vertical[3], vertical[2]};
+  end
+
+  always_ff @(posedge stage_clock[5]) begin
     lower_pair_late <= lower_pair;
   end
 

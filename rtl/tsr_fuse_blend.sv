@@ -1,6 +1,6 @@
 // Prior decay, rejection test and the rounded-mean operands of one cell.
 module tsr_fuse_blend (
-  input  logic        clk,
+  input  logic [2:1]  stage_clock,     // fusion stages 1 and 2, each behind its valid
   input  logic [2:0]  decay_shift,
   input  logic [9:0]  threshold,
   input  logic [19:0] sum,             // S
@@ -25,7 +25,7 @@ module tsr_fuse_blend (
 
   assign decayed = prior_weight - (prior_weight >> decay_shift);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[1]) begin
     sum_1 <= sum;
     weight_1 <= weight;
     value_1 <= prior_value;
@@ -59,7 +59,7 @@ module tsr_fuse_blend (
   assign kept_sum = {1'b0, sum_1} + prior_product + {12'd0, weight_1[9:1]} + {14'd0, decayed_1[7:1]} + {20'd0, weight_1[0] & decayed_1[0]};
   assign dropped_sum = {1'b0, sum_1} + {12'd0, weight_1[9:1]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[2]) begin
     dividend <= reject ? dropped_sum : kept_sum;
     divisor <= reject ? {1'b0, weight_1} : {1'b0, weight_1} + {3'd0, decayed_1};
   end

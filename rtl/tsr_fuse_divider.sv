@@ -1,6 +1,6 @@
 // Restoring divider of one cell, two quotient bits a stage, with the clip and the fallback select.
 module tsr_fuse_divider (
-  input  logic        clk,
+  input  logic [6:3]  stage_clock,     // fusion stages 3 to 6, each behind its valid
   input  logic [20:0] dividend,
   input  logic [10:0] divisor,
   input  logic [9:0]  fallback,        // sampled two cycles after the dividend
@@ -33,7 +33,7 @@ module tsr_fuse_divider (
   assign step_9 = divide_step(dividend, divisor, 9);
   assign step_8 = divide_step(step_9[20:0], divisor, 8);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[3]) begin
     remainder_a <= step_8[18:0];
     divisor_a <= divisor;
     quotient_a <= {step_9[21], step_8[21]};
@@ -53,7 +53,7 @@ module tsr_fuse_divider (
   assign step_7 = divide_step({2'd0, remainder_a}, divisor_a, 7);
   assign step_6 = divide_step(step_7[20:0], divisor_a, 6);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[4]) begin
     remainder_b <= step_6[16:0];
     divisor_b <= divisor_a;
     quotient_b <= {quotient_a, step_7[21], step_6[21]};
@@ -74,7 +74,7 @@ module tsr_fuse_divider (
   assign step_5 = divide_step({4'd0, remainder_b}, divisor_b, 5);
   assign step_4 = divide_step(step_5[20:0], divisor_b, 4);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[5]) begin
     remainder_c <= (divisor_b == 11'd0) ? {5'd0, fallback} : step_4[14:0];
     divisor_c <= divisor_b;
     quotient_c <= {quotient_b, step_5[21], step_4[21]};
@@ -94,7 +94,7 @@ module tsr_fuse_divider (
   assign step_3 = divide_step({6'd0, remainder_c}, divisor_c, 3);
   assign step_2 = divide_step(step_3[20:0], divisor_c, 2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[6]) begin
     remainder_d <= step_2[12:0];
     divisor_d <= divisor_c;
     quotient_d <= {quotient_c, step_3[21], step_2[21]};
