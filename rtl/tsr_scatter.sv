@@ -130,6 +130,7 @@ module tsr_scatter (
   logic [2:0]  visit_tap_row;
   logic [1:0]  visit_shift;
   logic [13:0] visit_product;
+  logic        tap_clock;
 
   // COMPLETION
   logic [8:0] safe_column;
@@ -520,6 +521,14 @@ module tsr_scatter (
   assign visit_shift   = 2'(!visit_odd_x) + 2'(!visit_odd_y);
   assign visit_product = visit_conf * visit_sample;
 
+  // The accumulator takes weight and value only with a tap valid, so they load only behind a visit.
+  tsr_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (visit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clock)
+  );
+
   for (genvar k = 0; k < 4; k++) begin : g_tap
     localparam logic [1:0] PARITY = k;
     logic [2:0] column;
@@ -554,7 +563,10 @@ module tsr_scatter (
     end
 
     always_ff @(posedge clk) begin
-      tap_entry[5*k +: 5]   <= {column, row};
+      tap_entry[5*k +: 5] <= {column, row};
+    end
+
+    always_ff @(posedge tap_clock) begin
       tap_weight[6*k +: 6]  <= {2'd0, visit_conf} << visit_shift;
       tap_value[16*k +: 16] <= {2'd0, visit_product} << visit_shift;
     end
