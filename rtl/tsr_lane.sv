@@ -339,77 +339,85 @@ module tsr_lane #(
 
   // WINDOW SRAMS
   tsr_sram_256x128 u_win0 (
-    .clk   (clk),
-    .read  (win0_read),
-    .write (win0_write),
-    .addr  (win0_addr),
-    .wdata (win_wdata),
-    .rdata (win0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (win0_read),
+    .write   (win0_write),
+    .addr    (win0_addr),
+    .wdata   (win_wdata),
+    .rdata   (win0_rdata)
   );
 
   tsr_sram_256x128 u_win1 (
-    .clk   (clk),
-    .read  (win1_read),
-    .write (win1_write),
-    .addr  (win1_addr),
-    .wdata (win_wdata),
-    .rdata (win1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (win1_read),
+    .write   (win1_write),
+    .addr    (win1_addr),
+    .wdata   (win_wdata),
+    .rdata   (win1_rdata)
   );
 
   // CURRENT-BLOCK SRAMS
   tsr_sram_64x256 u_cur0 (
-    .clk   (clk),
-    .read  (cur0_read),
-    .write (cur0_write),
-    .addr  (cur0_addr),
-    .wdata (cur_wdata),
-    .rdata (cur0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (cur0_read),
+    .write   (cur0_write),
+    .addr    (cur0_addr),
+    .wdata   (cur_wdata),
+    .rdata   (cur0_rdata)
   );
 
   tsr_sram_64x256 u_cur1 (
-    .clk   (clk),
-    .read  (cur1_read),
-    .write (cur1_write),
-    .addr  (cur1_addr),
-    .wdata (cur_wdata),
-    .rdata (cur1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (cur1_read),
+    .write   (cur1_write),
+    .addr    (cur1_addr),
+    .wdata   (cur_wdata),
+    .rdata   (cur1_rdata)
   );
 
   // PRIOR SRAMS
   tsr_sram_256x64 u_pval0 (
-    .clk   (clk),
-    .read  (pri0_read),
-    .write (pri0_write),
-    .addr  (pri0_addr),
-    .wdata (pval_wdata),
-    .rdata (pval0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (pri0_read),
+    .write   (pri0_write),
+    .addr    (pri0_addr),
+    .wdata   (pval_wdata),
+    .rdata   (pval0_rdata)
   );
 
   tsr_sram_256x64 u_pval1 (
-    .clk   (clk),
-    .read  (pri1_read),
-    .write (pri1_write),
-    .addr  (pri1_addr),
-    .wdata (pval_wdata),
-    .rdata (pval1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (pri1_read),
+    .write   (pri1_write),
+    .addr    (pri1_addr),
+    .wdata   (pval_wdata),
+    .rdata   (pval1_rdata)
   );
 
   tsr_sram_256x64 u_pwgt0 (
-    .clk   (clk),
-    .read  (pri0_read),
-    .write (pri0_write),
-    .addr  (pri0_addr),
-    .wdata (pwgt_wdata),
-    .rdata (pwgt0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (pri0_read),
+    .write   (pri0_write),
+    .addr    (pri0_addr),
+    .wdata   (pwgt_wdata),
+    .rdata   (pwgt0_rdata)
   );
 
   tsr_sram_256x64 u_pwgt1 (
-    .clk   (clk),
-    .read  (pri1_read),
-    .write (pri1_write),
-    .addr  (pri1_addr),
-    .wdata (pwgt_wdata),
-    .rdata (pwgt1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (pri1_read),
+    .write   (pri1_write),
+    .addr    (pri1_addr),
+    .wdata   (pwgt_wdata),
+    .rdata   (pwgt1_rdata)
   );
 
 endmodule

@@ -1,6 +1,7 @@
 // Window SRAM wrapper: holds the last read word while the macro is idle.
 module tsr_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         read,
   input  logic         write,
   input  logic [7:0]   addr,
@@ -11,6 +12,7 @@ module tsr_sram_256x128 (
   logic [127:0] macro_rdata;
   logic [127:0] held_rdata;
   logic         read_last;
+  logic         hold_clock;
 
   fakeram_256x128 u_ram (
     .rd_out  (macro_rdata),
@@ -26,9 +28,15 @@ module tsr_sram_256x128 (
     read_last <= read;
   end
 
-  // The hold register reloads what the wrapper shows, so it shares the output multiplexer.
-  always_ff @(posedge clk) begin
-    held_rdata <= rdata;
+  tsr_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_last),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    held_rdata <= macro_rdata;
   end
 
   assign rdata = read_last ? macro_rdata : held_rdata;
