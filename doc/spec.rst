@@ -663,4 +663,151 @@ Changes since the freeze:
      - the sign-off crossing check found ``rst_n`` wired to 1,023 registers
        through the mapped bypass choice, with ``test_mode`` at 0
      - 97,877
+   * - clock gates on the pipeline registers that loaded in every cycle
+       but are read only behind a valid (table below)
+     - registers on the free clock used 21.2 mW of the 153.7 mW in the
+       sign-off power report of release 1.0
+     - 96,349
 
+The sign-off power report of release 1.0 (per instance, TT, on the workload
+run) gave 10,800 registers on the free clock 21.2 mW, about 2.0 uW each,
+against 0.38 uW for each of the 16,554 registers behind clock gates. Most of
+the free ones were plain pipeline flip-flops with no enable. We put each
+such stage group behind one gate, enabled by the valid of the stage whose
+data it carries, where every reader of the group takes it only under that
+valid. A group then holds a stale value while its stage is empty, and no
+port sees it. The enables are registers, or a gate of two or three
+registers, so that they meet the gate's setup at the clock edge. On the
+synthesized netlist at SS, with ideal clocks, the worst of them has 397 ps
+of slack at its gate. The change adds 44 clock gates to the 258 of the
+clock tree plan and 6 registers. Synthesis gives 96,349 cells, 27,360 of
+them registers. On every run of the testbench the ports matched those of
+the release RTL in every cycle after the reset.
+
+The duties below were measured on the workload run of the testbench, over
+the 81,870 cycles after the reset, in lane 0 (lane 1 differs by at most
+0.01). Bits are those of the synthesized netlist. A gate in the fusion
+unit on ``stage_valid[k]`` clocks the registers that take the pair out of
+stage ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register group
+     - bits per lane
+     - enable
+     - duty
+     - reason
+   * - matcher
+     - window words ``word_last``, ``word_before``, ``word_tail``
+     - 270
+     - a window read in one of the last three cycles
+     - 0.52
+     - matcher pipeline, 3.8 mW a lane on the free clock
+   * - matcher
+     - vertical blends ``vertical``
+     - 216
+     - ``sub_run``
+     - 0.18
+     - matcher pipeline
+   * - matcher
+     - interpolated samples ``sample``
+     - 528
+     - interpolation token valid, outside the integer pass
+     - 0.15
+     - matcher pipeline
+   * - matcher
+     - absolute differences ``difference``
+     - 560
+     - SAD token valid
+     - 0.50
+     - matcher pipeline
+   * - matcher
+     - group sums ``sum``
+     - 91
+     - tree token valid
+     - 0.50
+     - matcher pipeline
+   * - matcher
+     - compare queue entries 0 to 6
+     - 126
+     - ``queue_load`` or ``compare_run``
+     - 0.12
+     - matcher pipeline
+   * - fusion
+     - prior word ``prior_values``, ``prior_weights``
+     - 72
+     - first half of an issued column
+     - 0.40
+     - fusion pipeline, 2.0 mW a lane on the free clock
+   * - fusion
+     - split products of both cells (``sum_1`` to ``limit_high_1``),
+       fallback sample pairs
+     - 258
+     - ``stage_valid[1]``
+     - 0.80
+     - fusion pipeline
+   * - fusion
+     - ``dividend``, ``divisor``, ``horizontal``
+     - 88
+     - ``stage_valid[2]``
+     - 0.80
+     - fusion pipeline
+   * - fusion
+     - divider stage a, ``horizontal_previous``
+     - 90
+     - ``stage_valid[3]``
+     - 0.80
+     - fusion pipeline
+   * - fusion
+     - divider stage b, ``upper_pair``, ``lower_pair``
+     - 106
+     - ``stage_valid[4]``
+     - 0.80
+     - fusion pipeline
+   * - fusion
+     - divider stage c, ``lower_pair_late``
+     - 86
+     - ``stage_valid[5]``
+     - 0.80
+     - fusion pipeline
+   * - fusion
+     - divider stage d
+     - 66
+     - ``stage_valid[6]``
+     - 0.80
+     - fusion pipeline
+   * - scatter
+     - ``tap_weight``, ``tap_value``
+     - 88
+     - ``visit_valid``
+     - 0.46
+     - tap stage on the free clock
+   * - current-block SRAM wrappers
+     - ``held_rdata`` of both
+     - 504
+     - ``read_last``
+     - 0.06
+     - 0.4 mW a wrapper on the free clock
+   * - window SRAM wrappers
+     - ``held_rdata`` of both
+     - 240
+     - ``read_last``
+     - 0.23
+     - the same hold as the current-block wrappers
+   * - prior SRAM wrappers
+     - ``held_rdata`` of all four
+     - 144
+     - ``read_last``
+     - 0.20
+     - the same hold as the current-block wrappers
+
+A wrapper's hold register only ever reloaded its own value while no read
+was in flight, so its contents are unchanged in every cycle. The prior word
+is taken in the first half of a column only, because the bank holds the
+word that both halves use. The fusion stages carry a pair in 80% of the
+workload's cycles, so their gates save least. The tap entry stays on the
+free clock, since it selects the register file's read ports just ahead of
+the accumulate loop. The accumulate loop, the reset chains and the
+crossings are unchanged.
