@@ -30,7 +30,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
-  LAYER_PARASITICS_FILE=$(abspath tools/parasitics.tcl) \
+  LAYER_PARASITICS_FILE=$(abspath tools/estimates.tcl) \
   POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl)
 
 # The platform bars the scan flops and clock gates, which the design needs,
