@@ -20,7 +20,7 @@ SDC_HELPER = /opt/signoff/sdc.tcl
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc $(SDC_HELPER) tools/synth.tcl
 STOCK_FLOW_FILES = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk) \
   $(PLATFORM_DIR)/config.mk
-LAYOUT_SETTINGS = flow/config.mk $(OUTLINE_FILE) constraints/func.sdc constraints/flow_free.sdc $(SDC_HELPER) tools/parasitics.tcl \
+LAYOUT_SETTINGS = flow/config.mk $(OUTLINE_FILE) constraints/func.sdc constraints/flow_free.sdc $(SDC_HELPER) tools/estimates.tcl \
   $(STOCK_FLOW_FILES)
 FLOORPLAN_SCRIPTS = flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
   flow/port_registers.tcl flow/stream_pins.tcl flow/write_def.tcl
