@@ -9,7 +9,7 @@ set top_layer M7
 set chain_count 8
 set pclk_chain 7
 set lane_orientation {0 MY 1 R0}
-set columns {{u_cur0 u_cur1} 26.0 {u_win0} 8.0 {u_win1} 8.0 {u_pval0 u_pval1} 8.0 {u_pwgt0 u_pwgt1} 8.0}
+set columns {{u_cur0 u_cur1} 26.0 {u_win0} 12.0 {u_win1} 8.0 {u_pval0 u_pval1} 8.0 {u_pwgt0 u_pwgt1} 8.0}
 
 proc plain_name {inst} {
   return [string map {\\/ /} [$inst getName]]

@@ -10,10 +10,12 @@
 set stack_gap 1.0
 
 # The current SRAMs' 256-bit buses leave their pin edge into the channel
-# beside them. At 18 um its mouth overflowed in global routing.
+# beside them. At 18 um its mouth overflowed in global routing. The first
+# window SRAM's read bus to the matcher overflowed M4 and M6 in its 8 um
+# channel, which takes the die's centre gap of 4 um a lane.
 set columns {
   {u_cur0 u_cur1} 26.0
-  {u_win0}        8.0
+  {u_win0}        12.0
   {u_win1}        8.0
   {u_pval0 u_pval1} 8.0
   {u_pwgt0 u_pwgt1} 8.0
@@ -63,11 +65,11 @@ foreach lane {0 1} orientation {MY R0} {
       incr placed
     }
 
-    # The current SRAMs' pins take the routing at their edge, and matcher
-    # logic placed in the channel beside them overflowed global routing
-    # there. A soft blockage keeps global placement out of that channel;
-    # legalization and the repairs may still use it.
-    if {$name eq "u_cur1"} {
+    # The current and window SRAMs' pins take the routing at their edge, and
+    # matcher logic placed in the channel beside them overflowed global
+    # routing there. A soft blockage keeps global placement out of those
+    # channels; legalization and the repairs may still use them.
+    if {$name in {u_cur1 u_win0 u_win1}} {
       set column_bottom [expr {$top + $stack_gap}]
       if {$lane == 0} {
         set left [expr {$core_left + $inward + $column_width}]
