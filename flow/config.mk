@@ -57,6 +57,11 @@ export FUNC_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # timing budget.
 export HOLD_SLACK_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 7
+# Setup is repaired 12 ps past zero before routing. The specification asks
+# 2% of the period (14.8 ps) at sign-off, and the sign-off's slack came out
+# 5.5 to 5.8 ps above the flow's last figure on the release 1.0 layout and
+# the first trial with gated pipelines.
+export SETUP_SLACK_MARGIN = 12
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
