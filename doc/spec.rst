@@ -560,6 +560,15 @@ to 25 ps at a few hundred endpoints in the accumulator, is left to the repair
 on extracted wires, which sees it. A margin that covered the largest error
 before routing would pad some 30,000 endpoints that extraction finds safe.
 
+Setup margin
+~~~~~~~~~~~~
+
+Setup must close at SS with 2% of the period (14.8 ps) to spare. The
+repairs before routing aim 12 ps past zero. The sign-off's slack came out
+5.5 ps above the flow's last figure on the release 1.0 layout and 5.8 ps
+above it on the first trial with gated pipelines, so a repair that just
+reaches 12 ps leaves some 3 ps over the target at sign-off.
+
 Floorplan
 ---------
 
@@ -569,8 +578,8 @@ columns along the north edge, from the outer edge inward: the two current
 SRAMs stacked (33.25 x 94.6 um with their 1 um gap) with a 26 um channel,
 then four columns 16.72 um wide (``u_win0`` and ``u_win1`` 84 um tall,
 ``u_pval0`` over ``u_pval1`` and ``u_pwgt0`` over ``u_pwgt1`` 85 um), each
-followed by an 8 um channel,
-158.1 um of the lane's half. Every macro's pin edge faces the die's vertical
+followed by a channel, 12 um after ``u_win0`` and 8 um after the others,
+162.1 um of the lane's half. Every macro's pin edge faces the die's vertical
 centre line: MY in lane 0, R0 in lane 1. Logic takes the south band below
 the macros and the channels. The matcher sits below the window SRAMs, and
 the accumulator, scatter and fusion below the prior SRAMs, next to the
@@ -580,8 +589,8 @@ The two regions stand 24 um apart, so that the stream unit and the buses from
 its port registers to both lanes have a channel between them, and they start
 8 um above the core's bottom edge, above the rows of port registers. Stream
 pins sit five M5 tracks apart and take the central 130 um of the south edge.
-A soft placement blockage keeps global placement out of the channel beside
-the current SRAMs, whose pins take the routing at their edge. Long buses from
+Soft placement blockages keep global placement out of the channels beside
+the current and window SRAMs, whose pins take the routing at their edge. Long buses from
 the port registers run on M6 and M7 over the accumulator region. The power grid has M1 and M2 rails and straps on M5, M6 and M7; the
 supply pins are the M7 straps, and M8 and M9 are left to the chip's grid.
 The outline was fixed at the RTL freeze from 62% utilization (see RTL freeze
@@ -592,11 +601,21 @@ Clock tree
 
 The tree of ``clk`` is planned as follows.
 
-* The 258 clock gates stand among their registers, where the placer puts
-  them, and are sinks of the main tree. Each drives a subtree of its own
+* The clock gates stand among their registers, where the placer puts them,
+  and are sinks of the main tree. Each drives a subtree of its own
   registers. The tree builder balances every gated branch against the free
   ones, so a gated register is clocked later only by what the gate's own
-  subtree lacks in depth.
+  subtree lacks in depth. The RTL places 302 gates (see RTL freeze), and
+  synthesis adds one for each group of 8 or more registers that share an
+  enable, in place of the hold multiplexer: 258 gates over 1,846 bits. Their
+  test enables are tied to ``scan_en`` after synthesis, as the RTL's are, so
+  every gate passes the clock in shift.
+* The estimates from placement to global routing foretell the extraction of
+  the routed wires from the kit's extraction rules, and inputs of one gate
+  on one net are timed one by one, as at sign-off. With the platform's
+  plain wire values, the SRAM clock feeds chosen on placement came out 40
+  to 60 ps earlier once extracted (release 1.0 and the first trial of
+  release 1.1 in runs/release_1_1.rst).
 * The tree is built to a skew of its own of at most 50 ps, which leaves room
   for routing within the target below.
 * The SRAM clock pins are taken off ``clk`` before the tree is built. Each
