@@ -245,15 +245,25 @@ module tsr_fuse (
   assign drain_entry = {issue_column[2:0], issue_half, 1'b1, issue_column[2:0], issue_half, 1'b0};
 
   // PRIOR WORD
-  // The next column's word is read during the second half of a column and the bank holds it,
-  // so this copy, taken in the first half, serves both halves with no logic behind the macro.
+  // The next column's word is read during the second half of a column and is valid in the bank
+  // only in the cycle after. It is taken then, which is also the last cycle in which stage 1
+  // uses the word of the column before, and it serves both halves of its own column.
   logic [39:0] prior_values;
   logic [31:0] prior_weights;
+  logic        prior_arrive;
   logic        prior_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prior_arrive <= 1'b0;
+    end else begin
+      prior_arrive <= pri_read;
+    end
+  end
 
   tsr_clock_gate u_prior_gate (
     .clk         (clk),
-    .enable      (issue_valid && !issue_half),
+    .enable      (prior_arrive),
     .test_enable (scan_en),
     .gated_clk   (prior_clock)
   );

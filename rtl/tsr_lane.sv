@@ -340,7 +340,6 @@ module tsr_lane #(
   // WINDOW SRAMS
   tsr_sram_256x128 u_win0 (
     .clk     (clk),
-    .scan_en (scan_en),
     .read    (win0_read),
     .write   (win0_write),
     .addr    (win0_addr),
@@ -350,7 +349,6 @@ module tsr_lane #(
 
   tsr_sram_256x128 u_win1 (
     .clk     (clk),
-    .scan_en (scan_en),
     .read    (win1_read),
     .write   (win1_write),
     .addr    (win1_addr),
@@ -361,7 +359,6 @@ module tsr_lane #(
   // CURRENT-BLOCK SRAMS
   tsr_sram_64x256 u_cur0 (
     .clk     (clk),
-    .scan_en (scan_en),
     .read    (cur0_read),
     .write   (cur0_write),
     .addr    (cur0_addr),
@@ -371,7 +368,6 @@ module tsr_lane #(
 
   tsr_sram_64x256 u_cur1 (
     .clk     (clk),
-    .scan_en (scan_en),
     .read    (cur1_read),
     .write   (cur1_write),
     .addr    (cur1_addr),
@@ -382,7 +378,6 @@ module tsr_lane #(
   // PRIOR SRAMS
   tsr_sram_256x64 u_pval0 (
     .clk     (clk),
-    .scan_en (scan_en),
     .read    (pri0_read),
     .write   (pri0_write),
     .addr    (pri0_addr),
@@ -392,7 +387,6 @@ module tsr_lane #(
 
   tsr_sram_256x64 u_pval1 (
     .clk     (clk),
-    .scan_en (scan_en),
     .read    (pri1_read),
     .write   (pri1_write),
     .addr    (pri1_addr),
@@ -402,7 +396,6 @@ module tsr_lane #(
 
   tsr_sram_256x64 u_pwgt0 (
     .clk     (clk),
-    .scan_en (scan_en),
     .read    (pri0_read),
     .write   (pri0_write),
     .addr    (pri0_addr),
@@ -412,7 +405,6 @@ module tsr_lane #(
 
   tsr_sram_256x64 u_pwgt1 (
     .clk     (clk),
-    .scan_en (scan_en),
     .read    (pri1_read),
     .write   (pri1_write),
     .addr    (pri1_addr),

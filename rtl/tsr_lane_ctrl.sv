@@ -305,7 +305,7 @@ module tsr_lane_ctrl #(
 
   // CURRENT-BANK ARBITRATION
   // Fixed priority: fusion, scatter, matcher, line buffer, stream writes. The write of a vector
-  // update goes first in the cycle after its read, since the read word is held only until then.
+  // update goes first in the cycle after its read, since the read word is valid only then.
   logic [1:0] fuse_want;
   logic [1:0] scatter_want;
   logic [1:0] match_want;

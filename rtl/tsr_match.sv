@@ -88,6 +88,7 @@ module tsr_match (
   logic        centre_clock;
 
   logic [2:0]   read_flight;           // window reads one, two and three cycles ago
+  logic         arrive_clock;
   logic         word_clock;
   logic [119:0] word_last;             // window word read two cycles ago
   logic [119:0] word_before;           // three cycles ago
@@ -326,14 +327,26 @@ module tsr_match (
   assign centre_shift = {~centre_x[4], centre_x[3:2]};
 
   // WINDOW WORDS
-  // The words move on while a read is in flight and hold otherwise. Every reader takes a word
-  // at most three cycles after its read, and by then the word has its read's data.
+  // The bank's data is valid only in the cycle after its read, so word_last loads then and keeps
+  // the word until the next read. The older words move on while a read is in flight. Every
+  // reader takes a word at most three cycles after its read, and by then the word has its read's data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_flight <= '0;
     end else begin
       read_flight <= {read_flight[1:0], win_read};
     end
+  end
+
+  tsr_clock_gate u_arrive_gate (
+    .clk         (clk),
+    .enable      (read_flight[0]),
+    .test_enable (scan_en),
+    .gated_clk   (arrive_clock)
+  );
+
+  always_ff @(posedge arrive_clock) begin
+    word_last <= win_rdata[119:0];
   end
 
   tsr_clock_gate u_word_gate (
@@ -344,7 +357,6 @@ module tsr_match (
   );
 
   always_ff @(posedge word_clock) begin
-    word_last <= win_rdata[119:0];
     word_before <= word_last;
     word_tail <= word_before[119:90];
   end
