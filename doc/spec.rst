@@ -246,8 +246,9 @@ Memories
 
 Every SRAM sits behind a wrapper (``tsr_sram_256x128``, ``tsr_sram_64x256``,
 ``tsr_sram_256x64``). The macros register their read data and give X while
-``ce_in`` is low, so a wrapper holds the last read word until the next read.
-Read data are valid in the cycle after the read. Writes replace the whole word.
+``ce_in`` is low. Read data are valid only in the cycle after the read, and
+the wrappers keep no copy, so every reader takes the word into its own
+registers in that cycle. Writes replace the whole word.
 
 .. list-table::
    :header-rows: 1
@@ -668,6 +669,12 @@ Changes since the freeze:
      - registers on the free clock used 21.2 mW of the 153.7 mW in the
        sign-off power report of release 1.0
      - 96,349
+   * - SRAM wrappers without the read-data hold register ``held_rdata``,
+       its multiplexer and ``read_last``: 895 registers fewer per lane
+       (table below)
+     - utilization at the finish of release 1.0 was 68.9% against 67%,
+       and its area table gives 0.366 um2 per free-running register
+     - 89,420
 
 The sign-off power report of release 1.0 (per instance, TT, on the workload
 run) gave 10,800 registers on the free clock 21.2 mW, about 2.0 uW each,
@@ -805,9 +812,67 @@ stage ``k``.
 
 A wrapper's hold register only ever reloaded its own value while no read
 was in flight, so its contents are unchanged in every cycle. The prior word
-is taken in the first half of a column only, because the bank holds the
+was then taken in the first half of a column only, because the bank held the
 word that both halves use. The fusion stages carry a pair in 80% of the
 workload's cycles, so their gates save least. The tap entry stays on the
 free clock, since it selects the register file's read ports just ahead of
 the accumulate loop. The accumulate loop, the reset chains and the
 crossings are unchanged.
+
+The wrappers' hold registers were the largest group that served no reader
+of its own, so the next change removed them from all eight wrappers of each
+lane. We traced every reader of each wrapper's read data to the cycle in
+which it takes the word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - reader
+     - takes the word in
+   * - ``u_cur0``, ``u_cur1``
+     - matcher block load (``g_block_row[15]``)
+     - ``load_arrive``, the cycle after its grant
+   * - 
+     - scatter row segments
+     - ``arriving``, the cycle after its grant
+   * - 
+     - fusion row store
+     - ``fill``, the cycle after its grant
+   * - 
+     - neighbour group registers and the vector update write
+     - ``read_valid`` and ``write_valid``, the cycle after the grant
+   * - ``u_win0``, ``u_win1``
+     - matcher ``word_last``
+     - ``read_flight[0]``, the cycle after the read
+   * - ``u_pval0`` to ``u_pwgt1``
+     - fusion ``prior_values``, ``prior_weights``
+     - ``prior_arrive``, the cycle after the read
+
+The current-block readers already took the word only in the cycle after
+their grant. ``word_last`` used to load on every cycle with a window read in
+flight, but while no read arrived it reloaded the held copy of its own value,
+so it now loads only in the cycle after a read, behind a gate of its own,
+and the older window words still move on as before. The prior word is the
+one reader that used the hold: it is read in the second half of a column
+and was taken in the first half of the next, which the fusion may launch
+many cycles later. The fusion now takes it in the cycle after the read
+(``prior_arrive``, a new register). That is also the cycle in which stage 1
+takes the second half of the column before, and both loads happen at the
+same edge, so the pair still sees the old word. The bank switches only at a
+step start, when no read is in flight.
+
+Per lane the change removes 888 hold bits (252 and 252 of the current-block
+wrappers, 120 and 120 of the window wrappers, 40, 40, 32 and 32 of the prior
+wrappers, as synthesis keeps only the bits that a reader uses), the eight
+``read_last`` registers and eight clock gates, and adds ``prior_arrive`` and
+the gate of ``word_last``. Against the RTL before it, synthesis gives 89,420
+cells instead of 94,474, 25,570 registers instead of 27,360, 546 clock gates
+instead of 560 and 31,172.6 um2 instead of 32,026.4 um2 of cells. With the
+scan swap at 0.073 um2 a register, that is about 980 um2, or 1.9 points of
+utilization, an estimate until a layout measures it. On every run of the
+testbench the ports matched those of the RTL before the change in every
+cycle, with the macros' unknown read data drawn at random in two states. In
+the four-state simulation of seven runs the registers fed from the SRAMs
+were unknown in exactly the same cycles as before, except the prior word,
+which is known a few cycles earlier at the start of each tile.
