@@ -873,6 +873,8 @@ scan swap at 0.073 um2 a register, that is about 980 um2, or 1.9 points of
 utilization, an estimate until a layout measures it. On every run of the
 testbench the ports matched those of the RTL before the change in every
 cycle, with the macros' unknown read data drawn at random in two states. In
-the four-state simulation of seven runs the registers fed from the SRAMs
-were unknown in exactly the same cycles as before, except the prior word,
-which is known a few cycles earlier at the start of each tile.
+the four-state simulation of seven runs, the matcher's window words, row
+buffer, block rows and sums, the fusion's prior word, row store and results,
+the scatter's taps and the neighbour vectors were unknown in exactly the same
+cycles as before, except the prior word, which is known a few cycles earlier
+at the start of each tile.
