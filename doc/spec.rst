@@ -584,8 +584,8 @@ followed by a channel, 12 um after ``u_win0`` and 8 um after the others,
 centre line: MY in lane 0, R0 in lane 1. Logic takes the south band below
 the macros and the channels. The matcher sits below the window SRAMs, and
 the accumulator, scatter and fusion below the prior SRAMs, next to the
-stream interface at the centre. Each lane's three share a region 110 um wide
-and 57.9 um tall, 53% full, which keeps them within the 110 x 110 um box.
+stream interface at the centre. Each lane's three share a region about 100 um
+wide and 57.9 um tall, 58% full, which keeps them within the 110 x 110 um box.
 The two regions stand 24 um apart, so that the stream unit and the buses from
 its port registers to both lanes have a channel between them, and they start
 8 um above the core's bottom edge, above the rows of port registers. Stream

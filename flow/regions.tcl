@@ -2,9 +2,10 @@
 # Each lane's accumulator, scatter and fusion units share one region in the
 # logic band below that lane's prior SRAMs, beside the centre line and the
 # stream interface. The region is as tall as the band and as wide as the
-# units need at 48% density, and never over 110 um either way. At 60% the
+# units need at 58% density, and never over 110 um either way. At 60% the
 # cells piled up against the region's edges and global routing overflowed
-# along them. The two regions stand 24 um apart: the stream unit and the
+# along them. At 53% the matcher outside the regions was packed to 74% and
+# global routing overflowed below the window SRAMs. The two regions stand 24 um apart: the stream unit and the
 # buses from its port registers to both lanes pass between them, and an 8 um
 # channel there overflowed too. The regions start 8 um above the core's
 # bottom edge: the stream port registers fill the lowest rows, and where the
@@ -41,7 +42,7 @@ foreach lane {0 1} {
   if {![llength $members]} {
     error "lane $lane has no accumulator, scatter or fusion cells"
   }
-  set width [expr {min(round($area / 0.48 / $height), $limit)}]
+  set width [expr {min(round($area / 0.58 / $height), $limit)}]
   if {$lane == 0} {
     set right [expr {$centre - $gap}]
     set left [expr {$right - $width}]
