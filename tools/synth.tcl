@@ -50,9 +50,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Registers that hold their value behind an enable get a clock gate in place
 # of the hold multiplexer, from 8 bits that share an enable. The release 1.0
 # power report put 3,878 such registers on the free clock at about 2 uW each
-# against 0.4 uW behind a gate. The layout ties each new gate's test enable
-# to scan_en, as the RTL gates have it.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+# against 0.4 uW behind a gate. The stream and APB port registers must be
+# clocked with the tree's mean, and the crossings' receivers keep the
+# structure that the crossing check expects, so those units keep their
+# multiplexers. The layout ties each new gate's test enable to scan_en, as
+# the RTL gates have it.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except {u_stream u_apb u_cdc}
 
 synthesize -stages $out_dir/stages
 report_results
