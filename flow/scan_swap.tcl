@@ -56,17 +56,25 @@ foreach inst [$block getInsts] {
   incr retied
 }
 
-# Tie cells left without a load are removed.
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} { odb::dbNet_destroy $net }
-      break
+# Tie cells, and the buffers that carried scan_en to the RTL's gates, are
+# left without a load. They are removed until none is left.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set found 1
+        break
+      }
     }
   }
 }
-puts "scan: $retied clock gate test enables moved onto scan_en"
+puts "scan: $retied clock gate test enables moved onto scan_en, $removed cells without a load removed"
