@@ -479,12 +479,12 @@ order of a walk down the tree (see Clock tree). The two clocks are
 asynchronous in shift, so the 226 ``pclk`` flops keep a chain of their own and
 no chain crosses between the clocks. The seven ``clk`` chains hold 3,873 or
 3,874 flops each. The reset chains stay outside them. Clock gates are ICG cells behind ``tsr_clock_gate``,
-with the test enable on ``scan_en``. In the matcher, the scatter, the
-accumulator, the fusion unit and the lane's load paths, each group of eight
-or more register bits that loads behind one enable is clock-gated, so that no
-hold multiplexer is built for it. Smaller groups, control state and registers
-whose enable comes late in the cycle keep their multiplexer, and so do the
-stream port registers, whose clock must arrive with the tree's mean. One
+with the test enable on ``scan_en``. Each group of eight or more register
+bits that loads behind one enable is clock-gated, by the RTL or by
+synthesis, so that no hold multiplexer is built for it. Smaller groups,
+control state and registers whose enable comes late in the cycle keep their
+multiplexer, and so do the stream and APB port registers, whose clock must
+arrive with the tree's mean, and the receiving registers of the crossings. One
 exception stands: the fusion unit's issue column (8 bits) and issue position
 (7 bits) are gated on ``launch``, which comes late in the cycle; their gates'
 enable path meets setup at SS. Synchronizers sit
@@ -606,10 +606,11 @@ The tree of ``clk`` is planned as follows.
   and are sinks of the main tree. Each drives a subtree of its own
   registers. The tree builder balances every gated branch against the free
   ones, so a gated register is clocked later only by what the gate's own
-  subtree lacks in depth. The RTL places 302 gates (see RTL freeze), and
-  synthesis adds one for each group of 8 or more registers that share an
-  enable, in place of the hold multiplexer: 258 gates over 1,846 bits. Their
-  test enables are tied to ``scan_en`` after synthesis, as the RTL's are, so
+  subtree lacks in depth. The RTL places 288 gates (see RTL freeze), and
+  synthesis turns each group of 8 or more register bits that share an
+  enable into gates, in place of the hold multiplexer, outside the stream
+  and APB units and the crossings: 77 gates over 475 bits. Their test
+  enables are tied to ``scan_en`` after synthesis, as the RTL's are, so
   every gate passes the clock in shift.
 * The estimates from placement to global routing foretell the extraction of
   the routed wires from the kit's extraction rules, and inputs of one gate
@@ -694,6 +695,12 @@ Changes since the freeze:
      - utilization at the finish of release 1.0 was 68.9% against 67%,
        and its area table gives 0.366 um2 per free-running register
      - 89,420
+   * - synthesis turns each group of 8 or more register bits that share an
+       enable into a clock gate, outside the stream and APB units and the
+       crossings: 77 gates over 475 bits (not an RTL change)
+     - 3,878 registers with a hold multiplexer ran on the free clock in
+       release 1.0
+     - 90,685
 
 The sign-off power report of release 1.0 (per instance, TT, on the workload
 run) gave 10,800 registers on the free clock 21.2 mW, about 2.0 uW each,
@@ -728,7 +735,8 @@ stage ``k``.
    * - matcher
      - window words ``word_last``, ``word_before``, ``word_tail``
      - 270
-     - a window read in one of the last three cycles
+     - a window read in one of the last three cycles; ``word_last`` alone
+       on ``read_flight[0]`` since the wrapper change
      - 0.52
      - matcher pipeline, 3.8 mW a lane on the free clock
    * - matcher
@@ -764,7 +772,8 @@ stage ``k``.
    * - fusion
      - prior word ``prior_values``, ``prior_weights``
      - 72
-     - first half of an issued column
+     - first half of an issued column; ``prior_arrive`` since the wrapper
+       change
      - 0.40
      - fusion pipeline, 2.0 mW a lane on the free clock
    * - fusion
