@@ -83,8 +83,8 @@ foreach clock_name {clk pclk} {
     $clock_name $corner $count $low $high $mean [expr {$high - $low}]]
 
   # Every sink, the SRAM clock pins with the registers, against the mean of
-  # all of them. The accumulate loop's registers must stay inside the loop's
-  # skew allowance of the timing budget; the rest are reported.
+  # all of them, within the accumulate loop's skew allowance of the timing
+  # budget. The loop's own registers are reported apart.
   set sinks $arrivals
   foreach pin [get_pins -quiet -hierarchical */clk] {
     if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
@@ -119,6 +119,9 @@ foreach clock_name {clk pclk} {
   }
   puts [format "%s %s: %d sinks with %d SRAM clock pins, mean %.1f ps, %d more than %.0f ps from it" \
     $clock_name $corner [dict size $sinks] [expr {[dict size $sinks] - $count}] $sink_mean $outside $sink_allowance]
+  if {$outside} {
+    fail [format "%s: %d sinks more than %.0f ps from the mean arrival" $clock_name $outside $sink_allowance]
+  }
   foreach {label low_bound high_bound} {"below -40" -1e9 -40 "-40 to -20" -40 -20 "-20 to 0" -20 0 "0 to 20" 0 20 "20 to 40" 20 40 "above 40" 40 1e9} {
     set in_bin 0
     foreach value $sink_values {

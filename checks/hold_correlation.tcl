@@ -9,7 +9,14 @@ read_corner_libraries $platform FF
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+
+# The flow's own estimate settings where given (ESTIMATE_TCL), else the
+# platform's wire values.
+if {[info exists ::env(ESTIMATE_TCL)] && $::env(ESTIMATE_TCL) ne ""} {
+  source $::env(ESTIMATE_TCL)
+} else {
+  source $platform/setRC.tcl
+}
 
 proc endpoint_slacks {} {
   set slacks [dict create]
@@ -60,12 +67,13 @@ if {$unmatched} {
   exit 1
 }
 
-puts [format "%-12s %8s %9s %9s %9s %9s" class endpoints "mean ps" "p99 ps" "p99.9 ps" "max ps"]
+puts [format "%-12s %8s %9s %9s %9s %9s %9s" class endpoints "mean ps" "p90 ps" "p99 ps" "p99.9 ps" "max ps"]
 dict for {class values} $classes {
   set sorted [lsort -real $values]
   set count [llength $sorted]
   set mean [expr {[tcl::mathop::+ {*}$sorted] / double($count)}]
+  set p90 [lindex $sorted [expr {int(0.90 * ($count - 1))}]]
   set p99 [lindex $sorted [expr {int(0.99 * ($count - 1))}]]
   set p999 [lindex $sorted [expr {int(0.999 * ($count - 1))}]]
-  puts [format "%-12s %8d %9.1f %9.1f %9.1f %9.1f" $class $count $mean $p99 $p999 [lindex $sorted end]]
+  puts [format "%-12s %8d %9.1f %9.1f %9.1f %9.1f %9.1f" $class $count $mean $p90 $p99 $p999 [lindex $sorted end]]
 }

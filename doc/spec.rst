@@ -634,11 +634,10 @@ The tree of ``clk`` is planned as follows.
   launches.
 * ``pclk`` has a small tree of its own over 232 registers.
 
-Target, measured by the project's clock report on the extracted layout at
-SS: every ``clk`` sink, SRAM clock pins included, within 40 ps of the mean
-arrival, which is the accumulate loop's skew allowance in the timing budget,
-or at least the loop's own registers within 40 ps and the report giving the
-rest. The registers on port paths stay within 5% of the period of their own
+Target, held by the project's clock report on the extracted layout at SS
+and FF: every ``clk`` sink, SRAM clock pins included, within 40 ps of the
+mean arrival, which is the accumulate loop's skew allowance in the timing
+budget. The registers on port paths stay within 5% of the period of their own
 mean arrival, from which the port budgets count (the constraints read the
 mean once the tree is built, and the repair after the tree works against
 it).
