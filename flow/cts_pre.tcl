@@ -24,7 +24,7 @@ if {[llength $::sram_clock_pins] != 16} {
 
 # PORT BUFFERS
 # Every read input but the clocks reaches its loads through a buffer or an
-# inverter of its own.
+# inverter of its own at its pin.
 # Synthesis leaves none where a port meets a kept module, as rst_n does.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffers {}
@@ -38,16 +38,26 @@ foreach bterm [$block getBTerms] {
   if {![llength $loads]} {
     continue
   }
-  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
   set name [$bterm getName]
-  set plain [string map {"\[" _ "\]" _} $name]
-  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$plain]
   set pin [$bterm getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+
+  # A lone buffer or inverter that placement drew towards its logic is moved
+  # back to the pin. A Liberty view lumps the port's wire into the pin and
+  # times it from an ideal ramp, which read a 160 um APB port wire 10 ps
+  # late, so hold at the port read optimistic.
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+    lappend port_nets $net
+    continue
+  }
+  set plain [string map {"\[" _ "\]" _} $name]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$plain]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set buffered [odb::dbNet_create $block ${plain}_buffered]
