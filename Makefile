@@ -25,7 +25,7 @@ LAYOUT_SETTINGS = flow/config.mk $(OUTLINE_FILE) constraints/func.sdc constraint
 FLOORPLAN_SCRIPTS = flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
   flow/port_registers.tcl flow/stream_pins.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/port_buffer.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl
 ROUTE_SCRIPTS = flow/hold_cells.tcl tools/route_repair.tcl
 
 # STAGE STAMPS

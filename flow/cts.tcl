@@ -198,24 +198,13 @@ foreach round {1 2} {
 # of wire from the pin. A Liberty view times a port's wire from an ideal
 # ramp, and read the APB ports 4 ps off flat timing for it. A buffer at the
 # pin keeps the port's wire short and the long wire inside the block.
+source [file join [file dirname [info script]] port_buffer.tcl]
 set pclk_port [$block findBTerm pclk]
-set pclk_net [$pclk_port getNet]
-set pclk_loads [$pclk_net getITerms]
-set pclk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] pclk_port_buffer]
-set pin [$pclk_port getBBox]
-set core [$block getCoreArea]
-$pclk_buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}] \
-  [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
-$pclk_buffer setPlacementStatus PLACED
-set pclk_buffered [odb::dbNet_create $block pclk_port_buffered]
-$pclk_buffered setSigType CLOCK
-foreach load $pclk_loads {
-  $load disconnect
-  $load connect $pclk_buffered
-}
-[$pclk_buffer findITerm A] connect $pclk_net
-[$pclk_buffer findITerm Y] connect $pclk_buffered
-puts "cts: pclk buffered at its pin for [llength $pclk_loads] loads"
+set pclk_loads [llength [[$pclk_port getNet] getITerms]]
+set pclk_buffer [buffer_at_pin $pclk_port [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] pclk_port_buffer \
+  pclk_port_buffered]
+[[$pclk_buffer findITerm Y] getNet] setSigType CLOCK
+puts "cts: pclk buffered at its pin for $pclk_loads loads"
 detailed_placement
 estimate_parasitics -placement
 

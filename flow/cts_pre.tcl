@@ -26,6 +26,7 @@ if {[llength $::sram_clock_pins] != 16} {
 # Every read input but the clocks reaches its loads through a buffer or an
 # inverter of its own at its pin.
 # Synthesis leaves none where a port meets a kept module, as rst_n does.
+source [file join [file dirname [info script]] port_buffer.tcl]
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffers {}
 set port_nets {}
@@ -57,16 +58,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set plain [string map {"\[" _ "\]" _} $name]
-  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$plain]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block ${plain}_buffered]
-  foreach load $loads {
-    $load disconnect
-    $load connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
+  set buffer [buffer_at_pin $bterm $port_buffer_master port_buffer_$plain ${plain}_buffered]
   puts "cts: input $name buffered"
   lappend port_buffers $buffer
   lappend port_nets $net
