@@ -477,8 +477,8 @@ after the first global placement, and each chain runs east and back west
 through its strip. Once the clock tree is built, each chain is put in the
 order of a walk down the tree (see Clock tree). The two clocks are
 asynchronous in shift, so the 226 ``pclk`` flops keep a chain of their own and
-no chain crosses between the clocks. The seven ``clk`` chains hold 3,873 or
-3,874 flops each. The reset chains stay outside them. Clock gates are ICG cells behind ``tsr_clock_gate``,
+no chain crosses between the clocks. The seven ``clk`` chains hold 3,618 or
+3,619 flops each. The reset chains stay outside them. Clock gates are ICG cells behind ``tsr_clock_gate``,
 with the test enable on ``scan_en``. Each group of eight or more register
 bits that loads behind one enable is clock-gated, by the RTL or by
 synthesis, so that no hold multiplexer is built for it. Smaller groups,
