@@ -9,12 +9,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # SRAM HOLD MARGIN
-# Before routing, the flow's estimate reads hold at the SRAM inputs 9 ps too
-# well at the 90th percentile, 6 ps more than at the registers, so their
-# clock pins carry 6 ps more hold uncertainty in the flow. The repair on
-# extracted wires keeps it, and takes the SRAM inputs to 13 ps.
+# Before routing, the flow's estimate reads hold at the SRAM inputs 11 ps too
+# well at the 90th percentile, 7 ps more than at the registers, so their
+# clock pins carry 7 ps more hold uncertainty in the flow. The repair on
+# extracted wires keeps it, and takes the SRAM inputs to 14 ps.
 set sram_clock_pins [get_pins -hierarchical */u_ram/clk]
 if {[llength $sram_clock_pins] != 16} {
   error "expected 16 SRAM clock pins, found [llength $sram_clock_pins]"
 }
-set_clock_uncertainty -hold 14 $sram_clock_pins
+set_clock_uncertainty -hold 15 $sram_clock_pins

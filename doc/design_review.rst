@@ -6,7 +6,8 @@ requirements and the plan, each hunting one kind of failure: ordinary
 operation, limits and mode changes, and the budgets. A second reading of the
 plan added cases S1 to S4, a review of the clock gating added C1 to C3, and
 a review of the closure's clock structure, scan order and hold margins added
-L1 to L11.
+L1 to L11, and a review of release 1.1's clock gating and wrapper change
+added M1 to M5.
 Each row gives the failing case as found, the fix now in the specification,
 and the bench run or flow run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -238,6 +239,52 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - low
      - Both now stop the flow.
      - flow log
+   * - M1
+     - Synthesis gated every enable of 8 bits or more, the stream port
+       registers (``tdata`` behind ``port_load``, which reads
+       ``m_fus_tready``) and the crossings' receivers (``cfg_taken``,
+       ``status_taken``) among them, where the plan keeps multiplexers:
+       the port registers must be clocked with the tree's mean, and the
+       receivers keep the structure of their crossing scheme.
+     - minor
+     - Synthesis leaves the stream and APB units and the crossings on their
+       multiplexers.
+     - synthesis log (77 gates over 475 bits); sign-off ``crossings`` and
+       ``clocks``
+   * - M2
+     - Moving every gate's test enable onto the ``scan_en`` net left the
+       port buffer and the buffers that had carried ``scan_en`` to the RTL's
+       gates without a load.
+     - minor
+     - The scan swap removes tie cells and buffers without a load until none
+       is left (78 cells).
+     - floorplan log; sign-off ``structure``
+   * - M3
+     - The specification still gave 302 RTL gates (288 stand), the chain
+       lengths of the old register count and the enables that the wrapper
+       change replaced; the synthesis change was missing from the freeze
+       table.
+     - minor
+     - Corrected in the specification.
+     - ``make checks`` (floorplan check, chain lengths)
+   * - M4
+     - The hold margins were derived from the error of the old estimate,
+       which the extraction rules now replace.
+     - minor
+     - The correlation was measured again on the release 1.1 layout with
+       the flow's own estimate settings (runs/release_1_1.rst): 3.9 ps at
+       registers and 10.7 ps at SRAM inputs at the 90th percentile, against
+       3.2 and 8.6 ps before. The margins before routing follow the
+       specification's rule, 11 ps and 18 ps instead of 10 and 16.
+     - ``checks/hold_correlation.tcl``; sign-off ``slack``
+   * - M5
+     - Repair to 12 ps before routing, plus the 5.5 ps by which the sign-off
+       read above the flow, leaves 2.7 ps over 14.8 ps for what routing and
+       the routed hold repair cost.
+     - minor
+     - None in the flow. The flow's routed figure is read against 9.3 ps in
+       the run record, and the sign-off measures the target.
+     - sign-off ``slack``; runs/release_1_1.rst
 
 The reviewers found sound: the per-tile stream beats against the interleaved
 streams, the single-port bank schedule, the matcher's cycle count, the pin
@@ -263,3 +310,13 @@ Three doubts stayed without a failing case: whether the port-register bar is
 whether a tree buffer not named ``clkbuf_*`` would cut the walk of the tree
 short, and whether the scan-input figures of the hold correlation, taken on
 the frozen layout, hold for the reordered chains.
+
+Rows M1 to M5 come from a review of release 1.1's changes: the RTL gates on
+the pipelines, the SRAM wrappers without the read-data hold, clock gating in
+synthesis and the estimates that foretell extraction, by a reviewer with
+only the requirements, the specification and the changed RTL and scripts.
+It worked every changed register group through cycle by cycle and found no
+functional fault: each reader takes its data only in cycles in which the
+group was loaded with the right value, the banks switch only with no read in
+flight, and every new enable is a register or a small gate of registers,
+reset to 0. It did not run the tools or check what their settings do.

@@ -523,8 +523,11 @@ Hold margins
 
 Hold is repaired three times: after the tree and after global routing on the
 flow's estimated wires, and after detailed routing on the flow's own
-extraction. The margins come from the frozen layout (run record of the
-closure), timed at FF at every endpoint within 40 ps of its hold limit:
+extraction. The margins come from timing at FF at every endpoint within
+40 ps of its hold limit. The estimate's error was measured on the frozen
+layout with the platform's plain wire values (run record of the closure),
+and again on the release 1.1 layout with the estimates that foretell
+extraction, which the flow now uses (run record of release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -533,15 +536,20 @@ closure), timed at FF at every endpoint within 40 ps of its hold limit:
      - scan inputs
      - register data
      - SRAM inputs
-   * - estimate from global routes less sign-off extraction, 90th percentile
+   * - estimate from global routes less sign-off extraction, 90th
+       percentile, release 1.1
+     - 1.2 ps
+     - 3.9 ps
+     - 10.7 ps
+   * - same, largest, release 1.1
+     - 18.9 ps
+     - 16.0 ps
+     - 22.0 ps
+   * - same, 90th percentile, frozen layout
      - 2.4 ps
      - 3.2 ps
      - 8.6 ps
-   * - same, largest
-     - 24.7 ps
-     - 23.6 ps
-     - 23.0 ps
-   * - flow's extraction less sign-off extraction, largest
+   * - flow's extraction less sign-off extraction, largest, frozen layout
      - 5.6 ps
      - 5.4 ps
      - 6.3 ps
@@ -553,13 +561,14 @@ cells for hold.
 
 The repair on extracted wires must cover the largest gap between the flow's
 extraction and the sign-off's, so it aims 7 ps past zero. The repairs before
-routing aim that far plus the 90th percentile of the estimate's error, 10 ps
-at registers and 16 ps at SRAM inputs (the flow's constraints give the SRAM
-clock pins 6 ps more hold uncertainty, which the repair on extracted wires
-keeps, so SRAM inputs end at 13 ps there). The rest of the estimate's error, up
-to 25 ps at a few hundred endpoints in the accumulator, is left to the repair
-on extracted wires, which sees it. A margin that covered the largest error
-before routing would pad some 30,000 endpoints that extraction finds safe.
+routing aim that far plus the 90th percentile of the estimate's error, 11 ps
+at registers and 18 ps at SRAM inputs (the flow's constraints give the SRAM
+clock pins 7 ps more hold uncertainty, which the repair on extracted wires
+keeps, so SRAM inputs end at 14 ps there). Release 1.0 aimed at 10 and
+16 ps from the frozen layout's figures. The rest of the estimate's error, up
+to 22 ps at a few endpoints, is left to the repair on extracted wires, which
+sees it. A margin that covered the largest error before routing would pad
+some 30,000 endpoints that extraction finds safe.
 
 Setup margin
 ~~~~~~~~~~~~

@@ -50,12 +50,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # The hook reads the flow's constraints again: the functional ones, with the
 # scan enable and test mode left free (constraints/flow_free.sdc).
 export FUNC_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-# Hold is repaired 10 ps past zero before routing, and 7 ps past zero on the
-# extracted wires once routed; the SRAM inputs get 6 ps more before routing
-# (constraints/flow_free.sdc). The figures come from the frozen layout's
-# correlation with the sign-off's extraction, derived in the specification's
-# timing budget.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 11 ps past zero before routing, and 7 ps past zero on the
+# extracted wires once routed; the SRAM inputs get 7 ps more before routing
+# (constraints/flow_free.sdc). The figures come from the correlation of the
+# flow's estimate with the sign-off's extraction, derived in the
+# specification's timing budget.
+export HOLD_SLACK_MARGIN = 11
 export ROUTED_HOLD_MARGIN = 7
 # Setup is repaired 12 ps past zero before routing. The specification asks
 # 2% of the period (14.8 ps) at sign-off, and the sign-off's slack came out
