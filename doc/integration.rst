@@ -11,10 +11,10 @@ the block on M8 and M9.
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views/`` and reads each one back. ``make signoff`` builds them
 before the sign-off run. The views are not committed, except the pin-order
-file. Every figure below comes from the closure run, the recorded sign-off
-run of the closed layout from a clean checkout (run record of the closure).
-It gave SIGNOFF PASS, and the netlist simulations, the checks of the routed
-layout and the equivalence proof that follow it passed too.
+file. Every figure below comes from the release 1.1 record run, the recorded
+sign-off run of the release 1.1 layout (run record of release 1.1). It gave
+SIGNOFF PASS, and the netlist simulations, the checks of the routed layout
+and the equivalence proof that follow it passed too.
 
 Views
 -----
@@ -60,8 +60,9 @@ Views
      - ``box_report.txt``
      - the placed database (``checks/box_report.tcl``)
 
-In the closure run ``make views`` took about 4 minutes on 4 threads, most of
-it in the flat timing of the block at the two corners. Every read-back passed.
+In the release 1.1 record run ``make views`` took about 4 minutes on 4
+threads, most of it in the flat timing of the block at the two corners.
+Every read-back passed.
 The abstract matched the routed DEF at all 645 pins, the GDS holds the 16
 SRAMs as the DEF places them, and the pin order follows the interface note.
 
@@ -79,7 +80,7 @@ pins follow the order of the interface note, west to east, each bus in
 ascending bit order, 0.240 um apart (5 M5 tracks). The west pins run south to
 north, each bus in ascending bit order, 0.192 um apart (4 M4 tracks).
 
-.. list-table:: Pin spans (closure)
+.. list-table:: Pin spans (release 1.1)
    :header-rows: 1
 
    * - pins
@@ -128,21 +129,22 @@ and its own drop down to the M7 pins adds to the block's. Static IR drop is
 limited to 2% per rail at the block. In a hierarchy the drops of the levels
 add, so the block takes its own share, given below, from the chip's limit.
 
-.. list-table:: Power and IR drop (closure)
+.. list-table:: Power and IR drop (release 1.1)
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload at 1.35 GHz
-     - 153.7 mW, 2.4 mW of it leakage at TT
+     - 140.9 mW, 2.4 mW of it leakage at TT
    * - static IR drop inside the block, fed at its M7 pins
-     - 1.21% on ``VDD`` and 1.17% on ``VSS``, of the 2% limit
+     - 1.18% on ``VDD`` and 0.94% on ``VSS``, of the 2% limit
 
 Clocks
 ------
 
 Both clocks have their own buffered tree inside the block, and every SRAM
-has a buffer of its own, fed from the register tree next to it. The port
+has a buffer of its own, fed from the register tree next to it. ``pclk``
+enters its tree through a BUFx6f at its pin (``pclk_port_buffer``). The port
 budgets of the specification count from the mean clock arrival of the
 block's registers, so at the chip the fabric's port registers must be
 clocked that much after the block's clock pin. The reference arrival is
@@ -150,7 +152,7 @@ that of the register nearest the mean, late for setup and early for hold. It
 includes the 5% derates and the BUFx4 driver that the constraints assume at
 the clock port.
 
-.. list-table:: Clock insertion from the clock pin, in ps (closure)
+.. list-table:: Clock insertion from the clock pin, in ps (release 1.1)
    :header-rows: 1
 
    * - clock, corner
@@ -159,34 +161,34 @@ the clock port.
      - reference arrival, early to late
      - Liberty clock-tree path, least to most
    * - ``clk``, SS
-     - 319.7 to 373.1, 339.9
-     - 333.9, -6.8 (37.0)
-     - 293.6 to 339.3
-     - 228.5 to 330.2
+     - 274.7 to 313.6, 294.9
+     - 295.3, +15.2 (37.0)
+     - 251.2 to 295.9
+     - 238.9 to 289.8
    * - ``clk``, FF
-     - 187.8 to 227.4, 204.8
-     - 200.7, +7.7 (37.0)
-     - 177.2 to 205.1
-     - 153.6 to 207.4
+     - 177.5 to 220.6, 194.3
+     - 194.2, +15.4 (37.0)
+     - 167.4 to 194.4
+     - 157.3 to 205.7
    * - ``pclk``, SS
-     - 162.6 to 164.6, 163.6
-     - 163.8, -0.9 (250.0)
-     - 142.5 to 163.6
-     - 121.7 to 129.0
+     - 134.4 to 136.1, 135.1
+     - 135.1, +0.9 (250.0)
+     - 117.1 to 135.2
+     - 117.3 to 123.6
    * - ``pclk``, FF
-     - 98.6 to 100.5, 99.7
-     - 99.8, +0.7 (250.0)
-     - 87.1 to 99.7
-     - 80.5 to 85.5
+     - 87.9 to 89.5, 88.7
+     - 88.5, +0.9 (250.0)
+     - 77.3 to 88.7
+     - 78.1 to 82.3
 
 The register columns come from ``checks/clock_report.tcl`` with the block's
 constraints, and the Liberty column from the clock-tree paths of the views,
-which are written without a port driver. At SS three SRAM clock pins of
-``clk`` arrive 44.4 to 67.0 ps before the registers' mean, and every other
-sink is within 40 ps of it. At FF every sink is within 40 ps. The accumulate
-loop's registers stay within 28.7 ps of the mean at SS. The sign-off
-measured a mean latency of 319.6 ps at SS, 52.4 ps of skew, and the port
-registers within 13.2 ps of their mean (37.0 ps allowed).
+which are written without a port driver. At SS and at FF every ``clk``
+sink, the 16 SRAM clock pins included, is within 40 ps of the registers'
+mean. The accumulate loop's registers stay within 18.6 ps of the mean at SS
+and 26.3 ps at FF. The sign-off measured a mean latency of 275.7 ps at SS,
+40.0 ps of skew, and the port registers within 15.3 ps of their mean
+(37.0 ps allowed).
 
 Timing at the chip
 ------------------
@@ -206,7 +208,7 @@ capacitance. The chip times the block with it as follows:
   be moved that much later.
 - Bound the paths to ``rst_n`` and ``presetn`` as the block does, by one
   period of their own clock without clock latency and with no hold check.
-  Inside the block ``rst_n`` takes 126.2 ps of its 740.7 ps at SS. The
+  Inside the block ``rst_n`` takes 112.4 ps of its 740.7 ps at SS. The
   model's arcs for the reset pins count from the clock pin and are too
   optimistic by the clock latency.
 - Read the parasitics ahead of the constraints in a session that re-times the
@@ -218,9 +220,8 @@ under the block's functional constraints, with the budgets moved to the
 reference arrival, and compares each class of port paths with flat timing of
 the routed block and its parasitics at the same corner. It fails where the
 two differ by more than 3 ps or a slack is negative.
-The figures below come from views written anew on the closure run's layout.
 
-.. list-table:: Worst slack in ps, Liberty against flat timing (closure layout)
+.. list-table:: Worst slack in ps, Liberty against flat timing (release 1.1)
    :header-rows: 1
 
    * - paths
@@ -229,72 +230,66 @@ The figures below come from views written anew on the closure run's layout.
      - setup FF
      - hold FF
    * - stream inputs
-     - 79.50 / 76.83
-     - 47.74 / 50.98
-     - 204.94 / 202.46
-     - 15.09 / 18.04
+     - 73.69 / 73.51
+     - 35.29 / 35.50
+     - 204.77 / 204.69
+     - 13.04 / 13.14
    * - prior-plane inputs
-     - 152.90 / 150.17
-     - 54.32 / 57.49
-     - 280.87 / 278.33
-     - 18.82 / 21.72
+     - 204.32 / 204.18
+     - 40.87 / 41.09
+     - 305.41 / 305.36
+     - 13.33 / 13.43
    * - stream outputs
-     - 107.42 / 110.67
-     - 87.25 / 84.71
-     - 209.01 / 212.32
-     - 43.69 / 41.16
+     - 101.40 / 102.26
+     - 104.31 / 104.45
+     - 214.13 / 214.28
+     - 45.26 / 45.24
    * - APB inputs
-     - 1790.60 / 1788.24
-     - 57.36 / 59.95
-     - 2036.62 / 2033.93
-     - 31.82 / 34.07
+     - 1790.06 / 1790.03
+     - 86.49 / 86.65
+     - 2039.92 / 2039.87
+     - 46.79 / 46.80
    * - APB outputs
-     - 2099.57 / 2102.96
-     - 151.97 / 149.36
-     - 2196.66 / 2199.59
-     - 91.87 / 89.28
+     - 2079.11 / 2079.21
+     - 162.82 / 163.09
+     - 2175.05 / 2175.04
+     - 99.25 / 99.34
    * - scan outputs
-     - 153.77 / 157.31
-     - 108.32 / 105.55
-     - 245.91 / 249.19
-     - 61.82 / 59.31
+     - 158.31 / 158.88
+     - 98.49 / 98.33
+     - 257.73 / 258.03
+     - 42.85 / 42.92
 
 The views are written with the inputs of a gate taken one by one, as the
 sign-off timer takes them, through a setting of the layout tool's own
 (``TIMING_MODEL_SETTINGS``). Timed as switching together, two inputs on one
-port net made the views up to 16.2 ps pessimistic at SS (11.5 ps at FF), most
-of it at hold of the APB and prior-plane inputs. Timed so, the AO332x1 behind
-``pwdata[4]`` (``u_apb/_381_``) read 19.6 ps early against 34.2 ps in flat
-timing, and the AO32x1 behind ``s_pri_tdata[10]`` 16.4 against 24.7 ps.
+port net made the views pessimistic, most of all at hold of the APB and
+prior-plane inputs.
 
-What is left comes from the clock pins. The model puts the whole capacitance
-of a port's net on the pin and times the port's wire from an ideal ramp
-there, so the chip's driver sees a bare load and the wire's delay comes on
-top. At SS the chip stand-in's driver reaches ``pclk`` in 20.6 ps, and the
-arc to ``prdata[18]`` clocks its register 147.0 ps later, where flat timing
-has 26.0 and 138.0 ps. Every register is clocked about 3.5 ps late through
-the Liberty, so inputs read up to 2.7 ps better at setup and 3.2 ps worse at
-hold, and outputs up to 3.5 ps worse at setup and 2.8 ps better at hold. The
-optimistic side stays within the 3 ps tolerance. Input hold and output setup
-exceed it by up to 0.54 ps on the safe side, which stands open in
-``signoff/pending``. The read-back fails on any Liberty figure better than
-flat timing by more than 3 ps.
+The model puts the whole capacitance of a port's net on the pin and times
+the port's wire from an ideal ramp there, so its error grows with the wire
+between the pin and the first cell. Every input's first buffer therefore
+stands at its pin, and so does the ``pclk`` buffer. In the chip stand-in the
+driver reaches the ``clk`` pin in at most 5.4 ps at SS and the ``pclk`` pin
+in 2.3 ps. Every class of port paths reads within 0.86 ps of flat timing at
+SS and 0.30 ps at FF, and no Liberty slack is better than the flat one by
+more than 0.18 ps.
 
 Scan shift is not in the Liberty, so the chip times it flat: the block's
 netlist and SPEF read under the instance (``read_spef -path``), with the
 block's shift constraints, in which ``scan_en``, ``test_mode``, ``rst_n`` and
 ``presetn`` are held at 1 and every port has 30% of the 10 ns period each
-way. The closure run's shift figures are in the table below.
+way. The record run's figures are in the table below.
 
-.. list-table:: Block timing (closure)
+.. list-table:: Block timing (release 1.1)
    :header-rows: 1
 
    * - figure
      - value
    * - setup at SS, functional
-     - +22.4 ps
+     - +18.0 ps
    * - hold at FF, functional and shift
-     - +9.0 ps
+     - +8.4 ps
    * - setup at SS, shift at 100 MHz
      - +6.29 ns
 
@@ -305,12 +300,12 @@ Resets
 a four-stage chain in its own clock domain, which also synchronizes its
 assertion. Each must stay asserted for at least 20 ns with both clocks
 running (4 ``pclk`` cycles, 27 ``clk`` cycles). Either can be asserted or
-released alone, in either order, and both together; what each clears and
+released alone, in either order, and both together. What each clears and
 when the ports close and open again are given in the interface note, section
 Resets. In scan shift ``test_mode`` bypasses the chains, and both reset pins
 are held inactive.
 
-The four-state simulation of the closure run's netlist, from an unknown start,
+The four-state simulation of the record run's netlist, from an unknown start,
 left no control output unknown in the 549 ``clk`` cycles after the release,
 and none of 12 register reads returned an unknown ``prdata`` or ``pslverr``.
 
@@ -324,24 +319,24 @@ one leaf net follow each other. Shift runs at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1 and both resets inactive. ``scan_en`` is also the test
 enable of every clock gate.
 
-.. list-table:: Scan chains (closure)
+.. list-table:: Scan chains (release 1.1)
    :header-rows: 1
 
    * - chains
      - clock
      - flip-flops each
-   * - 0 and 3
+   * - 0
      - ``clk``
-     - 3,873
-   * - 1, 2, 4, 5 and 6
+     - 3,618
+   * - 1 to 6
      - ``clk``
-     - 3,874
+     - 3,619
    * - 7
      - ``pclk``
      - 226
 
-A full load takes 3,874 shift cycles, 38.7 us at 100 MHz. The shift
-simulation of the closure run's netlist, without cell delays, passed every
+A full load takes 3,619 shift cycles, 36.2 us at 100 MHz. The shift
+simulation of the record run's netlist, without cell delays, passed every
 chain with no mismatch and no unknown bit.
 
 Keep-outs and halos
@@ -357,15 +352,18 @@ the outline, but the 540 south pins take the central 129.4 um of the edge at
 Inside the block, hidden by the abstract:
 
 - Each SRAM has a 2 um halo free of cells and of the core grid.
-- A soft placement blockage covers the 26 um channel beside the current SRAMs
-  of each lane, from the foot of their stack to the top of the core. Global
-  placement keeps out of it, and legalization and the repairs may still use
-  it.
-- Each lane's accumulator, scatter and fusion units are held in a region of
-  110 x 57.9 um, 53% full, which starts 8 um above the core's bottom edge,
-  so that the rows of stream port registers run beneath it. The two regions
-  stand 24 um apart. In the closure run the cells of each region spanned
-  109.94 x 57.78 um from y = 9.18 um.
+- Soft placement blockages cover the channels beside the current and the
+  two window SRAMs of each lane, from the foot of each column to the top of
+  the core. The channel after the current SRAMs is 26 um wide, the one after
+  ``u_win0`` 12 um and the one after ``u_win1`` 8 um. Global placement keeps
+  out of them, and legalization and the repairs may still use them.
+- Each lane's accumulator, scatter and fusion units are held in a region
+  about 100 um wide (99.8 um in lane 0, 99.5 um in lane 1) and 57.9 um tall,
+  58% full, which starts 8 um above the core's bottom edge, so that the rows
+  of stream port registers run beneath it. The two regions stand 24 um
+  apart. In the release 1.1 record run the placed cells of each region
+  spanned 99.74 x 57.78 um in lane 0 and 99.47 x 57.78 um in lane 1, from
+  y = 9.18 um.
 
 Physical verification
 ---------------------
@@ -374,13 +372,13 @@ The kit's SRAM models have no layout. In the GDS each SRAM is an empty cell
 with exactly its LEF name: 4 of ``fakeram_256x128``, 4 of ``fakeram7_64x256``
 and 8 of ``fakeram_256x64``. The block's DRC therefore sees nothing inside
 them, and its LVS takes them as black boxes with the pins of their LEF. In
-the closure run:
+the release 1.1 record run:
 
 - DRC found no violation in the rules that it judges. It ran on 113 of the
   die's 561 windows, so the rest of the die was not checked, and it left
-  63,439 markers in 13 rules that stock blocks break too.
+  64,629 markers in 13 rules that stock blocks break too.
 - The kit has no LVS deck, so the GDS's metal and vias were traced to the
-  cells' pins and no device was extracted. No net of 120,082 was open, none
+  cells' pins and no device was extracted. No net of 111,369 was open, none
   was shorted, and each of the 645 ports had its label on its pin.
 - The kit has no antenna rules, so antennas were not checked.
 
@@ -392,13 +390,13 @@ Estimates
 
 The SRAMs have one timing view, typical, used at every corner with a 10%
 derate. Every slack of the block through an SRAM is therefore an estimate.
-The closure run's worst setup at SS and worst hold at FF lie between
+The record run's worst setup at SS and worst hold at FF lie between
 registers and pass no SRAM. No port arc of the Liberty passes an SRAM, since
 every port is registered next to its pin, so the Liberty's arcs rest on the
 cells' own corner views.
 
-The SRAMs take 96.7 mW of the block's power, the sum of their typical Liberty
-(60.7 mW) and the specification's SRAM power (2.0 mW for each 256x64 and
+The SRAMs take 96.8 mW of the block's power, the sum of their typical Liberty
+(60.8 mW) and the specification's SRAM power (2.0 mW for each 256x64 and
 64x256, 3.0 mW for each 256x128). The power and the IR drop are therefore
 estimates too. The workload's activity comes from a simulation without cell
 delays, so glitch power is left out.
@@ -407,9 +405,6 @@ Known limits
 ------------
 
 - The Liberty is functional only, and shift is timed flat.
-- The Liberty clocks the block's registers about 3.5 ps late at SS, so input
-  hold and output setup read up to 3.54 ps pessimistic, against 3 ps allowed
-  (``signoff/pending``).
 - The model's arcs for ``rst_n`` and ``presetn`` count clock latency, which
   the block's own bound for these pins leaves out.
 - The model writer leaves out the exceptions that name their end by clock,

@@ -126,9 +126,37 @@ they are estimates.
      - 0
      - 7,116 hold buffers; 112,905 cells, 68.9%
 
+   * - release 1.1 trials t1 to t16 (release_1_1.rst)
+     - routed, GDS; t1 and t4 signed off with ``--only`` on timing and power
+     - +12.4 to +12.5 ps (t1, t4); +3.6 to +29.4 ps, flow
+     - 0
+     - +7.8 to +9.2 ps (t1, t4); +7.1 to +9.8 ps, flow
+     - 35 to 209 tracks at the end
+     - 0
+     - 4,895 to 7,397 hold buffers; 101,817 to 109,704 cells, 66.0% to 68.5%
+   * - t12 and t14 recorded, stopped (release_1_1.rst)
+     - routed, GDS, whole sign-off run stopped after the power and bench
+       checks; Liberty read-back failed on t12
+     - passed
+     - 0
+     - passed
+     - 71 (t12) and 92 (t14) tracks at the end
+     - 0
+     - 44.2 mW of standard cells on t12
+   * - release 1.1 record run, commit 2388465 (release_1_1.rst)
+     - routed, GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +18.0 ps
+     - 0
+     - +8.4 ps
+     - 102 tracks at the end (120 at the first pass)
+     - 0
+     - 6,143 hold buffers; 104,038 cells, 66.5%
+
 ``power_area_1_0.rst`` breaks release 1.0's power on the workload down by
 unit, class and clock gate, and its cell area by class, from the release
 run's sign-off output (``make power-tables``).
+
+``power_area_1_1.rst`` gives the same tables for the release 1.1 record run.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run; the
 sign-off command writes it with ``--record``, and its record check compares

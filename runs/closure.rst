@@ -284,7 +284,7 @@ a little at the mouth of the current SRAMs' channel. The change sets were:
 4. exp8: a soft placement blockage in the channel beside the current SRAMs.
    Global placement then put the matcher's cells below the window SRAMs,
    and the overflow moved there: 229 tracks at the first pass, 107 at the
-   end (congestion map ``congestion_final.png``).
+   end (congestion map ``congestion_1_0.png``).
 
 Four change sets took the overflow at the end of global routing from 3,200
 tracks (671 at the first pass) to 107, and none took it to zero. What is
