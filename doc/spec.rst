@@ -641,7 +641,11 @@ The tree of ``clk`` is planned as follows.
   has the whole clock path in common, so its hold check sees no on-chip
   variation of the tree, and a link between leaves captures no later than it
   launches.
-* ``pclk`` has a small tree of its own over 232 registers.
+* ``pclk`` has a small tree of its own over 232 registers, behind a BUFx6f
+  at its pin. Its tree's root stands among the APB registers, some 120 um
+  from the pin, and a Liberty view lumps a port's wire into the pin, which
+  put the APB ports 4 ps off flat timing. Every other input's first buffer
+  stands at its pin too, for the same reason.
 
 Target, held by the project's clock report on the extracted layout at SS
 and FF: every ``clk`` sink, SRAM clock pins included, within 40 ps of the

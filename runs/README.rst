@@ -152,6 +152,15 @@ they are estimates.
      - 0
      - 6,143 hold buffers; 104,038 cells, 66.5%
 
+   * - release 1.1, commit 66d2fb9 from a clean checkout (release_1_1.rst)
+     - routed, GDS, whole sign-off run with ``--release``: SIGNOFF PASS
+     - +18.0 ps
+     - 0
+     - +8.4 ps
+     - 102 tracks at the end
+     - 0
+     - 6,143 hold buffers; 104,034 cells, 66.5%
+
 ``power_area_1_0.rst`` breaks release 1.0's power on the workload down by
 unit, class and clock gate, and its cell area by class, from the release
 run's sign-off output (``make power-tables``).

@@ -364,6 +364,25 @@ window SRAMs, where the read buses fan out to the matcher, on edges that all
 have free tracks, and the detailed router ends without a violation. It stays
 open in ``signoff/pending``.
 
+Release run
+-----------
+
+Release 1.1 is commit ``66d2fb9``, tagged ``release-1.1``. A clean checkout
+of it, beside the lock and with an empty build folder, was rebuilt with
+``make signoff SIGNOFF_FLAGS=--release``. The sign-off command gave SIGNOFF
+PASS in ``func`` and ``shift`` with 30 checks passed, the lock and the record
+of ``runs/signoff.csv`` among them (antenna, frozen, levels and faults not
+applicable). Its synthesized netlist and routed DEF are byte-identical to
+the record run's, so every figure above holds for the release. The views and
+their read-backs, the netlist simulations, the final checks and the
+equivalence proof passed on it.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS woodpecker_tsr: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Hold correlation
 ----------------
 
