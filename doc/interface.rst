@@ -276,7 +276,13 @@ ignored.
    * - 0x1C
      - ``ID``
      - RO
-     - [3:0] lanes (2 or 1); [31:16] 0x7452
+     - [3:0] lanes (2 or 1); [15:8] ``revision``, 0x12 in release 1.2;
+       [31:16] 0x7452
+   * - 0x20
+     - ``STATS``
+     - RO
+     - [25:0] ``rejected``, cells of the last finished frame whose prior
+       was rejected (0)
 
 Fields not listed read as 0 and ignore writes. An access to any other offset,
 and a write to a read-only register, completes with ``pslverr`` and changes
@@ -299,6 +305,18 @@ reset, and 0 while the core is in reset. Software reads the centre for frame
 ``N + W + 1`` of frame ``f``, and programs the fabric's fetches for frame
 ``f + 1`` from it.
 
+``STATS.rejected`` counts, over both lanes, the cells of one frame whose
+decayed prior weight ``Wd`` was above zero and which the rejection test of
+the fusion dropped (specification, Fusion, step 2). Cells with ``Wd = 0`` are
+not counted, whether or not they fail the test. The count of frame ``f`` is
+sent with the status of the end of frame ``f``, in the same transfer that
+clears ``busy``. A read therefore gives the count of frame ``STATUS.frames``
+while ``STATUS.busy`` is 0, and of frame ``STATUS.frames - 1`` while it is 1,
+and it belongs to the same status as ``STATUS`` and ``CENTRE`` read after
+or before it, unless a status arrived between the reads. ``STATS`` reads 0
+after a reset of either domain until the first frame that ends after the
+reset. A frame of the largest geometry has 62,668,800 cells, within 26 bits.
+
 Where requests meet
 -------------------
 
@@ -313,8 +331,12 @@ Where requests meet
        from the next frame.
    * - ``run`` cleared in mid-frame
      - The frame in progress completes, then the core is idle.
-   * - read of ``STATUS``, ``CENTRE`` or write of ``CTRL`` while the core is in reset
+   * - read of ``STATUS``, ``CENTRE``, ``STATS`` or write of ``CTRL`` while the core is in reset
      - completes with ``pslverr``; reads return 0, the write changes nothing
+   * - read of ``STATS`` in the ``pclk`` cycles around the arrival of a frame-end status
+     - the read returns either the old count with the old ``STATUS`` and
+       ``CENTRE``, or the new count with the new ones; ``STATS``, ``STATUS``
+       and ``CENTRE`` change at the same ``pclk`` edge
    * - ``ERROR`` write of 1 in the cycle a new error arrives
      - the new error stays set
    * - current-block bank wanted by several units in one cycle
@@ -326,13 +348,15 @@ Where requests meet
    * - core reset (``rst_n``) alone, in mid-traffic
      - every ``tready`` and ``m_fus_tvalid`` falls at the third ``clk`` edge
        after ``rst_n`` falls and the core logic is reset at the fourth; the
-       beats taken up to then are discarded; ``run`` is cleared, the centre
-       and frame count return to 0; the APB registers keep their values
+       beats taken up to then are discarded; ``run`` is cleared, the centre,
+       frame count and ``STATS`` return to 0; the APB registers keep their values
    * - APB reset (``presetn``) alone, in mid-traffic
      - ``pready`` and ``pslverr`` fall at the third ``pclk`` edge; registers return to their
        reset values, so ``run`` is 0 and the core stops at the end of the
-       frame in progress with the snapshot it took; the core then sends its
-       status again
+       frame in progress with the snapshot it took; the core clears the
+       rejection count of the last finished frame and then sends its status
+       again, so ``STATS`` reads 0 until the next frame end; a frame that
+       ends while ``presetn`` is low is not counted in ``STATS``
    * - first transfer after ``rst_n`` rises
      - ``tready`` can rise at the fifth ``clk`` edge after the release, and
        only once a frame has started; a beat offered earlier waits

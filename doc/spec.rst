@@ -128,6 +128,13 @@ tile and the current sums ``S`` and ``W``:
    with weight 0. The positions reach samples -4 to 20, which the region
    holds.
 
+Each fusion unit flags the cells with ``Wd > 0`` that step 2 drops, two a
+cycle, with the pair's stage-3 valid. ``tsr_stats`` registers the four flags
+of both lanes, adds them into a 26-bit frame count and takes the count as the
+last finished frame's figure in the cycle before ``busy`` falls, so it leaves
+with the frame-end status. Software reads it as ``STATS`` (interface note,
+Registers) to find scene cuts and to tune ``threshold``.
+
 Global vector
 -------------
 
@@ -713,6 +720,13 @@ Changes since the freeze:
      - 3,878 registers with a hold multiplexer ran on the free clock in
        release 1.0
      - 90,685
+   * - release 1.2: the ``STATS`` register with the rejection count of the
+       last finished frame, and ``ID.revision``; made as an ECO on the routed
+       layout of release 1.1
+     - software finds scene cuts and tunes ``FUSE.threshold`` from the share
+       of the history that the fusion rejects, which release 1.1 did not
+       report
+     - see runs
 
 The sign-off power report of release 1.0 (per instance, TT, on the workload
 run) gave 10,800 registers on the free clock 21.2 mW, about 2.0 uW each,

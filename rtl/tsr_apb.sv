@@ -35,10 +35,12 @@ module tsr_apb #(
   input  logic [7:0]  copy_centre_x,
   input  logic [7:0]  copy_centre_y,
   input  logic [15:0] copy_centre_frame,
+  input  logic [25:0] copy_rejected,
   input  logic [2:0]  copy_errors
 );
 
-  localparam logic [15:0] ID_CODE = 16'h7452;
+  localparam logic [15:0] ID_CODE  = 16'h7452;
+  localparam logic [7:0]  REVISION = 8'h12;
 
   localparam logic [9:0] ADDR_CTRL   = 10'h000;
   localparam logic [9:0] ADDR_GEOM   = 10'h001;
@@ -48,6 +50,7 @@ module tsr_apb #(
   localparam logic [9:0] ADDR_CENTRE = 10'h005;
   localparam logic [9:0] ADDR_ERROR  = 10'h006;
   localparam logic [9:0] ADDR_ID     = 10'h007;
+  localparam logic [9:0] ADDR_STATS  = 10'h008;
 
   logic [9:0]  word;
   logic        ready_q;
@@ -109,7 +112,11 @@ module tsr_apb #(
       end
       ADDR_ID: begin
         fault     = pwrite;
-        read_data = {ID_CODE, 12'h0, 4'(LANES)};
+        read_data = {ID_CODE, REVISION, 4'h0, 4'(LANES)};
+      end
+      ADDR_STATS: begin
+        fault     = pwrite || !core_up;
+        read_data = copy_ready ? {6'h0, copy_rejected} : 32'h0;
       end
       default: begin
         fault = 1'b1;

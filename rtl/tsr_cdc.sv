@@ -22,6 +22,7 @@ module tsr_cdc (
   input  logic [7:0]  status_centre_y,
   input  logic [15:0] status_centre_frame,
   input  logic [2:0]  status_errors,
+  input  logic [25:0] status_rejected,
   output logic [2:0]  errors_taken,    // pulse: these error flags left with a status
 
   // APB DOMAIN
@@ -42,6 +43,7 @@ module tsr_cdc (
   output logic [7:0]  copy_centre_x,
   output logic [7:0]  copy_centre_y,
   output logic [15:0] copy_centre_frame,
+  output logic [25:0] copy_rejected,
   output logic [2:0]  copy_errors      // pulse: errors to set in ERROR
 );
 
@@ -184,7 +186,9 @@ module tsr_cdc (
   );
 
   // Error flags are cleared in the core as they leave, so they start a transfer while any is set. A new
-  // transfer waits for the acknowledge of the last one to fall.
+  // transfer waits for the acknowledge of the last one to fall. The rejection count is left out of
+  // the change test, because it moves only in the cycle that busy falls, or while the APB logic is
+  // in reset, after which the status is sent again.
   assign status_live    = {status_centre_frame, status_centre_y, status_centre_x, status_frames, status_busy};
   assign status_changed = (status_live != status_hold[STATUS_BITS-4:0]) || (status_errors != 3'b000);
   assign status_start   = status_state == STATUS_IDLE && apb_up && !status_ack_core && (status_resend || status_changed);
@@ -219,9 +223,12 @@ module tsr_cdc (
     end
   end
 
+  logic [25:0] rejected_hold;
+
   always_ff @(posedge clk) begin
     if (status_start) begin
       status_hold <= {status_errors, status_live};
+      rejected_hold <= status_rejected;
     end
   end
 
@@ -274,9 +281,12 @@ module tsr_cdc (
     end
   end
 
+  logic [25:0] rejected_taken;
+
   always_ff @(posedge pclk) begin
     if (status_capture) begin
       status_taken <= status_hold;
+      rejected_taken <= rejected_hold;
     end
   end
 
@@ -284,6 +294,7 @@ module tsr_cdc (
   always_ff @(posedge pclk) begin
     if (status_commit) begin
       {copy_centre_frame, copy_centre_y, copy_centre_x, copy_frames, copy_busy} <= status_taken[STATUS_BITS-4:0];
+      copy_rejected <= rejected_taken;
     end
   end
 

@@ -41,7 +41,10 @@ module tsr_fuse (
   output logic         fus_valid,
   output logic [143:0] fus_data,
   output logic         fus_last,
-  input  logic         fus_ready
+  input  logic         fus_ready,
+
+  // REJECTION COUNT
+  output logic [1:0]   rejects         // cells of the pair in stage 3 whose prior was rejected
 );
   logic pop;
 
@@ -333,6 +336,7 @@ module tsr_fuse (
 
   // CELL ARITHMETIC
   logic [35:0] cell_pair;
+  logic [1:0]  cell_rejected;
 
   for (genvar i = 0; i < 2; i++) begin : g_cell
     logic [20:0] dividend;
@@ -347,7 +351,8 @@ module tsr_fuse (
       .prior_value  (stage_half[1] ? prior_values[20 + 10 * i +: 10] : prior_values[10 * i +: 10]),
       .prior_weight (stage_half[1] ? prior_weights[16 + 8 * i +: 8] : prior_weights[8 * i +: 8]),
       .dividend     (dividend),
-      .divisor      (divisor)
+      .divisor      (divisor),
+      .rejected     (cell_rejected[i])
     );
 
     tsr_fuse_divider u_divider (
@@ -358,6 +363,8 @@ module tsr_fuse (
       .fused       (cell_pair[18 * i +: 18])
     );
   end
+
+  assign rejects = stage_valid[3] ? cell_rejected : 2'b00;
 
   // BEAT BUFFER
   // Three beats cover the issue-to-output loop at full rate, and a beat is only issued with a free place.

@@ -8,7 +8,8 @@ module tsr_fuse_blend (
   input  logic [9:0]  prior_value,     // P0
   input  logic [7:0]  prior_weight,    // Wp0
   output logic [20:0] dividend,        // S + P0 * Wp + (D >> 1), two cycles later
-  output logic [10:0] divisor          // D = W + Wp
+  output logic [10:0] divisor,         // D = W + Wp
+  output logic        rejected         // Wd > 0 and the prior dropped, with the divisor
 );
 
   // DECAY AND SPLIT PRODUCTS
@@ -62,6 +63,7 @@ module tsr_fuse_blend (
   always_ff @(posedge stage_clock[2]) begin
     dividend <= reject ? dropped_sum : kept_sum;
     divisor <= reject ? {1'b0, weight_1} : {1'b0, weight_1} + {3'd0, decayed_1};
+    rejected <= reject && (decayed_1 != 8'd0);
   end
 
 endmodule

@@ -39,6 +39,7 @@ module tsr_lane #(
   output logic [143:0] fus_data,
   output logic         fus_last,
   input  logic         fus_ready,
+  output logic [1:0]   fus_rejects,    // cells whose prior the fusion rejected, this cycle
 
   // BLOCK RESULTS TO THE GLOBAL VECTOR
   output logic         vec_valid,
@@ -225,7 +226,8 @@ module tsr_lane #(
     .fus_valid      (fus_valid),
     .fus_data       (fus_data),
     .fus_last       (fus_last),
-    .fus_ready      (fus_ready)
+    .fus_ready      (fus_ready),
+    .rejects        (fus_rejects)
   );
 
   // LANE CONTROL

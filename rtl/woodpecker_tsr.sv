@@ -86,6 +86,7 @@ module woodpecker_tsr #(
   logic [7:0]  copy_centre_x;
   logic [7:0]  copy_centre_y;
   logic [15:0] copy_centre_frame;
+  logic [25:0] copy_rejected;
   logic [2:0]  copy_errors;
 
   tsr_apb #(
@@ -116,6 +117,7 @@ module woodpecker_tsr #(
     .copy_centre_x     (copy_centre_x),
     .copy_centre_y     (copy_centre_y),
     .copy_centre_frame (copy_centre_frame),
+    .copy_rejected     (copy_rejected),
     .copy_errors       (copy_errors)
   );
 
@@ -137,6 +139,7 @@ module woodpecker_tsr #(
   logic [15:0] centre_frame;
   logic [2:0]  stream_errors;
   logic [2:0]  errors_taken;
+  logic [25:0] rejected;
 
   tsr_cdc u_cdc (
     .clk                 (clk),
@@ -158,6 +161,7 @@ module woodpecker_tsr #(
     .status_centre_y     (centre_y),
     .status_centre_frame (centre_frame),
     .status_errors       (stream_errors),
+    .status_rejected     (rejected),
     .errors_taken        (errors_taken),
     .pclk                (pclk),
     .apb_rst_n           (apb_rst_n),
@@ -175,11 +179,13 @@ module woodpecker_tsr #(
     .copy_centre_x       (copy_centre_x),
     .copy_centre_y       (copy_centre_y),
     .copy_centre_frame   (copy_centre_frame),
+    .copy_rejected       (copy_rejected),
     .copy_errors         (copy_errors)
   );
 
   // SCHEDULER
   logic        frame_start;
+  logic        frame_done;
   logic        centre_update;
   logic        step_start;
   logic        step_load;
@@ -209,6 +215,7 @@ module woodpecker_tsr #(
     .busy              (busy),
     .frames            (frames),
     .frame_start       (frame_start),
+    .frame_done        (frame_done),
     .centre_update     (centre_update),
     .cfg_request       (cfg_request),
     .cfg_done          (cfg_done),
@@ -236,6 +243,18 @@ module woodpecker_tsr #(
     .cfg_decay_shift   (cfg_decay_shift),
     .cfg_threshold     (cfg_threshold),
     .lane_done         (lane_done)
+  );
+
+  // REJECTION COUNT
+  logic [3:0]  lane_rejects;
+
+  tsr_stats u_stats (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .apb_up       (apb_up),
+    .frame_done   (frame_done),
+    .lane_rejects (lane_rejects),
+    .rejected     (rejected)
   );
 
   // GLOBAL VECTOR
@@ -367,6 +386,7 @@ module woodpecker_tsr #(
     .fus_data        (fus_data[143:0]),
     .fus_last        (fus_last[0]),
     .fus_ready       (fus_ready[0]),
+    .fus_rejects     (lane_rejects[1:0]),
     .vec_valid       (vec_valid[0]),
     .vec_ux          (vec_ux[4:0]),
     .vec_uy          (vec_uy[4:0]),
@@ -416,6 +436,7 @@ module woodpecker_tsr #(
       .fus_data        (fus_data[287:144]),
       .fus_last        (fus_last[1]),
       .fus_ready       (fus_ready[1]),
+      .fus_rejects     (lane_rejects[3:2]),
       .vec_valid       (vec_valid[1]),
       .vec_ux          (vec_ux[9:5]),
       .vec_uy          (vec_uy[9:5]),
@@ -435,6 +456,7 @@ module woodpecker_tsr #(
     assign fus_valid[1]      = 1'b0;
     assign fus_data[287:144] = 144'd0;
     assign fus_last[1]       = 1'b0;
+    assign lane_rejects[3:2] = 2'b00;
     assign vec_valid[1]      = 1'b0;
     assign vec_ux[9:5]       = 5'd0;
     assign vec_uy[9:5]       = 5'd0;

@@ -1,0 +1,51 @@
+// Count of the cells whose prior the fusion rejected, over one frame and both lanes.
+module tsr_stats (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        apb_up,
+  input  logic        frame_done,     // pulse, in the cycle before busy falls
+  input  logic [3:0]  lane_rejects,    // two cells in each lane
+  output logic [25:0] rejected        // last finished frame
+);
+
+  // LANE FLAGS
+  // The flags come from the fusion units of both lanes, which lie far apart, so they are
+  // registered before the add. They are low through a reset, so the register needs none.
+  logic [3:0] rejects_1;
+  logic [2:0] rejects_sum;
+
+  always_ff @(posedge clk) begin
+    rejects_1 <= lane_rejects;
+  end
+
+  always_comb begin
+    rejects_sum = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      rejects_sum = rejects_sum + {2'd0, rejects_1[i]};
+    end
+  end
+
+  // FRAME COUNT
+  // The last flags of a frame are counted long before its end, which waits for the fused
+  // beats to leave.
+  logic [25:0] count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_done) begin
+      count <= 26'd0;
+    end else begin
+      count <= count + {23'd0, rejects_sum};
+    end
+  end
+
+  // The result moves in the same cycle as busy, so it leaves with the frame-end status. It is
+  // cleared while the APB logic is in reset, and the status sent after that reset carries 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !apb_up) begin
+      rejected <= 26'd0;
+    end else if (frame_done) begin
+      rejected <= count;
+    end
+  end
+
+endmodule
