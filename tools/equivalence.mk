@@ -1,5 +1,5 @@
 # EQUIVALENCE
-EQUIVALENCE_NETLIST = $(RESULTS)/6_final.v
+EQUIVALENCE_NETLIST = $(ECO_RESULTS)/6_final.v
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/inputs
 
@@ -56,11 +56,11 @@ $(EQUIVALENCE_INPUTS):
 	mkdir -p $@
 
 # INPUTS
-$(EQUIVALENCE_INPUTS)/reference.v: $(call stamp,reference,$(RTL_FILES) tools/equivalence.mk,$(shell gatesyn --version 2>&1)) \
+$(EQUIVALENCE_INPUTS)/reference.v: $(call stamp,reference,$(RELEASE_RTL_FILES) tools/equivalence.mk,$(shell gatesyn --version 2>&1)) \
   | $(EQUIVALENCE_INPUTS)
 	$(SYNTHESIS_REFERENCE) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
 	  $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) \
-	  --findings $(EQUIVALENCE_INPUTS)/findings.txt -o $@ $(RTL_FILES) \
+	  --findings $(EQUIVALENCE_INPUTS)/findings.txt -o $@ $(RELEASE_RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
 
 $(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_NETLIST) $(call stamp,netlist,tools/equivalence_netlist.py) | $(EQUIVALENCE_INPUTS)

@@ -17,13 +17,17 @@ random-start-sim = poppy sim -f tb/files.f --top tsr_tb --threads 4 --build-thre
 # OpenROAD's commands, so every script under flow/ also runs in openroad.
 LAYPNR = /usr/local/bin/laypnr
 LAYOUT_SCRIPT = $(LAYPNR) -exit
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LAYOUT_FLOW = $(call layout-flow,$(LAYOUT_DIR),$(RESULTS),$(REPORTS))
+
+# The stock flow's stages in a folder of their own, with its results and
+# reports: $(call layout-flow,FOLDER,RESULTS,REPORTS)
+layout-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
-  WORK_HOME=$(abspath $(LAYOUT_DIR)) \
-  RESULTS_DIR=$(abspath $(RESULTS)) \
-  REPORTS_DIR=$(abspath $(REPORTS)) \
-  LOG_DIR=$(abspath $(LAYOUT_DIR)/logs) \
-  OBJECTS_DIR=$(abspath $(LAYOUT_DIR)/objects) \
+  WORK_HOME=$(abspath $(1)) \
+  RESULTS_DIR=$(abspath $(2)) \
+  REPORTS_DIR=$(abspath $(3)) \
+  LOG_DIR=$(abspath $(1)/logs) \
+  OBJECTS_DIR=$(abspath $(1)/objects) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(NUM_CORES) \
   OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) \
@@ -50,6 +54,12 @@ LAYOUT_CTS_ARGS = -max_skew 50
 # Every layout stage is redone for a new release of laypnr, a new list of
 # barred cells or new tree settings.
 LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE_ROUTING) $(LAYOUT_CTS_ARGS)
+
+# ECO
+# The patch is synthesized by gatesyn with tools/eco_synth.tcl, as the base
+# was, and the ECO stage runs in laypnr within the stock flow's settings.
+ECO_SYNTHESIS = gatesyn tools/eco_synth.tcl
+ECO_SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(ECO_SYNTHESIS)
 
 # TIMING VIEWS
 # Layout tool settings that flow/timing_model.tcl sources before it writes a
