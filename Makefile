@@ -4,8 +4,19 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 NUM_CORES = 6
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD_DIR ?= build
+
+# RTL
+# Release 1.2 is an ECO on the routed database of release 1.1 (eco/eco.mk), so
+# the layout stages below build release 1.1 from its own RTL: rtl/ with
+# eco/rtl.patch taken back out, checked against the release's hashes. rtl/ is
+# release 1.2's RTL, which the ECO's netlist is proved against.
+RELEASE_RTL_FILES = $(sort $(wildcard rtl/*.sv))
+BASE_RTL_FILES := $(shell sh eco/base_rtl.sh $(BUILD_DIR)/base_rtl || echo BASE_RTL_FAILED)
+ifneq ($(filter BASE_RTL_FAILED,$(BASE_RTL_FILES)),)
+$(error release 1.1's RTL could not be rebuilt from rtl/ and eco/rtl.patch)
+endif
+RTL_FILES = $(BASE_RTL_FILES)
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/woodpecker_tsr.v
 LAYOUT_DIR = $(BUILD_DIR)/flow
@@ -48,6 +59,8 @@ $(STAMP_DIR)/%:
 .PHONY: outline synth floorplan place cts route finish picture congestion-map place-timing cts-timing clean-layout
 
 # SYNTHESIS
+# The base's netlist, and release 1.2's RTL synthesized alone, which sign-off
+# compares the ECO's netlist with.
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_STAMP))
@@ -55,6 +68,19 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_STAMP))
 	$(SYNTHESIS) $@ constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/synth_hier.txt
+
+RELEASE_SYNTH_DIR = $(BUILD_DIR)/release_synth
+RELEASE_SYNTH_NETLIST = $(RELEASE_SYNTH_DIR)/woodpecker_tsr.v
+RELEASE_SYNTH_INPUTS = $(RELEASE_RTL_FILES) constraints/func.sdc $(SDC_HELPER) tools/synth.tcl
+
+.PHONY: release-synth
+release-synth: $(RELEASE_SYNTH_NETLIST)
+
+$(RELEASE_SYNTH_NETLIST): $(call stamp,release_synth,$(RELEASE_SYNTH_INPUTS),$(SYNTHESIS_STAMP))
+	mkdir -p $(RELEASE_SYNTH_DIR)
+	$(SYNTHESIS) $@ constraints/func.sdc $(RELEASE_RTL_FILES) > $(RELEASE_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(RELEASE_SYNTH_DIR)/synth.log; exit 1)
+	cat $(RELEASE_SYNTH_DIR)/synth_hier.txt
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -159,6 +185,7 @@ endef
 
 clean-layout:
 	rm -rf $(RESULTS) $(REPORTS) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/objects $(LAYOUT_DIR)/timing
+include eco/eco.mk
 include checks/checks.mk
 include checks/netlist.mk
 include checks/route.mk

@@ -54,17 +54,17 @@ model-test:
 # Placement box and SLVT share of the final layout, and the clock insertion,
 # skew and port registers' arrivals at both corners, from the extracted
 # parasitics.
-FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_DEF = $(ECO_RESULTS)/6_final.def
 FINAL_ENV = LAYOUT_DEF=$(FINAL_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
 
 .PHONY: final-checks
 
-final-checks: $(RESULTS)/6_final.gds
+final-checks: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(LAYOUT_DIR)/checks
 	$(FINAL_ENV) openroad -no_splash -exit checks/box_report.tcl | tee $(LAYOUT_DIR)/checks/box_report.log
 	$(FINAL_ENV) openroad -no_splash -exit checks/vt_share.tcl | tee $(LAYOUT_DIR)/checks/vt_share.log
 	for corner in SS FF; do \
-	  $(FINAL_ENV) SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$$corner \
+	  $(FINAL_ENV) SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$$corner \
 	    openroad -no_splash -threads $(NUM_CORES) -exit checks/clock_report.tcl > $(LAYOUT_DIR)/checks/clock_$$corner.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(clk|pclk|FAIL|CHECK)' $(LAYOUT_DIR)/checks/clock_$$corner.log | grep -v ' offset '; \
@@ -78,7 +78,7 @@ final-checks: $(RESULTS)/6_final.gds
 # fails at the end if any of them failed.
 .PHONY: signoff
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/woodpecker_tsr.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
@@ -88,8 +88,8 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 # The landing test: bench and mutants, the reset runs from random starts,
-# the model, the flow at full size
-# through detailed routing, the constraints before routing, the own checks,
-# the checks of the routed layout, and the proof that the flow's last
-# netlist equals the RTL.
-ci: bench-signoff reset-random model-test place early checks checks-selftest route-checks equivalence
+# the model, release 1.1's layout rebuilt through detailed routing, the
+# constraints before routing, the own checks, the netlist patch against its
+# source, the ECO on the rebuilt database with the checks of its routed
+# layout, and the proof that the ECO's netlist equals release 1.2's RTL.
+ci: bench-signoff reset-random model-test place early checks checks-selftest eco-patch-check route-checks equivalence

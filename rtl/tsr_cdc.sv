@@ -22,7 +22,7 @@ module tsr_cdc (
   input  logic [7:0]  status_centre_y,
   input  logic [15:0] status_centre_frame,
   input  logic [2:0]  status_errors,
-  input  logic [25:0] status_rejected,
+  input  logic [25:0] status_rejected,  // the value from the next clk edge
   output logic [2:0]  errors_taken,    // pulse: these error flags left with a status
 
   // APB DOMAIN
@@ -187,7 +187,7 @@ module tsr_cdc (
 
   // Error flags are cleared in the core as they leave, so they start a transfer while any is set. A new
   // transfer waits for the acknowledge of the last one to fall. The rejection count is left out of
-  // the change test, because it moves only in the cycle that busy falls, or while the APB logic is
+  // the change test, because it moves only in the cycle after busy falls, or while the APB logic is
   // in reset, after which the status is sent again.
   assign status_live    = {status_centre_frame, status_centre_y, status_centre_x, status_frames, status_busy};
   assign status_changed = (status_live != status_hold[STATUS_BITS-4:0]) || (status_errors != 3'b000);

@@ -5,7 +5,7 @@ module tsr_stats (
   input  logic        apb_up,
   input  logic        frame_done,     // pulse, in the cycle before busy falls
   input  logic [3:0]  lane_rejects,    // two cells in each lane
-  output logic [25:0] rejected        // last finished frame
+  output logic [25:0] rejected_next   // last finished frame, from the next edge
 );
 
   // LANE FLAGS
@@ -27,25 +27,39 @@ module tsr_stats (
 
   // FRAME COUNT
   // The last flags of a frame are counted long before its end, which waits for the fused
-  // beats to leave.
+  // beats to leave. The end is registered first, because frame_done comes late in its cycle.
+  logic        frame_done_1;
   logic [25:0] count;
+  logic [25:0] rejected;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_done) begin
+    frame_done_1 <= frame_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_done_1) begin
       count <= 26'd0;
     end else begin
       count <= count + {23'd0, rejects_sum};
     end
   end
 
-  // The result moves in the same cycle as busy, so it leaves with the frame-end status. It is
-  // cleared while the APB logic is in reset, and the status sent after that reset carries 0.
-  always_ff @(posedge clk) begin
+  // The status holding register takes the next value, so the count of a frame leaves with the
+  // status that the fall of busy starts, one cycle before the result register has it. The
+  // result is cleared while the APB logic is in reset, and the status sent after that reset
+  // carries 0.
+  always_comb begin
     if (!rst_n || !apb_up) begin
-      rejected <= 26'd0;
-    end else if (frame_done) begin
-      rejected <= count;
+      rejected_next = 26'd0;
+    end else if (frame_done_1) begin
+      rejected_next = count;
+    end else begin
+      rejected_next = rejected;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rejected <= rejected_next;
   end
 
 endmodule

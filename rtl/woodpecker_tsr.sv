@@ -249,12 +249,12 @@ module woodpecker_tsr #(
   logic [3:0]  lane_rejects;
 
   tsr_stats u_stats (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .apb_up       (apb_up),
-    .frame_done   (frame_done),
-    .lane_rejects (lane_rejects),
-    .rejected     (rejected)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .apb_up        (apb_up),
+    .frame_done    (frame_done),
+    .lane_rejects  (lane_rejects),
+    .rejected_next (rejected)
   );
 
   // GLOBAL VECTOR

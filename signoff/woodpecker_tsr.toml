@@ -2,9 +2,32 @@ include = "signoff/woodpecker_tsr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/woodpecker_tsr.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/release_synth/woodpecker_tsr.v"
+def = "build/eco/results/6_final.def"
+gds = "build/eco/results/6_final.gds"
+
+# RELEASE 1.2 ECO
+# The layout is release 1.1's routed database with the netlist patch of
+# eco/, so equivalence compares it with release 1.2's RTL synthesized alone.
+[frozen]
+start = "build/flow/results/5_route.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+
+# RELEASE 1.2 TARGETS
+# Release 1.1's record run gave 44.1 mW of standard-cell power and 66.5%
+# utilization at the finish.
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 44.6
+
+[[goal]]
+figure = "utilisation_pct"
+max = 67.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0148
 
 # MODES
 [[mode]]

@@ -1,0 +1,53 @@
+# RELEASE 1.2 ECO
+# The routed database of release 1.1 ($(RESULTS)/5_route.odb, built by the
+# layout stages from release 1.1's RTL) takes the netlist patch in
+# eco/netlist.patch; the stock flow's finish then extracts, reports and
+# writes the GDS in $(ECO_DIR).
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_RESULTS = $(ECO_DIR)/results
+ECO_REPORTS = $(ECO_DIR)/reports
+ECO_FLOW = $(call layout-flow,$(ECO_DIR),$(ECO_RESULTS),$(ECO_REPORTS))
+ECO_SCRIPTS = eco/netlist.patch eco/eco.tcl eco/spares.tcl flow/hold_cells.tcl tools/route_repair.tcl
+
+.PHONY: eco eco-patch eco-patch-check eco-run
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# PATCH
+# The patch is written on the base's nets in eco/patch.sv, synthesized and
+# turned into cells and connections by eco/make_patch.py. The committed
+# eco/netlist.patch must equal a fresh one.
+ECO_PATCH_CELLS = $(ECO_DIR)/patch/patch_cells.v
+
+$(ECO_PATCH_CELLS): $(call stamp,eco_synth,eco/patch.sv eco/patch.sdc tools/eco_synth.tcl,$(ECO_SYNTHESIS_STAMP))
+	mkdir -p $(@D)
+	$(ECO_SYNTHESIS) $@ eco/patch.sdc eco/patch.sv > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+eco-patch: $(ECO_PATCH_CELLS) eco/make_patch.py eco/patch_map.txt
+	python3 eco/make_patch.py $(ECO_PATCH_CELLS) eco/patch_map.txt eco/netlist.patch
+
+eco-patch-check: $(ECO_PATCH_CELLS) eco/make_patch.py eco/patch_map.txt
+	python3 eco/make_patch.py $(ECO_PATCH_CELLS) eco/patch_map.txt $(ECO_DIR)/patch/netlist.patch
+	diff -q eco/netlist.patch $(ECO_DIR)/patch/netlist.patch \
+	  || { echo "eco/netlist.patch is not what eco/patch.sv gives: run make eco-patch"; exit 1; }
+
+# ECO STAGE
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,$(ECO_SCRIPTS) $(LAYOUT_SETTINGS),$(LAYOUT_STAMP))
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/logs
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_base.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_base.sdc
+	ECO_PATCH=$(abspath eco/netlist.patch) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
+	  > $(ECO_DIR)/logs/eco.out 2>&1 || (tail -30 $(ECO_DIR)/logs/eco.out; exit 1)
+	test -f $@ || (tail -30 $(ECO_DIR)/logs/eco.out; exit 1)
+	$(call write-def,$@)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_FLOW) -o $(abspath $(ECO_RESULTS)/6_final.def) -o $(abspath $(ECO_DIR)/logs/6_report.log) $(abspath $@)
+
+# A script of one's own on the ECO's database, in the stage's settings:
+# make eco-run SCRIPT=file.tcl
+eco-run:
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
