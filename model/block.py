@@ -63,6 +63,7 @@ class FrameResult:
     positions: dict                    # (lane, block) to (row, physical column)
     sums: dict                         # (lane, tile) to the current value and weight sums
     counts: dict = field(default_factory=dict)
+    rejected: int = 0                  # STATS.rejected of the frame, both lanes
 
 
 def bilinear(samples, origin, qx, qy):
@@ -167,6 +168,12 @@ def kept_weight(value_sum, weight_sum, prior_value, prior_weight, decay_shift, t
     if abs(value_sum - prior_value * weight_sum) > threshold * weight_sum:
         return 0
     return decayed
+
+
+def prior_rejected(value_sum, weight_sum, prior_value, prior_weight, decay_shift, threshold):
+    """True where a prior with decayed weight above zero fails the rejection test; STATS counts these."""
+    decayed = prior_weight - (prior_weight >> decay_shift)
+    return decayed > 0 and kept_weight(value_sum, weight_sum, prior_value, prior_weight, decay_shift, threshold) == 0
 
 
 def fuse_cell(value_sum, weight_sum, prior_value, prior_weight, decay_shift, threshold):
@@ -331,7 +338,7 @@ class BlockModel:
                     beats.append(packets[lane][index] | (int(index == TILE_BEATS - 1) << FUS_BITS))
 
         return FrameResult(self.frames, beats, self.centre, centre_word(self.frames, self.centre),
-                           vectors, positions, sums, counts)
+                           vectors, positions, sums, counts, counts["rejected"])
 
     def fuse_tile(self, config, value_sum, weight_sum, prior, region, own, counts):
         prior_value, prior_weight = prior
@@ -344,6 +351,8 @@ class BlockModel:
                 p = int(prior_value[cell_y, cell_x])
                 wp = int(prior_weight[cell_y, cell_x])
                 result = fuse_cell(s, w, p, wp, config.decay_shift, config.threshold)
+                if prior_rejected(s, w, p, wp, config.decay_shift, config.threshold):
+                    counts["rejected"] += 1
                 if result is None:
                     qx = 2 * cell_x - own.ux
                     qy = 2 * cell_y - own.uy
@@ -354,9 +363,8 @@ class BlockModel:
                     continue
                 value[cell_y, cell_x], weight[cell_y, cell_x] = result
                 kept = kept_weight(s, w, p, wp, config.decay_shift, config.threshold)
-                decayed = wp - (wp >> config.decay_shift)
-                if w and decayed:
-                    counts["kept" if kept else "rejected"] += 1
+                if w and kept:
+                    counts["kept"] += 1
                 if w + kept > 255:
                     counts["saturated"] += 1
         return value, weight

@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
 from block import (ERROR_LR, BlockModel, Config, Vector, axis_taps, bilinear, centre_word, fuse_cell, match,
-                   next_centre, scatter)
+                   next_centre, prior_rejected, scatter)
 from casefile import write_case
 from check_case import check
 from fabric import Fabric
@@ -62,6 +62,50 @@ class Fusion(unittest.TestCase):
 
     def test_no_weight_takes_fallback(self):
         self.assertIsNone(fuse_cell(0, 0, 700, 0, 2, 64))
+
+
+class Rejection(unittest.TestCase):
+    def test_cells(self):
+        self.assertTrue(prior_rejected(31200, 60, 500, 200, 2, 10))
+        self.assertFalse(prior_rejected(31200, 60, 500, 200, 2, 64))
+        self.assertFalse(prior_rejected(564, 1, 500, 4, 2, 64))       # on the limit, kept
+        # Wp0 = 1 decays to 1 at any shift above 0, so the drop counts
+        self.assertTrue(prior_rejected(600, 2, 900, 1, 7, 0))
+
+    def test_zero_decayed_weight_is_not_counted(self):
+        # both fail the test, but Wd = 0: weight 0, or a decay shift of 0
+        self.assertFalse(prior_rejected(31200, 60, 500, 0, 2, 10))
+        self.assertFalse(prior_rejected(31200, 60, 500, 200, 0, 10))
+        self.assertFalse(prior_rejected(0, 0, 300, 9, 1, 0))
+
+    def test_frame_count(self):
+        """The count of a frame against a recount of both lanes from the history and the splat sums."""
+        for lanes in (1, 2):
+            for decay_shift, threshold in ((2, 0), (3, 40), (0, 0), (2, 1023)):
+                fabric, previous, current, _ = small_frame(70 + lanes, lanes=lanes)
+                history_weight = fabric.history_weight.copy()
+                history_value = fabric.history_value.copy()
+                packets = fabric.packets(previous, current, (0, 0))
+                config = Config(2, 2, decay_shift=decay_shift, threshold=threshold)
+                result = BlockModel(lanes).run_frame(config, packets.lr, packets.win, packets.pri)
+                counted = 0
+                failing_with_zero = 0
+                for key, (value_sum, weight_sum) in result.sums.items():
+                    row, column = result.positions[key]
+                    cells = np.s_[32 * row:32 * row + 32, 32 * column:32 * column + 32]
+                    prior = history_value[cells]
+                    decayed = history_weight[cells] - (history_weight[cells] >> decay_shift)
+                    failing = (weight_sum > 0) & (np.abs(value_sum - prior * weight_sum) > threshold * weight_sum)
+                    counted += int((failing & (decayed > 0)).sum())
+                    failing_with_zero += int((failing & (decayed == 0)).sum())
+                name = f"lanes {lanes}, decay_shift {decay_shift}, threshold {threshold}"
+                self.assertEqual(result.rejected, counted, name)
+                if threshold == 0:
+                    self.assertGreater(failing_with_zero, 0, f"{name}: no cell with Wd = 0 fails the test")
+                if decay_shift == 0 or threshold == 1023:
+                    self.assertEqual(result.rejected, 0, name)
+                else:
+                    self.assertGreater(result.rejected, 0, name)
 
 
 class Bilinear(unittest.TestCase):
