@@ -14,7 +14,8 @@ package tsr_fabric_pkg;
   typedef enum int {
     PRIOR_LOOP,                       // the previous frame's fused planes
     PRIOR_RANDOM,
-    PRIOR_ZERO                        // random values of weight 0
+    PRIOR_ZERO,                       // random values of weight 0
+    PRIOR_FAR                         // random weights at value 1023, above every sample
   } prior_t;
 
   typedef enum int {
@@ -33,6 +34,7 @@ package tsr_fabric_pkg;
     int noise;                        // sample noise on the current frame
     int unreliable_pct;               // blocks drowned in noise
     bit unrelated_windows;
+    bit cut;                          // a current picture unrelated to the previous one
     prior_t prior;
     content_t content;
   } scene_t;
@@ -215,6 +217,8 @@ package tsr_fabric_pkg;
                                      4 * x + target_x[block], 4 * y + target_y[block]);
         current[y * width + x] = clamp(value + random_range(-noise[block], noise[block]), 0, 1023);
       end
+    if (scene.cut)
+      texture(current, width, height, scene.content);
     if (scene.unrelated_windows) begin
       unrelated = new[width * height];
       foreach (unrelated[i])
@@ -228,7 +232,7 @@ package tsr_fabric_pkg;
     plane_weight = new[plane_width * plane_height];
     for (int y = 0; y < plane_height; y++)
       for (int x = 0; x < plane_width; x++) begin
-        plane_value[y * plane_width + x] =
+        plane_value[y * plane_width + x] = scene.prior == PRIOR_FAR ? 1023 :
           clamp(picture_bilinear(previous, width, height, 2 * x, 2 * y) + random_range(-40, 40), 0, 1023);
         plane_weight[y * plane_width + x] = scene.prior == PRIOR_ZERO ? 0 :
           (random_range(0, 7) == 0 ? 0 : random_range(1, 255));

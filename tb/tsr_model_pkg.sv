@@ -107,7 +107,9 @@ package tsr_model_pkg;
   int fused_value[];
   int fused_weight[];
   int fallback_cells;
-  int rejected_cells;
+  int rejected_cells;                 // STATS.rejected: priors with Wd > 0 that step 2 drops
+  int tested_priors;                  // priors with Wd > 0 and W > 0, which step 2 can drop
+  int zero_weight_drops;              // cells with Wd = 0 that fail the test, not counted
   int reliable_blocks;
 
   function automatic int blk_at(int lane, int k, int x, int y);
@@ -373,7 +375,11 @@ package tsr_model_pkg;
           wp = 0;
           if (wd > 0)
             rejected_cells++;
+          else
+            zero_weight_drops++;
         end
+        if (wd > 0 && w > 0)
+          tested_priors++;
         d = w + wp;
         if (d > 0) begin
           fused_value[index] = clamp((2 * (s + p0 * wp) + d) / (2 * d), 0, 1023);
@@ -405,6 +411,8 @@ package tsr_model_pkg;
     fused_weight = new[LANES * n * 1024];
     fallback_cells = 0;
     rejected_cells = 0;
+    tested_priors = 0;
+    zero_weight_drops = 0;
     for (int lane = 0; lane < LANES; lane++)
       for (int k = 0; k < n; k++) begin
         match_block(lane, k);

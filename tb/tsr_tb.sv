@@ -143,6 +143,9 @@ module tsr_tb;
   int frame_fus_end[$];
   int frame_centre_fus[$];            // fused beats out when the centre may first change
   logic [31:0] frame_centre[$];       // CENTRE after each frame
+  int frame_rejected[$];              // STATS after each frame
+  int frame_tested[$];                // priors that the frame's rejection test could drop
+  int frame_zero_drops[$];            // cells with Wd = 0 that fail the test
   int lr_need[int];                   // fused beats out before a packet may start
   int win_need[int];
   int pri_need[int];
@@ -179,6 +182,9 @@ module tsr_tb;
     frame_fus_end.delete();
     frame_centre_fus.delete();
     frame_centre.delete();
+    frame_rejected.delete();
+    frame_tested.delete();
+    frame_zero_drops.delete();
     lr_need.delete();
     win_need.delete();
     pri_need.delete();
@@ -226,6 +232,9 @@ module tsr_tb;
     frame_pri_end.push_back(pri_q.size());
     frame_fus_end.push_back(fus_q.size());
     frame_centre.push_back(centre);
+    frame_rejected.push_back(rejected_cells);
+    frame_tested.push_back(tested_priors);
+    frame_zero_drops.push_back(zero_weight_drops);
     index_frame(cfg, lr_base, win_base, pri_base, fus_base);
   endfunction
 
@@ -325,7 +334,8 @@ module tsr_tb;
 
   // LOW-RES SOURCE
   int lr_epoch = 0;
-  int unsigned lr_random = 32'h0bad_cafe;
+  localparam int unsigned LR_RANDOM_START = 32'h0bad_cafe;
+  int unsigned lr_random = LR_RANDOM_START;
   always @(posedge clk) begin
     bit accepted;
     accepted = s_lr_tvalid && s_lr_tready === 1'b1;
@@ -351,7 +361,8 @@ module tsr_tb;
 
   // WINDOW SOURCE
   int win_epoch = 0;
-  int unsigned win_random = 32'h1357_9bdf;
+  localparam int unsigned WIN_RANDOM_START = 32'h1357_9bdf;
+  int unsigned win_random = WIN_RANDOM_START;
   always @(posedge clk) begin
     bit accepted;
     accepted = s_win_tvalid && s_win_tready === 1'b1;
@@ -375,7 +386,8 @@ module tsr_tb;
 
   // PRIOR SOURCE
   int pri_epoch = 0;
-  int unsigned pri_random = 32'h2468_ace0;
+  localparam int unsigned PRI_RANDOM_START = 32'h2468_ace0;
+  int unsigned pri_random = PRI_RANDOM_START;
   always @(posedge clk) begin
     bit accepted;
     accepted = s_pri_tvalid && s_pri_tready === 1'b1;
@@ -441,7 +453,8 @@ module tsr_tb;
     last_progress = clk_cycle;
   endtask
 
-  int unsigned fus_random = 32'h7531_eca8;
+  localparam int unsigned FUS_RANDOM_START = 32'h7531_eca8;
+  int unsigned fus_random = FUS_RANDOM_START;
   bit fus_waiting = 1'b0;
   cell_beat_t fus_held;
   bit judge_core = 1'b0;
@@ -863,6 +876,86 @@ module tsr_tb;
     join
   endtask
 
+  // STATS
+  // A read of STATS between two STATUS reads must give the figure of the
+  // frame that one of them names, and exactly that figure where both agree.
+  // Frames up to stats_cleared_through ended before a reset and read 0.
+  bit stats_follow = 1'b0;            // follow_frame also reads STATS
+  int stats_gap_max = 0;              // random pclk cycles around each STATS read
+  int stats_cleared_through = 0;
+  bit stats_exact[int];               // frames whose figure was read between agreeing reads
+  int stats_straddles = 0;            // reads between the two sides of a frame end
+  int stats_straddles_new = 0;
+
+  function automatic int status_frame(logic [31:0] status);
+    return int'(status[31:16]) - int'(status[1]);
+  endfunction
+
+  function automatic logic [31:0] stats_figure(int frame);
+    if (frame <= stats_cleared_through)
+      return 32'h0;
+    if (frame > frame_rejected.size())
+      return 32'hffff_ffff;
+    return 32'(frame_rejected[frame - 1]);
+  endfunction
+
+  task automatic check_stats_read(input logic [31:0] status_first, input logic [31:0] stats,
+                                  input logic [31:0] status_last);
+    int first = status_frame(status_first);
+    int last = status_frame(status_last);
+    if (stats[31:26] !== 6'h0)
+      fail($sformatf("STATS 0x%08h has bits above 25", stats));
+    if (last < first)
+      fail($sformatf("STATUS went from 0x%08h to 0x%08h around a STATS read", status_first, status_last));
+    if (stats !== stats_figure(first) && stats !== stats_figure(last))
+      fail($sformatf("STATS %0d between STATUS 0x%08h and 0x%08h, expected %0d (frame %0d) or %0d (frame %0d)",
+                     stats, status_first, status_last, stats_figure(first), first, stats_figure(last), last));
+    if (first == last)
+      stats_exact[first] = 1'b1;
+    else if (last == first + 1) begin
+      stats_straddles++;
+      if (stats == stats_figure(last) && stats != stats_figure(first))
+        stats_straddles_new++;
+    end
+    compared++;
+  endtask
+
+  // Reads STATUS, STATS and STATUS once the core is idle, and expects the
+  // given frame count and that frame's figure.
+  int idle_check_calls = 0;
+  int idle_check_done = 0;
+  int idle_check_frames;
+
+  task automatic check_stats_idle(input int frames);
+    idle_check_frames = frames;
+    idle_check_calls++;
+    wait (idle_check_done == idle_check_calls);
+  endtask
+
+  initial begin : stats_idle_service
+    logic [31:0] status_first;
+    logic [31:0] stats;
+    bit err;
+    forever begin
+      wait (idle_check_done < idle_check_calls);
+      for (int polls = 0; ; polls++) begin
+        if (polls == 100)
+          fail($sformatf("STATUS 0x%08h, never idle after frame %0d", status_first, idle_check_frames));
+        apb_read(STATUS, status_first, err);
+        if (!err && status_first[1:0] == 2'b01)
+          break;
+      end
+      apb_read(STATS, stats, err);
+      if (err)
+        fail("STATS read gave pslverr with the core idle");
+      expect_read(STATUS, status_first);
+      if (status_first !== {16'(idle_check_frames), 16'h0001})
+        fail($sformatf("STATUS 0x%08h, expected 0x%08h", status_first, {16'(idle_check_frames), 16'h0001}));
+      check_stats_read(status_first, stats, status_first);
+      idle_check_done++;
+    end
+  end
+
   // FRAME FOLLOWING
   // Polls STATUS and CENTRE while a frame runs and checks each read against
   // what the frame's progress allows.
@@ -909,6 +1002,8 @@ module tsr_tb;
 
   initial begin : follow_service
     logic [31:0] data;
+    logic [31:0] status_first;
+    logic [31:0] stats;
     bit err;
     forever begin
       wait (follow_done < follow_calls);
@@ -921,6 +1016,21 @@ module tsr_tb;
         if (err)
           fail("STATUS read gave pslverr while the core ran");
         check_status_read(follow_index + 1, data);
+        if (stats_follow) begin
+          status_first = data;
+          repeat (random_range(0, stats_gap_max))
+            @(posedge pclk);
+          apb_read(STATS, stats, err);
+          if (err)
+            fail("STATS read gave pslverr while the core ran");
+          apb_read(STATUS, data, err);
+          if (err)
+            fail("STATUS read gave pslverr while the core ran");
+          check_status_read(follow_index + 1, data);
+          check_stats_read(status_first, stats, data);
+          repeat (random_range(0, stats_gap_max))
+            @(posedge pclk);
+        end
       end
       if (centre_frame_seen != follow_index + 1)
         fail($sformatf("CENTRE.frame did not reach %0d before frame %0d ended", follow_index + 1,
@@ -1010,6 +1120,40 @@ module tsr_tb;
     end
   end
 
+  // Starts frame f of the prepared segment on its own, with run set until
+  // its first beat is taken. With follow set it also follows the frame to
+  // its end and checks the idle STATUS and STATS after it.
+  int alone_calls = 0;
+  int alone_done = 0;
+  int alone_index;
+  bit alone_follow;
+
+  task automatic run_frame_alone(input int f, input bit follow);
+    alone_index = f;
+    alone_follow = follow;
+    alone_calls++;
+    wait (alone_done == alone_calls);
+  endtask
+
+  initial begin : frame_alone_service
+    forever begin
+      wait (alone_done < alone_calls);
+      program_scene(scenes[alone_index]);
+      expect_traffic = 1'b1;
+      last_progress = clk_cycle;
+      set_run(1'b1, alone_index + 1);
+      while (lr_taken <= (alone_index == 0 ? 0 : frame_lr_end[alone_index - 1]))
+        @(posedge clk);
+      set_run(1'b0, alone_index + 1);
+      if (alone_follow) begin
+        follow_frame(alone_index);
+        expect_traffic = 1'b0;
+        check_stats_idle(alone_index + 1);
+      end
+      alone_done++;
+    end
+  end
+
   // TESTS
   function automatic scene_t base_scene(int width, int rows);
     scene_t scene;
@@ -1023,6 +1167,7 @@ module tsr_tb;
     scene.noise = 0;
     scene.unreliable_pct = 0;
     scene.unrelated_windows = 1'b0;
+    scene.cut = 1'b0;
     scene.prior = PRIOR_RANDOM;
     scene.content = CONTENT_TEXTURE;
     return scene;
@@ -1514,6 +1659,297 @@ module tsr_tb;
     expect_read(ERROR, 32'h0);
   endtask
 
+  // STATS
+  // Frames that each test one side of the count: a plain one, a moving
+  // vector on the first one's output, a scene cut, one that rejects
+  // nothing, one whose failing priors all have Wd = 0, and one that rejects
+  // every prior with Wd > 0 and W > 0.
+  task automatic test_stats();
+    scene_t plain = base_scene(3, 2);
+    scene_t moving;
+    scene_t cut;
+    scene_t none;
+    scene_t faded;
+    scene_t every;
+    plain.target_x = 4;
+    plain.target_y = -2;
+    plain.jitter = 2;
+    moving = plain;
+    moving.prior = PRIOR_LOOP;
+    moving.target_x = -6;
+    moving.target_y = 3;
+    moving.jitter = 3;
+    moving.fuse = 32'h0018_0003;
+    cut = base_scene(3, 2);
+    cut.cut = 1'b1;
+    cut.prior = PRIOR_LOOP;
+    cut.match = 32'h0000_080d;
+    cut.fuse = 32'h0028_0002;
+    none = base_scene(2, 2);
+    none.prior = PRIOR_LOOP;
+    none.target_x = -3;
+    none.target_y = -4;
+    none.jitter = 1;
+    none.fuse = 32'h03ff_0001;
+    faded = base_scene(4, 1);
+    faded.target_x = 5;
+    faded.target_y = 5;
+    faded.fuse = 32'h0000_0000;
+    every = base_scene(2, 2);
+    every.prior = PRIOR_FAR;
+    every.target_y = -6;
+    every.jitter = 2;
+    every.fuse = 32'h0014_0002;
+    scenes.delete();
+    scenes.push_back(plain);
+    scenes.push_back(moving);
+    scenes.push_back(cut);
+    scenes.push_back(none);
+    scenes.push_back(faded);
+    scenes.push_back(every);
+    prepare_segment();
+    for (int f = 0; f < 3; f++)
+      if (frame_rejected[f] == 0 || frame_rejected[f] == frame_tested[f])
+        fail($sformatf("frame %0d rejects %0d of %0d priors, not a part of them", f + 1, frame_rejected[f],
+                       frame_tested[f]));
+    if (frame_rejected[2] * 2 < frame_tested[2])
+      fail($sformatf("the scene cut rejects only %0d of %0d priors", frame_rejected[2], frame_tested[2]));
+    if (frame_rejected[3] != 0 || frame_tested[3] == 0)
+      fail($sformatf("frame 4 rejects %0d of %0d priors, not none", frame_rejected[3], frame_tested[3]));
+    if (frame_rejected[4] != 0 || frame_zero_drops[4] == 0)
+      fail($sformatf("frame 5 counts %0d, with %0d failing cells of Wd = 0", frame_rejected[4],
+                     frame_zero_drops[4]));
+    if (frame_rejected[5] != frame_tested[5] || frame_tested[5] == 0 || frame_zero_drops[5] == 0)
+      fail($sformatf("frame 6 rejects %0d of %0d priors, with %0d failing cells of Wd = 0", frame_rejected[5],
+                     frame_tested[5], frame_zero_drops[5]));
+    fresh_start(30.0);
+    check_register_file();
+    stats_follow = 1'b1;
+    stats_cleared_through = 0;
+    stats_exact.delete();
+    run_segment();
+    check_stats_idle(scenes.size());
+    for (int f = 1; f <= scenes.size(); f++)
+      if (!stats_exact.exists(f))
+        fail($sformatf("STATS of frame %0d was never read between agreeing STATUS reads", f));
+
+    // Register access
+    apb_write(STATS, 32'hffff_ffff, 1'b1);
+    expect_read(STATS | 3, stats_figure(scenes.size()));
+    expect_read('h024, 32'h0, 1'b1);
+    expect_read(ID, ID_VALUE);
+    stats_follow = 1'b0;
+  endtask
+
+  // Short frames back to back, each with another count, and STATS read
+  // between STATUS reads at random pclk gaps, so that reads meet each
+  // frame-end status at many phases.
+  task automatic test_stats_phase();
+    int thresholds[8] = '{30, 0, 200, 8, 1023, 3, 60, 1};
+    scenes.delete();
+    for (int f = 0; f < 8; f++) begin
+      scene_t scene = base_scene(1, 2);
+      scene.target_x = random_range(-8, 8);
+      scene.target_y = random_range(-8, 8);
+      scene.jitter = 1;
+      scene.prior = f == 0 ? PRIOR_RANDOM : PRIOR_LOOP;
+      scene.fuse = {6'h0, 10'(thresholds[f]), 13'h0, 3'(1 + f % 3)};
+      scenes.push_back(scene);
+    end
+    prepare_segment();
+    for (int f = 0; f < scenes.size(); f++)
+      if (frame_rejected[f] == (f == 0 ? 0 : frame_rejected[f - 1]))
+        fail($sformatf("frame %0d counts %0d, as the figure before it, so a read cannot tell them apart", f + 1,
+                       frame_rejected[f]));
+    gap_pct = 15;
+    ready_pct = 60;
+    stats_gap_max = 3;
+    stats_follow = 1'b1;
+    stats_cleared_through = 0;
+    stats_exact.delete();
+    stats_straddles = 0;
+    stats_straddles_new = 0;
+    fresh_start(30.0);
+    check_register_file();
+    run_segment();
+    check_stats_idle(scenes.size());
+    for (int f = 1; f <= scenes.size(); f++)
+      if (!stats_exact.exists(f))
+        fail($sformatf("STATS of frame %0d was never read between agreeing STATUS reads", f));
+    $display("stats_phase: %0d STATS reads between the two sides of a frame end, %0d of them with the new count",
+             stats_straddles, stats_straddles_new);
+    if (stats_straddles == 0)
+      fail("no STATS read met a frame-end status");
+    stats_follow = 1'b0;
+    stats_gap_max = 0;
+  endtask
+
+  // STATS across each reset: it reads 0 from the reset until a frame has
+  // ended after it, and then that frame's count.
+  task automatic expect_stats_zero(input string when);
+    logic [31:0] data;
+    bit err;
+    apb_read(STATS, data, err);
+    if (data !== 32'h0)
+      fail($sformatf("STATS %0d %s, expected 0", data, when));
+  endtask
+
+  task automatic expect_ready_status(input logic [31:0] status, input string when);
+    logic [31:0] data;
+    wait_core_ready(data);
+    if (data !== status)
+      fail($sformatf("STATUS 0x%08h %s, expected 0x%08h", data, when, status));
+  endtask
+
+  function automatic void new_segment_state();
+    stats_cleared_through = 0;
+    status_frames_seen = 0;
+    centre_frame_seen = 0;
+  endfunction
+
+  function automatic void queue_frames(int count, int width, int start);
+    scenes.delete();
+    for (int f = 0; f < count; f++) begin
+      scene_t scene = base_scene(width, 2);
+      scene.target_x = 3 - 2 * (start + f);
+      scene.target_y = -2 + (start + f) % 3;
+      scene.jitter = 2;
+      scene.prior = f == 0 ? PRIOR_RANDOM : PRIOR_LOOP;
+      scene.fuse = {6'h0, 10'(12 + 8 * ((start + f) % 4)), 13'h0, 3'(2 + (start + f) % 2)};
+      scenes.push_back(scene);
+    end
+  endfunction
+
+  task automatic prepare_counted();
+    prepare_segment();
+    foreach (frame_rejected[f])
+      if (frame_rejected[f] == 0)
+        fail($sformatf("frame %0d of a reset segment rejects nothing, so STATS cannot show the reset", f + 1));
+  endtask
+
+  task automatic restart_core_in_frame(input bit apb_too, input int count, input int start);
+    wait_transfer_edge();
+    fork
+      pulse_resets(1'b1, apb_too, RESET_MIN);
+      begin
+        wait_clk(5);
+        #0.1;
+        hold_sources();
+        queue_frames(count, 2, start);
+        prepare_counted();
+        release_sources();
+      end
+    join
+    new_segment_state();
+  endtask
+
+  task automatic test_stats_reset();
+    logic [31:0] data;
+    bit err;
+    queue_frames(5, 2, 0);
+    prepare_counted();
+    gap_pct = 10;
+    ready_pct = 75;
+    fresh_start(RESET_MIN);
+    check_register_file();
+    watchdog_cycles = clk_cycle + 300000;
+    stats_follow = 1'b1;
+    new_segment_state();
+    run_frame_alone(0, 1'b1);
+
+    // APB reset with the core idle
+    wait_clear_of_edges();
+    pulse_resets(1'b0, 1'b1, RESET_MIN);
+    stats_cleared_through = 1;
+    expect_stats_zero("in the first access after presetn");
+    expect_ready_status(32'h0001_0001, "after presetn with the core idle");
+    expect_stats_zero("after presetn with the core idle");
+    run_frame_alone(1, 1'b1);
+
+    // APB reset in mid-frame: the frame ends after it and is counted whole
+    run_frame_alone(2, 1'b0);
+    wait_fused(frame_fus_start[2] + 256 + random_range(0, 400));
+    @(posedge pclk);
+    #(random_range(100, 4900) / 1000.0);
+    pulse_resets(1'b0, 1'b1, RESET_MIN);
+    stats_cleared_through = 2;
+    expect_ready_status(32'h0003_0003, "after presetn in frame 3");
+    expect_stats_zero("after presetn in frame 3");
+    follow_frame(2);
+    expect_traffic = 1'b0;
+    check_stats_idle(3);
+
+    // APB reset held across the end of a frame, which is not counted
+    run_frame_alone(3, 1'b0);
+    wait_fused(frame_fus_start[3] + 256);
+    wait_clear_of_edges();
+    presetn = 1'b0;
+    wait_fused(frame_fus_end[3]);
+    wait_clk(300);
+    presetn = 1'b1;
+    expect_traffic = 1'b0;
+    stats_cleared_through = 4;
+    expect_ready_status(32'h0004_0001, "after a presetn across the end of frame 4");
+    expect_stats_zero("after a presetn across the end of frame 4");
+    run_frame_alone(4, 1'b1);
+    finish_segment();
+
+    // Core reset with the core idle, and accesses inside it
+    hold_sources();
+    #0.3;
+    rst_n = 1'b0;
+    #60.0;
+    apb_read(STATS, data, err);
+    if (!err)
+      fail("STATS read during a core reset completed without pslverr");
+    apb_write(STATS, 32'h0, 1'b1);
+    queue_frames(2, 2, 5);
+    prepare_counted();
+    #40.0;
+    rst_n = 1'b1;
+    expect_stats_zero("in the first access after rst_n");
+    release_sources();
+    new_segment_state();
+    expect_ready_status(32'h0000_0001, "after rst_n with the core idle");
+    expect_stats_zero("after rst_n with the core idle");
+    run_frame_alone(0, 1'b1);
+
+    // Core reset in mid-frame, with rejected priors already counted in it
+    run_frame_alone(1, 1'b0);
+    wait_fused(frame_fus_start[1] + 300 + random_range(0, 300));
+    restart_core_in_frame(1'b0, 1, 7);
+    expect_stats_zero("in the first access after rst_n in frame 2");
+    expect_ready_status(32'h0000_0001, "after rst_n in frame 2");
+    expect_stats_zero("after rst_n in frame 2");
+    run_frame_alone(0, 1'b1);
+    finish_segment();
+
+    // Both resets with the core idle
+    hold_sources();
+    wait_clear_of_edges();
+    queue_frames(2, 2, 8);
+    prepare_counted();
+    pulse_resets(1'b1, 1'b1, RESET_MIN);
+    release_sources();
+    new_segment_state();
+    expect_stats_zero("in the first access after both resets");
+    expect_ready_status(32'h0000_0001, "after both resets");
+    expect_read(GEOM, 32'h0000_0810);
+    expect_stats_zero("after both resets");
+    run_frame_alone(0, 1'b1);
+
+    // Both resets in mid-frame
+    run_frame_alone(1, 1'b0);
+    wait_fused(frame_fus_start[1] + 200 + random_range(0, 300));
+    restart_core_in_frame(1'b1, 1, 10);
+    expect_stats_zero("in the first access after both resets in frame 2");
+    expect_ready_status(32'h0000_0001, "after both resets in frame 2");
+    expect_stats_zero("after both resets in frame 2");
+    run_frame_alone(0, 1'b1);
+    finish_segment();
+    stats_follow = 1'b0;
+  endtask
+
   // CASES
   // Each case holds the model's packets and fused planes. The bench's own
   // model must agree with them before the design runs them.
@@ -1640,6 +2076,9 @@ module tsr_tb;
       frame_pri_end.push_back(pri_base + tile_total(cfg));
       frame_fus_end.push_back(fus_q.size());
       frame_centre.push_back(centre_file[f]);
+      frame_rejected.push_back(rejected_cells);
+      frame_tested.push_back(tested_priors);
+      frame_zero_drops.push_back(zero_weight_drops);
       index_frame(cfg, lr_base, win_base, pri_base, fus_base);
       centre = next;
     end
@@ -1676,19 +2115,47 @@ module tsr_tb;
   endtask
 
   // MAIN
+  // +test may name several runs, separated by commas. Each starts from the
+  // same random state as it would alone, and resets the design itself.
+  task automatic start_test(input string name);
+    test_name = name;
+    set_seed(seed);
+    lr_random = xorshift(LR_RANDOM_START ^ seed);
+    win_random = xorshift(WIN_RANDOM_START ^ seed);
+    pri_random = xorshift(PRI_RANDOM_START ^ seed);
+    fus_random = xorshift(FUS_RANDOM_START ^ seed);
+    gap_pct = 0;
+    ready_pct = 100;
+    watchdog_cycles = clk_cycle + 400000;
+    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
+  endtask
+
   initial begin : main
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string list;
+    string name = "";
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    set_seed(seed);
     trace = $test$plusargs("trace");
-    lr_random = xorshift(lr_random ^ seed);
-    win_random = xorshift(win_random ^ seed);
-    pri_random = xorshift(pri_random ^ seed);
-    fus_random = xorshift(fus_random ^ seed);
-    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
-    case (test_name)
+    list = {list, ","};
+    for (int i = 0; i < list.len(); i++)
+      if (list[i] != ",") begin
+        name = {name, list.substr(i, i)};
+      end else if (name.len() > 0) begin
+        start_test(name);
+        run_test(name);
+        name = "";
+      end
+    if (fused_compared == 0)
+      fail("no fused beat was compared");
+    $display("%0d comparisons, %0d of them fused beats, %0d cycles", compared, fused_compared, clk_cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "backpressure": test_backpressure();
       "divergent": test_divergent();
@@ -1701,13 +2168,11 @@ module tsr_tb;
       "frames": test_frames();
       "tlast": test_tlast();
       "cases": test_cases();
-      default: fail({"unknown test ", test_name});
+      "stats": test_stats();
+      "stats_phase": test_stats_phase();
+      "stats_reset": test_stats_reset();
+      default: fail({"unknown test ", name});
     endcase
-    if (fused_compared == 0)
-      fail("no fused beat was compared");
-    $display("%0d comparisons, %0d of them fused beats, %0d cycles", compared, fused_compared, clk_cycle);
-    $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
 endmodule
