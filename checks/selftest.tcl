@@ -53,4 +53,36 @@ expect_failure floorplan_check $def "does not reach scan_out"
 set def [broken_copy slvt_share {_ASAP7_75t_L \+} {_ASAP7_75t_SL +}]
 expect_failure vt_share $def "SLVT share"
 
+# spare islands added to a copy, which must pass, then the first island
+# taken out of it, which leaves the core's south-west corner out of reach
+set spare_def [file join $work spares.def]
+set ::env(SPARE_DEF) $spare_def
+set ::env(LAYOUT_DEF) $good
+if {[catch {exec openroad -no_splash -exit [file join checks spare_layout.tcl] 2>@1} output]} {
+  puts "SELFTEST FAIL spare_layout did not add the spares: [lindex [split $output \n] end]"
+  exit 1
+}
+set ::env(LAYOUT_DEF) $spare_def
+if {[catch {exec openroad -no_splash -exit [file join checks spare_check.tcl] 2>@1} output]} {
+  puts "SELFTEST FAIL spare_check fails on the layout with its spares"
+  exit 1
+}
+set source [open $spare_def]
+set text [read $source]
+close $source
+set removed [regsub -all -line {^\s*- spare_00_\S+ \S+ \+ PLACED .*\n} $text {} text]
+if {$removed != 12 || ![regsub {\n\s*- spare_00_low [^;]*;} $text {} text]} {
+  puts "SELFTEST FAIL spare_check: island 00 not found ($removed cells)"
+  exit 1
+}
+regexp {COMPONENTS (\d+) ;} $text -> components
+regsub {COMPONENTS \d+ ;} $text "COMPONENTS [expr {$components - 12}] ;" text
+regexp {\nNETS (\d+) ;} $text -> nets
+regsub {\nNETS \d+ ;} $text "\nNETS [expr {$nets - 1}] ;" text
+set def [file join $work missing_island.def]
+set out [open $def w]
+puts -nonewline $out $text
+close $out
+expect_failure spare_check $def "from the nearest spare island"
+
 puts "SELFTEST PASS"
