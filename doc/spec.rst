@@ -665,6 +665,41 @@ it).
 Static IR drop is held to 2% per rail, with 2.0 mW for each 256x64 and 64x256
 SRAM and 3.0 mW for each 256x128.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the ECO stage adds islands of spare cells, so that a later
+fix can be made in metal alone. Each island holds two NAND2x1, two NOR2x1,
+two INVx1, one BUFx2, one AO21x1, one OA21x2, one XOR2x2 and one SDFHx1, the
+smallest LVT master of each function that the flow allows, and one TIELOx1.
+The tie cell drives every input of its island, the flop's clock, data, scan
+input and scan enable included, so the spare flop is on no scan chain and no
+clock tree. Outputs are left open, and the spares and their tie nets are
+marked dont_touch.
+
+Every point of the standard-cell rows must lie within 30 um, Manhattan, of
+an island's bounding box. A diamond lattice (points at ``(i a, j a)`` with
+``i + j`` even) leaves no point farther than ``a`` from its nearest point,
+so the pitch is ``a = 30`` um and one island serves 1800 um2, or at least 18
+islands for the 31,580 um2 of rows. The rows above the macros are channels
+4 to 26 um wide, which the lattice does not fit. Lattice points on a macro
+are left out, islands are added where they cover the most rows still out of
+reach, and islands that no row needs are dropped. Islands go into the soft
+blockages of the channels only where no other room is within reach. Every
+cell takes a free site, and no placed cell moves.
+
+On the release 1.1 layout this gives 47 islands (11 of them in soft
+blockages), 564 cells and 59.6 um2, and utilization rises from 66.51% to
+66.62%. The farthest point of the rows is 29.27 um from an island. The
+project's spare check measures this on a 0.5 um grid and also checks each
+island's mix and ties.
+
+A metal-only change takes the nearest spare of the function it needs,
+lifts its dont_touch, moves its inputs from the tie net to the wanted nets
+and takes its output to the load. The base layers stay as they are. A spare
+flop joins ``clk`` as an unbalanced sink, so its skew and hold must be
+checked on the changed layout.
+
 RTL freeze
 ----------
 
