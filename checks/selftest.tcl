@@ -53,8 +53,9 @@ expect_failure floorplan_check $def "does not reach scan_out"
 set def [broken_copy slvt_share {_ASAP7_75t_L \+} {_ASAP7_75t_SL +}]
 expect_failure vt_share $def "SLVT share"
 
-# spare islands added to a copy, which must pass, then the first island
-# taken out of it, which leaves the core's south-west corner out of reach
+# spare islands added to a copy, which must pass, then the island nearest
+# the core's south-west corner taken out of it, which leaves that corner out
+# of reach
 set spare_def [file join $work spares.def]
 set ::env(SPARE_DEF) $spare_def
 set ::env(LAYOUT_DEF) $good
@@ -70,9 +71,15 @@ if {[catch {exec openroad -no_splash -exit [file join checks spare_check.tcl] 2>
 set source [open $spare_def]
 set text [read $source]
 close $source
-set removed [regsub -all -line {^\s*- spare_00_\S+ \S+ \+ PLACED .*\n} $text {} text]
-if {$removed != 12 || ![regsub {\n\s*- spare_00_low [^;]*;} $text {} text]} {
-  puts "SELFTEST FAIL spare_check: island 00 not found ($removed cells)"
+set corner ""
+foreach {line island x y} [regexp -all -inline -line {^\s*- spare_(\d+)_flop0 \S+ \+ PLACED \( (\d+) (\d+) \)} $text] {
+  if {$corner eq "" || $x + $y < [lindex $corner 1]} { set corner [list $island [expr {$x + $y}]] }
+}
+set island [lindex $corner 0]
+set removed [regsub -all -line "^\\s*- spare_${island}_\\S+ \\S+ \\+ PLACED .*\\n" $text {} text]
+regsub -all "\\( spare_${island}_\\S+ \\S+ \\) ?" $text {} text
+if {$removed != 12 || ![regsub "\\n\\s*- spare_${island}_low \[^;\]*;" $text {} text]} {
+  puts "SELFTEST FAIL spare_check: island '$island' not found ($removed cells)"
   exit 1
 }
 regexp {COMPONENTS (\d+) ;} $text -> components
