@@ -31,7 +31,7 @@ set_port_buffer -none
 # PATCH
 read_rtl -top eco_patch $source
 read_sdc $sdc_file
-synthesize
+synthesize -effort high
 report_results
 write_netlist -flat $netlist
 report_cell_usage > [file rootname $netlist]_cells.txt

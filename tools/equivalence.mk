@@ -41,7 +41,7 @@ coarse_cells: true
 clock: [clk, pclk]
 control_rule: off
 constants: {scan_en: 0}
-$(if $(wildcard $(SYNTH_DIR)/stages/hints.lec),hints: ['inputs/stages'])
+$(if $(wildcard $(RELEASE_SYNTH_DIR)/stages/hints.lec),hints: ['inputs/stages'])
 budget_wall_s: 900
 budget_rss_gb: 8
 threads: 4
@@ -75,9 +75,9 @@ $(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_INPUT
   $(call stamp,proof,tools/equivalence.mk,$(shell eqcheck --version 2>&1))
 	rm -rf $@ $(EQUIVALENCE_INPUTS)/stages $(EQUIVALENCE_DIR)/report.json
 	$(file > $(EQUIVALENCE_DIR)/job.yaml,$(EQUIVALENCE_JOB))
-	if [ -f $(SYNTH_DIR)/stages/hints.lec ]; then \
-	  cp -rl $(SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages 2>/dev/null \
-	    || cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages; \
+	if [ -f $(RELEASE_SYNTH_DIR)/stages/hints.lec ]; then \
+	  cp -rl $(RELEASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages 2>/dev/null \
+	    || cp -r $(RELEASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages; \
 	fi
 	folder=$$(realpath $(EQUIVALENCE_DIR)) && cd "$$folder" || exit 1; \
 	$(EQUIVALENCE) job.yaml > eqcheck.out 2>&1; \
