@@ -1786,12 +1786,16 @@ module tsr_tb;
 
   // STATS across each reset: it reads 0 from the reset until a frame has
   // ended after it, and then that frame's count.
-  task automatic expect_stats_zero(input string when);
+  // Twelve reads from the first access after a reset span the rise of
+  // core_ready and the status that follows it.
+  task automatic expect_stats_zero(input string when, input int reads = 1);
     logic [31:0] data;
     bit err;
-    apb_read(STATS, data, err);
-    if (data !== 32'h0)
-      fail($sformatf("STATS %0d %s, expected 0", data, when));
+    for (int i = 0; i < reads; i++) begin
+      apb_read(STATS, data, err);
+      if (data !== 32'h0)
+        fail($sformatf("STATS %0d in read %0d %s, expected 0", data, i + 1, when));
+    end
   endtask
 
   task automatic expect_ready_status(input logic [31:0] status, input string when);
@@ -1861,7 +1865,7 @@ module tsr_tb;
     wait_clear_of_edges();
     pulse_resets(1'b0, 1'b1, RESET_MIN);
     stats_cleared_through = 1;
-    expect_stats_zero("in the first access after presetn");
+    expect_stats_zero("from the first access after presetn", 12);
     expect_ready_status(32'h0001_0001, "after presetn with the core idle");
     expect_stats_zero("after presetn with the core idle");
     run_frame_alone(1, 1'b1);
@@ -1907,7 +1911,7 @@ module tsr_tb;
     prepare_counted();
     #40.0;
     rst_n = 1'b1;
-    expect_stats_zero("in the first access after rst_n");
+    expect_stats_zero("from the first access after rst_n", 12);
     release_sources();
     new_segment_state();
     expect_ready_status(32'h0000_0001, "after rst_n with the core idle");
@@ -1918,7 +1922,7 @@ module tsr_tb;
     run_frame_alone(1, 1'b0);
     wait_fused(frame_fus_start[1] + 300 + random_range(0, 300));
     restart_core_in_frame(1'b0, 1, 7);
-    expect_stats_zero("in the first access after rst_n in frame 2");
+    expect_stats_zero("from the first access after rst_n in frame 2", 12);
     expect_ready_status(32'h0000_0001, "after rst_n in frame 2");
     expect_stats_zero("after rst_n in frame 2");
     run_frame_alone(0, 1'b1);
@@ -1932,7 +1936,7 @@ module tsr_tb;
     pulse_resets(1'b1, 1'b1, RESET_MIN);
     release_sources();
     new_segment_state();
-    expect_stats_zero("in the first access after both resets");
+    expect_stats_zero("from the first access after both resets", 12);
     expect_ready_status(32'h0000_0001, "after both resets");
     expect_read(GEOM, 32'h0000_0810);
     expect_stats_zero("after both resets");
@@ -1942,7 +1946,7 @@ module tsr_tb;
     run_frame_alone(1, 1'b0);
     wait_fused(frame_fus_start[1] + 200 + random_range(0, 300));
     restart_core_in_frame(1'b1, 1, 10);
-    expect_stats_zero("in the first access after both resets in frame 2");
+    expect_stats_zero("from the first access after both resets in frame 2", 12);
     expect_ready_status(32'h0000_0001, "after both resets in frame 2");
     expect_stats_zero("after both resets in frame 2");
     run_frame_alone(0, 1'b1);
