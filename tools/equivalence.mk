@@ -24,14 +24,18 @@ EQUIVALENCE_LIBERTY_LIST = $(subst ' ',$(equivalence_list_separator),$(foreach l
 EQUIVALENCE_SCAN_OUTPUTS = scan_out
 EQUIVALENCE_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 
-# JOB
+# JOBS
+# The ECO's netlist is proved in two steps: release 1.2's RTL against its own
+# synthesis, with that synthesis's stages as hints, then that synthesized
+# netlist against the ECO's netlist, whose registers carry the same names.
 # Registers are compared free, not paired, because synthesis drops flops that
 # are constant or unread. The control rule is off because clk and pclk are
 # asynchronous; the crossings are left to the crossing check of sign-off.
-define EQUIVALENCE_JOB
+# $(call equivalence-job,GOLDEN,CANDIDATE,HINTS,REPORT)
+define equivalence-job
 input_paths:
-  - ['inputs/reference.v', 'inputs/reference.v.boxes']
-  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+  - ['inputs/$(1)', 'inputs/reference.v.boxes']
+  - ['inputs/$(2)', 'inputs/reference.v.boxes']
 verilog_design1_top: 'woodpecker_tsr'
 verilog_design2_top: 'woodpecker_tsr'
 liberty_files: [$(EQUIVALENCE_LIBERTY_LIST)]
@@ -41,11 +45,11 @@ coarse_cells: true
 clock: [clk, pclk]
 control_rule: off
 constants: {scan_en: 0}
-$(if $(wildcard $(RELEASE_SYNTH_DIR)/stages/hints.lec),hints: ['inputs/stages'])
+$(3)
 budget_wall_s: 900
 budget_rss_gb: 8
 threads: 4
-report_json: 'report.json'
+report_json: '$(4)'
 endef
 
 .PHONY: equivalence
@@ -68,28 +72,38 @@ $(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_NETLIST) $(call stamp,netlist,too
 	  $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) \
 	  $(foreach pattern,$(EQUIVALENCE_PHYSICAL_CELLS),--drop-cells '$(pattern)')
 
+$(EQUIVALENCE_INPUTS)/synth.v: $(RELEASE_SYNTH_NETLIST) $(call stamp,synth_netlist,tools/equivalence_netlist.py) | $(EQUIVALENCE_INPUTS)
+	python3 tools/equivalence_netlist.py $< $@ $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS))
+
 # PROOF
 # The checker refuses a path through a symbolic link, and build/ is one, so
 # it runs from the real folder. A failed or open proof removes the stamp.
-$(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_INPUTS)/netlist.v \
-  $(call stamp,proof,tools/equivalence.mk,$(shell eqcheck --version 2>&1))
-	rm -rf $@ $(EQUIVALENCE_INPUTS)/stages $(EQUIVALENCE_DIR)/report.json
-	$(file > $(EQUIVALENCE_DIR)/job.yaml,$(EQUIVALENCE_JOB))
-	if [ -f $(RELEASE_SYNTH_DIR)/stages/hints.lec ]; then \
-	  cp -rl $(RELEASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages 2>/dev/null \
-	    || cp -r $(RELEASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages; \
-	fi
+# $(call equivalence-step,NAME)
+define equivalence-step
 	folder=$$(realpath $(EQUIVALENCE_DIR)) && cd "$$folder" || exit 1; \
-	$(EQUIVALENCE) job.yaml > eqcheck.out 2>&1; \
+	$(EQUIVALENCE) $(1).yaml > $(1).out 2>&1; \
 	status=$$?; \
-	verdict=$$(grep -o 'Verdict: .*' eqcheck.out | tail -1 | cut -c10-); \
+	verdict=$$(grep -o 'Verdict: .*' $(1).out | tail -1 | cut -c10-); \
 	{ \
-	  echo "netlist  $(EQUIVALENCE_NETLIST)"; \
+	  echo "step     $(1)"; \
 	  echo "result   $$(if [ $$status -eq 0 ]; then echo proved; else echo "not proved (exit $$status)"; fi)"; \
 	  echo "verdict  $${verdict:-none}"; \
-	  echo "wall     $$(grep -o '"wall_s":[0-9]*' report.json 2>/dev/null | head -1 | cut -d: -f2) s"; \
-	  echo "memory   $$(grep -o '"peak_rss_mb":[0-9]*' report.json 2>/dev/null | cut -d: -f2) MB"; \
-	} > summary.txt; \
-	cat summary.txt; \
-	if [ $$status -ne 0 ]; then tail -20 eqcheck.out; exit 1; fi
+	  echo "wall     $$(grep -o '"wall_s":[0-9]*' $(1).json 2>/dev/null | head -1 | cut -d: -f2) s"; \
+	  echo "memory   $$(grep -o '"peak_rss_mb":[0-9]*' $(1).json 2>/dev/null | cut -d: -f2) MB"; \
+	} >> summary.txt; \
+	if [ $$status -ne 0 ]; then cat summary.txt; tail -20 $(1).out; exit 1; fi
+endef
+
+$(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_INPUTS)/synth.v $(EQUIVALENCE_INPUTS)/netlist.v \
+  $(call stamp,proof,tools/equivalence.mk,$(shell eqcheck --version 2>&1))
+	rm -rf $@ $(EQUIVALENCE_INPUTS)/stages $(EQUIVALENCE_DIR)/*.json $(EQUIVALENCE_DIR)/summary.txt
+	test -f $(RELEASE_SYNTH_DIR)/stages/hints.lec || { echo "no synthesis stages in $(RELEASE_SYNTH_DIR)"; exit 1; }
+	cp -rl $(RELEASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages 2>/dev/null \
+	  || cp -r $(RELEASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages
+	$(file > $(EQUIVALENCE_DIR)/rtl_synth.yaml,$(call equivalence-job,reference.v,synth.v,hints: ['inputs/stages'],rtl_synth.json))
+	$(file > $(EQUIVALENCE_DIR)/synth_layout.yaml,$(call equivalence-job,synth.v,netlist.v,,synth_layout.json))
+	echo "netlist  $(EQUIVALENCE_NETLIST)" > $(EQUIVALENCE_DIR)/summary.txt
+	$(call equivalence-step,rtl_synth)
+	$(call equivalence-step,synth_layout)
+	cat $(EQUIVALENCE_DIR)/summary.txt
 	touch $@
