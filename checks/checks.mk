@@ -57,9 +57,13 @@ model-test:
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
 FINAL_ENV = LAYOUT_DEF=$(FINAL_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
 
-.PHONY: final-checks
+.PHONY: final-checks spare-check
 
-final-checks: $(ECO_RESULTS)/6_final.gds
+# Spare islands of the ECO within 30 um of every point of the rows.
+spare-check: $(ECO_RESULTS)/6_final.gds
+	$(FINAL_ENV) openroad -no_splash -exit checks/spare_check.tcl
+
+final-checks: $(ECO_RESULTS)/6_final.gds spare-check
 	mkdir -p $(LAYOUT_DIR)/checks
 	$(FINAL_ENV) openroad -no_splash -exit checks/box_report.tcl | tee $(LAYOUT_DIR)/checks/box_report.log
 	$(FINAL_ENV) openroad -no_splash -exit checks/vt_share.tcl | tee $(LAYOUT_DIR)/checks/vt_share.log
@@ -92,4 +96,4 @@ signoff: $(ECO_RESULTS)/6_final.gds
 # constraints before routing, the own checks, the netlist patch against its
 # source, the ECO on the rebuilt database with the checks of its routed
 # layout, and the proof that the ECO's netlist equals release 1.2's RTL.
-ci: bench-signoff reset-random model-test place early checks checks-selftest eco-patch-check route-checks equivalence
+ci: bench-signoff reset-random model-test place early checks checks-selftest eco-patch-check route-checks spare-check equivalence

@@ -700,6 +700,28 @@ and takes its output to the load. The base layers stay as they are. A spare
 flop joins ``clk`` as an unbalanced sink, so its skew and hold must be
 checked on the changed layout.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the function of the routed layout of release 1.1 without
+moving or removing any of its cells. The layout stages rebuild release 1.1's
+database from ``rtl/`` with ``eco/rtl.patch`` taken back out, and its routed
+DEF must match the release run's byte for byte. The change is written once
+more on that netlist's nets in ``eco/patch.sv``; ``eco/patch_map.txt`` names
+the nets, and synthesis turns it into the cells and connections of
+``eco/netlist.patch``. Where the RTL's signal is no single net of the base
+(the rejection test of each fusion cell), a random simulation of the cone
+found the net, and the equivalence proof of the whole netlist against
+release 1.2's RTL holds every such choice.
+
+The ECO stage lifts the fill, locks the base cells, legalises the new cells
+into free sites near the cells that they connect to, adds the spare islands,
+joins each new flop to the nearest leaf of its clock tree and to its scan
+chain just ahead of its nearest flop of that clock, routes only the nets
+whose pins changed, repairs with the base cells held, and lays fill again.
+The setup, hold and slew margins are those of the routed repair of the
+release 1.1 flow (hold 7 ps on extracted wires), and nothing is given away.
+
 RTL freeze
 ----------
 

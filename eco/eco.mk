@@ -7,7 +7,12 @@ ECO_DIR = $(BUILD_DIR)/eco
 ECO_RESULTS = $(ECO_DIR)/results
 ECO_REPORTS = $(ECO_DIR)/reports
 ECO_FLOW = $(call layout-flow,$(ECO_DIR),$(ECO_RESULTS),$(ECO_REPORTS))
-ECO_SCRIPTS = eco/netlist.patch eco/eco.tcl eco/spares.tcl flow/hold_cells.tcl tools/route_repair.tcl
+ECO_SCRIPTS = eco/netlist.patch eco/eco.tcl eco/spares.tcl flow/hold_cells.tcl tools/eco_repair.tcl
+
+# Setup is repaired 6 ps past zero after the ECO, so that the sign-off's
+# figure, 12.3 ps above the repair's own on trial e4, clears the release's
+# target of 14.8 ps with room.
+ECO_SETUP_MARGIN = 6
 
 .PHONY: eco eco-patch eco-patch-check eco-run
 
@@ -36,7 +41,7 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,$(ECO_SCRIPT
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/logs
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_base.sdc
-	ECO_PATCH=$(abspath eco/netlist.patch) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
+	ECO_PATCH=$(abspath eco/netlist.patch) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
 	  > $(ECO_DIR)/logs/eco.out 2>&1 || (tail -30 $(ECO_DIR)/logs/eco.out; exit 1)
 	test -f $@ || (tail -30 $(ECO_DIR)/logs/eco.out; exit 1)
 	$(call write-def,$@)

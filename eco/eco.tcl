@@ -33,6 +33,12 @@ proc driver {net} {
 remove_fillers
 global_route -start_incremental
 
+# SPARE CELLS
+# The spares go first, onto the free sites of the base alone, so that each
+# island stays compact wherever the base is dense. They are then held with
+# the base cells, and the patch's cells are legalised around them.
+source [file join [file dirname [info script]] spares.tcl]
+
 set base_status [dict create]
 foreach inst [$block getInsts] {
   dict set base_status [$inst getName] [$inst getPlacementStatus]
@@ -227,9 +233,6 @@ foreach inst $new_cells {
   $inst setLocation {*}[dict get $place $name]
   $inst setPlacementStatus PLACED
 }
-
-# SPARE CELLS
-source [file join [file dirname [info script]] spares.tcl]
 
 detailed_placement
 check_placement
@@ -450,7 +453,7 @@ detailed_route {*}$route_args
 # REPAIR
 # The base cells stay as they are, so repair works with new cells and
 # buffers on the paths that the patch made or lengthened.
-source $::env(POST_DETAIL_ROUTE_TCL)
+source [file join [file dirname [info script]] .. tools eco_repair.tcl]
 
 # FILL AND SAVE
 filler_placement $::env(FILL_CELLS)

@@ -6,7 +6,8 @@ module eco_patch (
   input  logic [3:0]  stage_clock,         // each fusion cell's stage-2 gate
 
   // FUSION CELLS, LANE 0 CELLS 0 AND 1 THEN LANE 1
-  input  logic [3:0]  reject,              // the rejection test of each cell
+  input  logic [3:0]  reject,              // the rejection test of each cell, W aside
+  input  logic [39:0] weight_n,            // QN of weight_1[9:0]
   input  logic [31:0] decayed_n,           // QN of decayed_1[7:0]
   input  logic [1:0]  stage_valid_n,       // QN of stage_valid[3], by lane
 
@@ -35,11 +36,12 @@ module eco_patch (
 );
 
   // REJECTION FLAGS
+  // The nets that carry the rejection test leave out W = 0, which the base folds in further on.
   logic [3:0] rejected;
 
   for (genvar cell = 0; cell < 4; cell++) begin : g_cell
     always_ff @(posedge stage_clock[cell]) begin
-      rejected[cell] <= reject[cell] && (decayed_n[8 * cell +: 8] != 8'hff);
+      rejected[cell] <= reject[cell] && (weight_n[10 * cell +: 10] != 10'h3ff) && (decayed_n[8 * cell +: 8] != 8'hff);
     end
   end
 
@@ -55,7 +57,7 @@ module eco_patch (
 
   assign rejects = rejected & {~stage_valid_n[1], ~stage_valid_n[1], ~stage_valid_n[0], ~stage_valid_n[0]};
   assign rejects_sum = {2'd0, rejects_1[0]} + {2'd0, rejects_1[1]} + {2'd0, rejects_1[2]} + {2'd0, rejects_1[3]};
-  assign frame_done = ~busy_n && !busy_next;
+  assign frame_done = core_rst_n && ~busy_n && !busy_next;
 
   always_ff @(posedge clk) begin
     rejects_1 <= rejects;

@@ -190,14 +190,14 @@ index f87fa08..72166a2 100644
  
    // LANE CONTROL
 diff --git a/rtl/tsr_sched.sv b/rtl/tsr_sched.sv
-index 75fc7a4..3f4a1c8 100644
+index 75fc7a4..022f41d 100644
 --- a/rtl/tsr_sched.sv
 +++ b/rtl/tsr_sched.sv
 @@ -11,6 +11,7 @@ module tsr_sched #(
    output logic        busy,
    output logic [15:0] frames,
    output logic        frame_start,     // pulse, with the load phase
-+  output logic        frame_done,      // pulse, in the cycle before busy falls
++  output logic        frame_done,      // pulse, in the cycle before busy falls, never in reset
    output logic        centre_update,   // pulse, with step N
  
    // SNAPSHOT
@@ -205,7 +205,7 @@ index 75fc7a4..3f4a1c8 100644
    assign block_last = block_row == last_row && block_col == last_col;
    assign tile_last  = tile_row == last_row && tile_col == last_col;
    assign frame_end  = step_end && tile_en && tile_last;
-+  assign frame_done = busy && frame_end;
++  assign frame_done = rst_n && busy && frame_end;
  
    always_comb begin
      next_match_en  = step_load || (match_en && !block_last);

@@ -11,7 +11,7 @@ module tsr_sched #(
   output logic        busy,
   output logic [15:0] frames,
   output logic        frame_start,     // pulse, with the load phase
-  output logic        frame_done,      // pulse, in the cycle before busy falls
+  output logic        frame_done,      // pulse, in the cycle before busy falls, never in reset
   output logic        centre_update,   // pulse, with step N
 
   // SNAPSHOT
@@ -89,7 +89,7 @@ module tsr_sched #(
   assign block_last = block_row == last_row && block_col == last_col;
   assign tile_last  = tile_row == last_row && tile_col == last_col;
   assign frame_end  = step_end && tile_en && tile_last;
-  assign frame_done = busy && frame_end;
+  assign frame_done = rst_n && busy && frame_end;
 
   always_comb begin
     next_match_en  = step_load || (match_en && !block_last);

@@ -96,6 +96,12 @@ from = ["u_cdc.status_hold"]
 to = ["u_cdc.status_taken"]
 reason = "the status holding register is stable while the request is high, and pclk takes it only on the synchronized request"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rejected_hold"]
+to = ["u_cdc.rejected_taken"]
+reason = "the rejection count's holding register loads with the status holding register, so it is stable while the request is high, and pclk takes it only on the synchronized request"
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "doc/woodpecker_tsr.pins"
