@@ -285,6 +285,44 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - None in the flow. The flow's routed figure is read against 9.3 ps in
        the run record, and the sign-off measures the target.
      - sign-off ``slack``; runs/release_1_1.rst
+   * - E1
+     - A frame ends 10 ns after ``presetn`` rises, before the core has seen
+       the APB logic leave reset: ``STATS`` reads 0 for it, while the
+       interface note said only frames that end with ``presetn`` low are
+       lost.
+     - minor
+     - The interface note now gives the window in edges (up to 3 ``pclk``
+       and 3 ``clk`` edges after the release). No bench case sweeps the
+       frame end across that window yet.
+     - none yet; listed in signoff/pending
+   * - E2
+     - The frozen check's start database is the rebuilt base, so a changed
+       layout setting after release 1.1 would rebuild another base and still
+       pass the check.
+     - major
+     - The ECO stage stops unless the rebuilt ``5_route.def`` has the hash of
+       release 1.1's release run (``eco/base_route.sha256``).
+     - ``make eco``; runs/release_1_2.rst
+   * - E3
+     - Three of the four nets named as the rejection test already include
+       ``W > 0``; the comments said all four leave it out.
+     - minor
+     - Comments reworded; the patch takes ``W > 0`` for all four, which is
+       right either way.
+     - equivalence proof; runs/release_1_2.rst trial e5
+   * - E4
+     - The run record gave 501 cells and 86 new ``clk`` flops against 513
+       and 87 in the patch.
+     - minor
+     - Figures corrected.
+     - runs/release_1_2.rst
+   * - E5
+     - A spare flop used by a metal-only change would stay off the scan
+       chains, with its scan input and enable on the tie.
+     - minor
+     - The specification's section on spare cells says how it joins a
+       chain.
+     - none (no metal-only change made yet)
 
 The reviewers found sound: the per-tile stream beats against the interleaved
 streams, the single-port bank schedule, the matcher's cycle count, the pin
@@ -320,3 +358,13 @@ functional fault: each reader takes its data only in cycles in which the
 group was loaded with the right value, the banks switch only with no read in
 flight, and every new enable is a register or a small gate of registers,
 reset to 0. It did not run the tools or check what their settings do.
+
+Rows E1 to E5 come from a review of release 1.2's ECO, by a reviewer with
+only the requirements, the specification, the RTL difference, the netlist
+patch and the ECO scripts. It worked the new counters and the status
+crossing through frame end and every reset, simulated each mapped net's cone
+against the RTL over random and boundary vectors (including unreachable
+register contents), measured the spare coverage at 29.39 um, and compared the
+final DEF with the base: every base cell kept its name, master, place,
+orientation and status, and the pins and die are unchanged. It found no
+fault in the function.

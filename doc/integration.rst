@@ -339,6 +339,29 @@ A full load takes 3,619 shift cycles, 36.2 us at 100 MHz. The shift
 simulation of the record run's netlist, without cell delays, passed every
 chain with no mismatch and no unknown bit.
 
+After the release 1.2 ECO the seven ``clk`` chains hold 3,618 to 3,677 flops
+and the ``pclk`` chain 278: each new flop went into its clock's chain ahead
+of its nearest flop. A full load then takes 3,677 shift cycles. The views of
+release 1.2 have not been built and read back yet.
+
+Release 1.2 changes
+-------------------
+
+- ``STATS`` (0x20) and ``ID.revision`` (0x12) are new; the interface note
+  gives the register and which frame a read belongs to. No port, pin, beat
+  or cycle count changed, and the pin-order file is the same.
+- The layout keeps every cell and wire of release 1.1 but the nets that the
+  ECO touched, so a chip integration that placed release 1.1 keeps its
+  floorplan, pins and grid.
+- 47 spare islands lie in the rows, each within 30 um of every point of the
+  standard-cell area, with the mix in the specification, section Spare
+  cells. Their inputs are on each island's own tie cell and their outputs
+  are open; they are off the scan chains and the clock trees. A later change
+  of metal alone may use them, and need not touch the base layers.
+- Each bit of ``ID[15:8]`` has a tie-high and a tie-low cell of its own
+  beside its read gate, one of them connected, so the revision can be set by
+  metal alone.
+
 Keep-outs and halos
 -------------------
 

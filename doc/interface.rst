@@ -315,7 +315,9 @@ while ``STATUS.busy`` is 0, and of frame ``STATUS.frames - 1`` while it is 1,
 and it belongs to the same status as ``STATUS`` and ``CENTRE`` read after
 or before it, unless a status arrived between the reads. ``STATS`` reads 0
 after a reset of either domain until the first frame that ends after the
-reset. A frame of the largest geometry has 62,668,800 cells, within 26 bits.
+reset, and after an APB reset the core counts a frame end only once it has
+seen the APB logic leave reset, up to 3 ``pclk`` edges and 3 ``clk`` edges
+after ``presetn`` rises; a frame that ends earlier reads 0. A frame of the largest geometry has 62,668,800 cells, within 26 bits.
 
 Where requests meet
 -------------------

@@ -698,7 +698,10 @@ A metal-only change takes the nearest spare of the function it needs,
 lifts its dont_touch, moves its inputs from the tie net to the wanted nets
 and takes its output to the load. The base layers stay as they are. A spare
 flop joins ``clk`` as an unbalanced sink, so its skew and hold must be
-checked on the changed layout.
+checked on the changed layout. It must also join the scan chain: its scan
+enable moves to the nearest net of the ``scan_en`` tree, and it takes the
+scan input of the nearest flop of its clock, whose scan input then takes the
+spare's output, as the ECO stage does for the patch's flops.
 
 Release 1.2 ECO
 ---------------

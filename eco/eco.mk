@@ -1,6 +1,7 @@
 # RELEASE 1.2 ECO
 # The routed database of release 1.1 ($(RESULTS)/5_route.odb, built by the
-# layout stages from release 1.1's RTL) takes the netlist patch in
+# layout stages from release 1.1's RTL, its DEF checked against the hash of
+# the release run's in eco/base_route.sha256) takes the netlist patch in
 # eco/netlist.patch; the stock flow's finish then extracts, reports and
 # writes the GDS in $(ECO_DIR).
 ECO_DIR = $(BUILD_DIR)/eco
@@ -14,7 +15,7 @@ ECO_SCRIPTS = eco/netlist.patch eco/eco.tcl eco/spares.tcl flow/hold_cells.tcl t
 # target of 14.8 ps with room.
 ECO_SETUP_MARGIN = 6
 
-.PHONY: eco eco-patch eco-patch-check eco-run
+.PHONY: eco eco-patch eco-patch-check eco-run eco-map
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -38,6 +39,8 @@ eco-patch-check: $(ECO_PATCH_CELLS) eco/make_patch.py eco/patch_map.txt
 
 # ECO STAGE
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,$(ECO_SCRIPTS) $(LAYOUT_SETTINGS),$(LAYOUT_STAMP))
+	cd $(RESULTS) && sha256sum --check --quiet $(abspath eco/base_route.sha256) \
+	  || { echo "the rebuilt base is not release 1.1's routed layout"; exit 1; }
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/logs
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_base.sdc
@@ -56,3 +59,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # make eco-run SCRIPT=file.tcl
 eco-run:
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
+
+# The ECO's cells (red) and spare islands (blue) over the SRAMs.
+eco-map: $(ECO_RESULTS)/6_final.gds flow/eco_map.py flow/congestion_map.py
+	python3 flow/eco_map.py $(RESULTS)/5_route.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/eco_map.ppm $(SRAM_LEFS)
+	magick $(ECO_DIR)/eco_map.ppm -resize 1000x -colors 16 runs/eco_cells.png

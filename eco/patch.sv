@@ -6,7 +6,7 @@ module eco_patch (
   input  logic [3:0]  stage_clock,         // each fusion cell's stage-2 gate
 
   // FUSION CELLS, LANE 0 CELLS 0 AND 1 THEN LANE 1
-  input  logic [3:0]  reject,              // the rejection test of each cell, W aside
+  input  logic [3:0]  reject,              // the rejection test's comparison in each cell
   input  logic [39:0] weight_n,            // QN of weight_1[9:0]
   input  logic [31:0] decayed_n,           // QN of decayed_1[7:0]
   input  logic [1:0]  stage_valid_n,       // QN of stage_valid[3], by lane
@@ -36,7 +36,7 @@ module eco_patch (
 );
 
   // REJECTION FLAGS
-  // The nets that carry the rejection test leave out W = 0, which the base folds in further on.
+  // One of the nets carries the comparison without W = 0, so W > 0 is taken here for all four.
   logic [3:0] rejected;
 
   for (genvar cell = 0; cell < 4; cell++) begin : g_cell

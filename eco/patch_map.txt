@@ -19,9 +19,10 @@ pclk              tree   pclk
 stage_clock       clock  {u_lane0,g_lane1.u_lane1}/u_fuse/g_cell[{0,1}].u_blend/divisor[0]
 
 # FUSION CELLS
-# The rejection test is no single net of the RTL's. These nets carry it in
-# each cell: a random simulation of the divisors' fan-in against the test
-# found them, and the equivalence proof of the ECO's netlist holds them.
+# The rejection test is no single net of the RTL's. These nets carry its
+# comparison in each cell, with or without W > 0: a random simulation of the
+# divisors' fan-in against the test found them, and the equivalence proof of
+# the ECO's netlist holds them.
 reject            net    u_lane0/u_fuse/g_cell[0].u_blend/_1463_ u_lane0/u_fuse/g_cell[1].u_blend/_1512_ g_lane1.u_lane1/u_fuse/g_cell[0].u_blend/_1390_ g_lane1.u_lane1/u_fuse/g_cell[1].u_blend/_1478_
 weight_n          qn     {u_lane0,g_lane1.u_lane1}/u_fuse/g_cell[{0,1}].u_blend/weight_1[{0..9}]
 decayed_n         qn     {u_lane0,g_lane1.u_lane1}/u_fuse/g_cell[{0,1}].u_blend/decayed_1[{0..7}]

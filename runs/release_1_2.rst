@@ -54,7 +54,7 @@ The change of function:
 - ``ID.revision``: one tie-high and one tie-low cell for each bit, the one of
   0x12 connected.
 
-The patch has 501 cells: 140 flops, 16 ties and 345 gates. The ECO stage adds
+The patch has 513 cells: 139 flops, 16 ties and 358 gates. The ECO stage adds
 47 spare islands of 12 cells each (564 cells, 59.6 um2).
 
 ECO stage
@@ -73,7 +73,7 @@ extracted wires with every base cell held as it is, and fill is laid again.
 The stage takes under a minute and the finish another half.
 
 Chain lengths after the ECO: 3,618 to 3,677 flops on the seven ``clk`` chains
-(86 new flops) and 278 on the ``pclk`` chain (52 new).
+(87 new flops) and 278 on the ``pclk`` chain (52 new).
 
 Trials
 ------
@@ -110,3 +110,33 @@ Trials
      - the count's carry chain missed by up to 37 ps (flow timing)
      - the patch's cells are legalised first, and the patch is mapped at
        600 ps with more effort
+   * - e5
+     - e4's fixes, and the flags' nets shown by the netlist-against-netlist
+       proof to leave out ``W = 0``
+     - sign-off on e4: ``slack`` 36 of 36, setup at SS +13.5 ps (target
+       +14.8), hold at FF +8.2 ps, standard cells 44.37 mW (target 44.6),
+       utilization 66.79% (target 67%), cells added 1,176, moved, removed and
+       resized 0, nets routed again 1,250
+     - the flags also take ``W > 0`` from ``weight_1``; the ECO's repair aims
+       6 ps past zero on setup, since sign-off read 12.3 ps above the
+       repair's own figure
+   * - e6
+     - spares placed after the patch's cells, then among them
+     - ``spare-check`` failed at 41.85 um: the spare script took the locked
+       base cells for free room, and the legaliser spread island 16 over
+       20 um
+     - the spares are placed first, on the base as it was loaded, and then
+       locked with it
+   * - e7
+     - spares first, repair 6 ps past zero on setup
+     - ``spare-check`` passes (worst point 29.27 um from an island); the
+       repair's own setup figure +7.4 ps; the two-step equivalence proof
+       passed on e5's netlist (RTL to synthesis 27 s, synthesis to the ECO's
+       netlist 44 s)
+     - sign-off figures below
+
+``runs/eco_cells.png`` marks the ECO's cells (red) and the spare islands
+(blue) on the final layout (``make eco-map``). The patch's cells lie mostly
+beside the APB and status crossing, with the flags at the four fusion cells.
+The layout picture ``runs/placed.png`` is still release 1.1's placement,
+which the ECO keeps.
