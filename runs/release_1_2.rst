@@ -140,3 +140,78 @@ Trials
 beside the APB and status crossing, with the flags at the four fusion cells.
 The layout picture ``runs/placed.png`` is still release 1.1's placement,
 which the ECO keeps.
+
+Sign-off checks on the final ECO layout
+---------------------------------------
+
+The sign-off command ran on the layout of commit ``0a1f7e5`` with ``--only
+slack,frozen,placement,power,goals,crossings,structure`` (SS, TT and FF,
+both modes). Every one of those checks passed; ``goals`` missed only the
+throughput figure, which comes from the bench and was not in that run (the
+bench, coverage and mutants passed on the same RTL in the landing test).
+
+::
+
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+
+.. list-table:: Release 1.1 (record run of ``2388465``) and the release 1.2 ECO
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 ECO
+     - release 1.2 target
+   * - setup at SS (func)
+     - +18.0 ps
+     - +15.1 ps
+     - at least +14.8 ps
+   * - hold at FF
+     - +8.4 ps
+     - +8.4 ps
+     - met
+   * - shift setup at SS
+     - +6.29 ns
+     - +6.24 ns
+     - met
+   * - standard-cell power on the workload
+     - 44.1 mW
+     - 44.38 mW
+     - at most 44.6 mW
+   * - block power
+     - 140.9 mW
+     - 141.2 mW
+     -
+   * - standard-cell area
+     - 17,415.3 um2
+     - 17,568.0 um2
+     -
+   * - utilization at the finish
+     - 66.5%
+     - 66.80%
+     - at most 67%
+   * - placed cells
+     - 104,034
+     - 105,233
+     -
+   * - cells added, removed, resized, moved
+     -
+     - 1,191, 0, 0, 0
+     - no base cell moved or removed
+   * - nets routed again
+     -
+     - 1,320
+     -
+
+Of the 1,191 cells added, 513 are the patch's (139 flops, 16 ties, 358
+gates), 564 the spares' and the rest repair and hold buffers; the standard
+cells' power rose by 0.28 mW. Not run on this layout yet: equivalence and
+rtl of the sign-off command, gate simulation, IR drop, DRC, LVS, clocks,
+electrical, the views and their read-backs, the scan and four-state
+netlist runs, and the record. The project's own two-step equivalence proof
+passed on trial e5's netlist. WNS, TNS at SS and the global-route overflow
+of the ECO were not read separately; the router's violation count is 0.
