@@ -56,7 +56,7 @@ $(STAMP_DIR)/%:
 # A stage that fails leaves no output that looks current.
 .DELETE_ON_ERROR:
 
-.PHONY: outline synth floorplan place cts route finish picture congestion-map place-timing cts-timing clean-layout
+.PHONY: outline synth floorplan place cts route finish congestion-map place-timing cts-timing clean-layout
 
 # SYNTHESIS
 # The base's netlist, and release 1.2's RTL synthesized alone, which sign-off
@@ -141,13 +141,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(LAYOUT_FLOW) -o $(abspath $(RESULTS)/6_final.def) -o $(abspath $(LAYOUT_DIR)/logs/6_report.log) $(abspath $@)
 
 # REPORTS
-picture: runs/placed.png
-
-runs/placed.png: $(RESULTS)/3_place.odb $(call stamp,picture,flow/picture.tcl)
-	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(<:.odb=.def) IMAGE=$(abspath $(LAYOUT_DIR)/placed.png) \
-	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
-	magick $(LAYOUT_DIR)/placed.png -resize 1200x -colors 32 $@
+# The layout picture is drawn from release 1.2's final layout (eco/eco.mk).
 
 # Global routing's overflow over the die, drawn from its congestion report.
 SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)

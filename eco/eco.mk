@@ -15,7 +15,7 @@ ECO_SCRIPTS = eco/netlist.patch eco/eco.tcl eco/spares.tcl flow/hold_cells.tcl t
 # target of 14.8 ps with room.
 ECO_SETUP_MARGIN = 6
 
-.PHONY: eco eco-patch eco-patch-check eco-run eco-map
+.PHONY: eco eco-patch eco-patch-check eco-run eco-map eco-cells picture
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -64,3 +64,19 @@ eco-run:
 eco-map: $(ECO_RESULTS)/6_final.gds flow/eco_map.py flow/congestion_map.py
 	python3 flow/eco_map.py $(RESULTS)/5_route.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/eco_map.ppm $(SRAM_LEFS)
 	magick $(ECO_DIR)/eco_map.ppm -resize 1000x -colors 16 runs/eco_cells.png
+
+# The layout picture: release 1.2's final layout without its wires.
+picture: runs/placed.png
+
+runs/placed.png: $(ECO_RESULTS)/6_final.gds $(call stamp,picture,flow/picture.tcl)
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(abspath $(ECO_DIR)/placed.png) \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
+	magick $(ECO_DIR)/placed.png -resize 1200x -colors 32 $@
+
+# The ECO's cells by kind, with area and power from a sign-off run.
+ECO_CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+eco-cells:
+	python3 flow/eco_cells.py $(RESULTS)/5_route.def $(ECO_RESULTS)/6_final.def eco/netlist.patch \
+	  $(SIGNOFF_RUN_DIR)/power/instances.tsv $(ECO_CELL_LEFS)

@@ -138,8 +138,8 @@ Trials
 ``runs/eco_cells.png`` marks the ECO's cells (red) and the spare islands
 (blue) on the final layout (``make eco-map``). The patch's cells lie mostly
 beside the APB and status crossing, with the flags at the four fusion cells.
-The layout picture ``runs/placed.png`` is still release 1.1's placement,
-which the ECO keeps.
+The layout picture ``runs/placed.png`` (``make picture``) is now drawn
+from release 1.2's final layout, without its wires, fill and decap cells.
 
 Sign-off checks on the final ECO layout
 ---------------------------------------
