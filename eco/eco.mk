@@ -37,6 +37,16 @@ eco-patch-check: $(ECO_PATCH_CELLS) eco/make_patch.py eco/patch_map.txt
 	diff -q eco/netlist.patch $(ECO_DIR)/patch/netlist.patch \
 	  || { echo "eco/netlist.patch is not what eco/patch.sv gives: run make eco-patch"; exit 1; }
 
+# PATCHED NETLIST
+# Release 1.1's synthesized netlist with the patch: the netlist that the
+# layout's equivalence is judged against.
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/woodpecker_tsr.v
+
+$(ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) eco/netlist.patch eco/patch_netlist.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) BASE_NETLIST=$(SYNTH_NETLIST) ECO_PATCH=eco/netlist.patch NETLIST=$@ \
+	  openroad -no_splash -exit eco/patch_netlist.tcl > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
+
 # ECO STAGE
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,$(ECO_SCRIPTS) $(LAYOUT_SETTINGS),$(LAYOUT_STAMP))
 	cd $(RESULTS) && sha256sum --check --quiet $(abspath eco/base_route.sha256) \
