@@ -11,7 +11,7 @@
            "plusargs": ["+test=workload", "+test=backpressure +seed=3", "+test=divergent,spill",
                         "+test=fallback", "+test=still", "+test=reset_core +seed=5", "+test=reset_apb +seed=6",
                         "+test=reset_both +seed=7", "+test=frames", "+test=tlast", "+test=cases",
-                        "+test=stats,stats_phase,stats_reset +seed=8"]},
+                        "+test=stats,stats_phase,stats_reset,stats_window +seed=8"]},
  "spec": "doc/spec.rst", "model": "model/block.py",
  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"], "platform": "asap7",
  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -292,9 +292,8 @@ and the bench run or flow run that covers it. Bench runs are named by their
        lost.
      - minor
      - The interface note now gives the window in edges (up to 3 ``pclk``
-       and 3 ``clk`` edges after the release). No bench case sweeps the
-       frame end across that window yet.
-     - none yet; listed in signoff/pending
+       and 3 ``clk`` edges after the release).
+     - ``stats_window`` (the release swept across the frame end)
    * - E2
      - The frozen check's start database is the rebuilt base, so a changed
        layout setting after release 1.1 would rebuild another base and still

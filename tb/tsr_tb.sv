@@ -27,6 +27,7 @@ module tsr_tb;
   logic pclk = 1'b0;
   longint clk_cycle = 0;
   realtime clk_rise_time = 0.0;
+  realtime pclk_rise_time = 0.0;
 
   initial begin : clock_core
     real edge_time;
@@ -45,7 +46,11 @@ module tsr_tb;
   // see every relative phase over a run.
   initial begin : clock_apb
     #1.337;
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+      if (pclk)
+        pclk_rise_time = $realtime;
+    end
   end
 
   always @(posedge clk)
@@ -164,6 +169,7 @@ module tsr_tb;
   int ready_pct = 100;
   longint first_lr_cycle = -1;
   longint last_fus_cycle = -1;
+  realtime last_fus_time = 0.0;
   longint last_progress = 0;
   bit expect_traffic = 1'b0;
   bit trace = 1'b0;                   // +trace prints where every packet starts
@@ -450,6 +456,7 @@ module tsr_tb;
     fused_compared++;
     fus_taken++;
     last_fus_cycle = clk_cycle;
+    last_fus_time = $realtime;
     last_progress = clk_cycle;
   endtask
 
@@ -921,37 +928,40 @@ module tsr_tb;
   endtask
 
   // Reads STATUS, STATS and STATUS once the core is idle, and expects the
-  // given frame count and that frame's figure.
+  // given frame count and, unless told otherwise, that frame's figure.
   int idle_check_calls = 0;
   int idle_check_done = 0;
   int idle_check_frames;
+  bit idle_check_figure;
+  logic [31:0] idle_status;
+  logic [31:0] idle_stats;
 
-  task automatic check_stats_idle(input int frames);
+  task automatic check_stats_idle(input int frames, input bit figure = 1'b1);
     idle_check_frames = frames;
+    idle_check_figure = figure;
     idle_check_calls++;
     wait (idle_check_done == idle_check_calls);
   endtask
 
   initial begin : stats_idle_service
-    logic [31:0] status_first;
-    logic [31:0] stats;
     bit err;
     forever begin
       wait (idle_check_done < idle_check_calls);
       for (int polls = 0; ; polls++) begin
         if (polls == 100)
-          fail($sformatf("STATUS 0x%08h, never idle after frame %0d", status_first, idle_check_frames));
-        apb_read(STATUS, status_first, err);
-        if (!err && status_first[1:0] == 2'b01)
+          fail($sformatf("STATUS 0x%08h, never idle after frame %0d", idle_status, idle_check_frames));
+        apb_read(STATUS, idle_status, err);
+        if (!err && idle_status[1:0] == 2'b01)
           break;
       end
-      apb_read(STATS, stats, err);
+      apb_read(STATS, idle_stats, err);
       if (err)
         fail("STATS read gave pslverr with the core idle");
-      expect_read(STATUS, status_first);
-      if (status_first !== {16'(idle_check_frames), 16'h0001})
-        fail($sformatf("STATUS 0x%08h, expected 0x%08h", status_first, {16'(idle_check_frames), 16'h0001}));
-      check_stats_read(status_first, stats, status_first);
+      expect_read(STATUS, idle_status);
+      if (idle_status !== {16'(idle_check_frames), 16'h0001})
+        fail($sformatf("STATUS 0x%08h, expected 0x%08h", idle_status, {16'(idle_check_frames), 16'h0001}));
+      if (idle_check_figure)
+        check_stats_read(idle_status, idle_stats, idle_status);
       idle_check_done++;
     end
   end
@@ -1954,6 +1964,152 @@ module tsr_tb;
     stats_follow = 1'b0;
   endtask
 
+  // STATS ACROSS THE RELEASE OF PRESETN
+  // The core takes a frame's count at the third clk edge after the frame's
+  // last fused beat at the pins, while m_fus_tready stays high, and counts
+  // the frame only if it has seen the APB logic out of reset, which takes
+  // up to 3 pclk and 3 clk edges after presetn rises. With one clk cycle of
+  // margin on the frame end, a release more than 4 clk cycles after the
+  // last beat must read 0, one more than 3 pclk cycles and 1 clk cycle
+  // before it must read the count, and either may be read in between.
+  localparam int END_AFTER_BEAT = 3;        // clk edges from the last fused beat to the frame end
+  localparam int WINDOW_FALL_BEATS = 96;    // presetn falls this many fused beats before the last
+  localparam int WINDOW_RISE_BEATS = 40;    // the release is timed from this beat before the last
+
+  task automatic test_stats_window();
+    real targets[$];
+    realtime start_time;
+    realtime fall_time;
+    realtime release_time;
+    bit early_pclk;
+    bit early_clk;
+    real lag;
+    real offset;
+    real counted_before;
+    real zero_after;
+    real first_offset = 1.0e9;
+    real last_offset = -1.0e9;
+    real latest_count = -1.0e9;
+    real earliest_zero = 1.0e9;
+    int counts = 0;
+    int zeros = 0;
+    int must_count = 0;
+    int must_zero = 0;
+    int in_window = 0;
+    int in_window_early_pclk = 0;
+    int in_window_early_clk = 0;
+    logic [31:0] stats;
+    logic [31:0] figure;
+
+    // Release offsets after the last fused beat (ns), each moved by a random part of a clk cycle
+    for (int k = 0; k < 4; k++)
+      targets.push_back(-45.0 + 6.0 * k);
+    for (int k = 0; k < 19; k++)
+      targets.push_back(-23.5 + 1.5 * k);
+    targets.push_back(7.0);
+    targets.push_back(12.0);
+    targets.push_back(20.0);
+    targets.push_back(30.0);
+    targets.push_back(45.0);
+    foreach (targets[i])
+      targets[i] += random_range(0, 740) / 1000.0;
+    counted_before = (END_AFTER_BEAT - 4) * clk_period - 3 * PCLK_PERIOD;
+    zero_after = (END_AFTER_BEAT + 1) * clk_period;
+
+    // Still pictures with fresh random priors, so that every frame rejects some
+    scenes.delete();
+    for (int f = 0; f <= targets.size(); f++) begin
+      scene_t scene = base_scene(1, 1);
+      scene.jitter = 1;
+      scene.noise = 2;
+      scene.prior = PRIOR_RANDOM;
+      scene.fuse = {6'h0, 10'(random_range(8, 40)), 13'h0, 3'(random_range(1, 3))};
+      scenes.push_back(scene);
+    end
+    prepare_counted();
+    fresh_start(RESET_MIN);
+    check_register_file();
+    watchdog_cycles = clk_cycle + 20000 + 4000 * scenes.size();
+    new_segment_state();
+
+    // A first frame without reset times the last beat from the release's reference beat
+    run_frame_alone(0, 1'b0);
+    wait_fused(frame_fus_end[0] - WINDOW_RISE_BEATS);
+    start_time = $realtime;
+    wait_fused(frame_fus_end[0]);
+    lag = last_fus_time - start_time;
+    expect_traffic = 1'b0;
+    check_stats_idle(1);
+
+    for (int f = 1; f < scenes.size(); f++) begin
+      run_frame_alone(f, 1'b0);
+      wait_fused(frame_fus_end[f] - WINDOW_FALL_BEATS);
+      wait_clear_of_edges();
+      presetn = 1'b0;
+      fall_time = $realtime;
+      wait_fused(frame_fus_end[f] - WINDOW_RISE_BEATS);
+      #(targets[f - 1] + lag);
+      presetn = 1'b1;
+      release_time = $realtime;
+      early_pclk = release_time - pclk_rise_time < PCLK_PERIOD / 2.0;
+      early_clk = release_time - clk_rise_time < clk_period / 2.0;
+      if (release_time - fall_time < RESET_MIN)
+        fail($sformatf("presetn low for only %0.2f ns in frame %0d", release_time - fall_time, f + 1));
+      wait_fused(frame_fus_end[f]);
+      offset = release_time - last_fus_time;
+      expect_traffic = 1'b0;
+
+      // Read once the frame-end status is in
+      check_stats_idle(f + 1, 1'b0);
+      expect_read(CENTRE, frame_centre[f]);
+      stats = idle_stats;
+      figure = 32'(frame_rejected[f]);
+      if (stats !== figure && stats !== 32'h0)
+        fail($sformatf("STATS %0d for frame %0d, with presetn released %0.2f ns after its last fused beat, expected 0 or %0d",
+                       stats, f + 1, offset, figure));
+      if (offset > zero_after && stats !== 32'h0)
+        fail($sformatf("STATS %0d for frame %0d, which ended with presetn low (released %0.2f ns after its last fused beat), expected 0",
+                       stats, f + 1, offset));
+      if (offset < counted_before && stats !== figure)
+        fail($sformatf("STATS %0d for frame %0d, which ended with the APB logic out of reset (released %0.2f ns after its last fused beat), expected %0d",
+                       stats, f + 1, offset, figure));
+      stats_cleared_through = stats === 32'h0 ? f + 1 : f;
+      check_stats_read(idle_status, stats, idle_status);
+
+      // Tally
+      first_offset = offset < first_offset ? offset : first_offset;
+      last_offset = offset > last_offset ? offset : last_offset;
+      if (offset > zero_after)
+        must_zero++;
+      else if (offset < counted_before)
+        must_count++;
+      else begin
+        in_window++;
+        in_window_early_pclk += early_pclk;
+        in_window_early_clk += early_clk;
+      end
+      if (stats === figure) begin
+        counts++;
+        latest_count = offset > latest_count ? offset : latest_count;
+      end else begin
+        zeros++;
+        earliest_zero = offset < earliest_zero ? offset : earliest_zero;
+      end
+    end
+    finish_segment();
+
+    $display("stats_window: %0d releases from %0.2f to %0.2f ns after the last fused beat: %0d read the count, the latest at %0.2f ns, and %0d read 0, the earliest at %0.2f ns; either may be read from %0.2f to %0.2f ns, where %0d releases fell, %0d in the first half of a pclk cycle and %0d in the first half of a clk cycle",
+             counts + zeros, first_offset, last_offset, counts, latest_count, zeros, earliest_zero, counted_before,
+             zero_after, in_window, in_window_early_pclk, in_window_early_clk);
+    if (must_count == 0 || must_zero == 0)
+      fail($sformatf("%0d releases must read the count and %0d must read 0, so the sweep missed one side of the window",
+                     must_count, must_zero));
+    if (counts == 0 || zeros == 0)
+      fail($sformatf("%0d releases read the count and %0d read 0, so the sweep never crossed the window", counts, zeros));
+    if (in_window_early_pclk == 0 || in_window_early_pclk == in_window || in_window_early_clk == 0 || in_window_early_clk == in_window)
+      fail("the releases inside the window did not meet both halves of each clock's cycle");
+  endtask
+
   // CASES
   // Each case holds the model's packets and fused planes. The bench's own
   // model must agree with them before the design runs them.
@@ -2175,6 +2331,7 @@ module tsr_tb;
       "stats": test_stats();
       "stats_phase": test_stats_phase();
       "stats_reset": test_stats_reset();
+      "stats_window": test_stats_window();
       default: fail({"unknown test ", name});
     endcase
   endtask
