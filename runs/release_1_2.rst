@@ -4,8 +4,9 @@ Release 1.2: the STATS ECO on release 1.1's layout
 Release 1.2 adds ``STATS`` (the count of rejected priors of the last
 finished frame) and ``ID.revision`` to the released layout of release 1.1 by
 an ECO: no cell of release 1.1 moves or goes, and the pins, their order and
-the outline stay. Its record run passed every check of the sign-off
-command; the release run from a clean checkout follows.
+the outline stay. Release 1.2 is commit ``4ab1516``, tagged
+``release-1.2``; its record run and its release run passed every check of
+the sign-off command.
 
 Base
 ----
@@ -377,3 +378,40 @@ ECO's own cells take 0.18 mW and the spares 0.001 mW; the remaining
      - 0, 0, clean
      - 0, 0, clean
      - clean
+
+Release run
+-----------
+
+Release 1.2 is commit ``4ab1516``, tagged ``release-1.2``. A clean checkout
+of it, beside the lock and with an empty build folder, was rebuilt with
+``make signoff SIGNOFF_FLAGS=--release`` in 76 minutes. The sign-off command
+gave SIGNOFF PASS in ``func`` and ``shift`` with 31 checks passed, the lock,
+``frozen`` and the record of ``runs/signoff.csv`` among them (antenna,
+levels and faults not applicable). The views and their read-backs, the
+netlist simulations, the final checks and the two-step equivalence proof
+passed on it. The rebuilt files are byte-identical to the record run's, so
+every figure above holds for the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, release run and record run
+   * - ``build/flow/results/5_route.def`` (release 1.1's base)
+     - ``ac6cc5c86f7bd02e1942fb8bff83609d792c54f699715b3d9b1e4069cf91b211``
+   * - ``build/eco/results/6_final.def``
+     - ``515c228e2b7a056c4ab83a19431033d091dfac2dd1f1b497f30c063f5c297869``
+   * - ``build/eco/synth/woodpecker_tsr.v``
+     - ``93fd31c927792bf101df42980f4e6d57a06e88ef8ca66c75807b81a4b94e7a9c``
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 360 s
+   PASS  frozen       4 of 4 items passed, 406 s
+   PASS  rtl          7 of 7 items passed, 1301 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS woodpecker_tsr: 31 passed; not applicable: antenna, levels, faults
+
+A clean-clone run of the landing test (``.ci/run``, empty ``HOME``) passed
+on the same commit in 20 minutes.
