@@ -54,21 +54,21 @@ model-test:
 # Placement box and SLVT share of the final layout, and the clock insertion,
 # skew and port registers' arrivals at both corners, from the extracted
 # parasitics.
-FINAL_DEF = $(ECO_RESULTS)/6_final.def
+FINAL_DEF = $(FINAL_RESULTS)/6_final.def
 FINAL_ENV = LAYOUT_DEF=$(FINAL_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
 
 .PHONY: final-checks spare-check
 
 # Spare islands of the ECO within 30 um of every point of the rows.
-spare-check: $(ECO_RESULTS)/6_final.gds
-	$(FINAL_ENV) openroad -no_splash -exit checks/spare_check.tcl
+spare-check: $(FINAL_RESULTS)/6_final.gds
+	$(FINAL_ENV) SPARES_USED=eco/metal.patch openroad -no_splash -exit checks/spare_check.tcl
 
-final-checks: $(ECO_RESULTS)/6_final.gds spare-check
+final-checks: $(FINAL_RESULTS)/6_final.gds spare-check
 	mkdir -p $(LAYOUT_DIR)/checks
 	$(FINAL_ENV) openroad -no_splash -exit checks/box_report.tcl | tee $(LAYOUT_DIR)/checks/box_report.log
 	$(FINAL_ENV) openroad -no_splash -exit checks/vt_share.tcl | tee $(LAYOUT_DIR)/checks/vt_share.log
 	for corner in SS FF; do \
-	  $(FINAL_ENV) SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$$corner \
+	  $(FINAL_ENV) SPEF=$(FINAL_RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$$corner \
 	    openroad -no_splash -threads $(NUM_CORES) -exit checks/clock_report.tcl > $(LAYOUT_DIR)/checks/clock_$$corner.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(clk|pclk|FAIL|CHECK)' $(LAYOUT_DIR)/checks/clock_$$corner.log | grep -v ' offset '; \
@@ -82,7 +82,7 @@ final-checks: $(ECO_RESULTS)/6_final.gds spare-check
 # fails at the end if any of them failed.
 .PHONY: signoff
 
-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
+signoff: $(FINAL_RESULTS)/6_final.gds $(METAL_SYNTH_NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/woodpecker_tsr.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \

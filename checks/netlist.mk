@@ -1,5 +1,5 @@
 # NETLIST SIMULATIONS
-NETLIST ?= $(ECO_RESULTS)/6_final.v
+NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_SUMMARY ?= $(ECO_REPORTS)/scan_chains.txt
 SCAN_ORDER ?= $(ECO_REPORTS)/scan_chain_order.txt
 NETSIM_DIR ?= $(BUILD_DIR)/netsim

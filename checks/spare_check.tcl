@@ -11,6 +11,23 @@ proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+# SPARES IN USE
+# A metal patch lists the spares that it takes into use. Those must be wired
+# into the design, and their islands count as partial in the coverage below.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set source [open $::env(SPARES_USED)]
+  foreach line [split [read $source] \n] {
+    if {[lindex $line 0] eq "use"} {
+      dict set used [lindex $line 1] 1
+    }
+  }
+  close $source
+  if {![dict size $used]} {
+    fail "no spare in use in $::env(SPARES_USED)"
+  }
+}
+
 # ISLANDS
 set islands {}
 foreach inst [$block getInsts] {
@@ -84,6 +101,20 @@ foreach island $islands {
     if {![$inst isPlaced]} {
       fail "$name is not placed"
     }
+    if {[dict exists $used $name]} {
+      set partial($island) 1
+      dict unset used $name
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          fail "$name/[[$iterm getMTerm] getName] is in use but open"
+        } elseif {$tie_net ne "" && [$net getName] eq [$tie_net getName]} {
+          fail "$name/[[$iterm getMTerm] getName] is in use but on its island's tie"
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
@@ -125,7 +156,15 @@ foreach island $islands {
       [um [expr {$xhi - $xlo}]] [um [expr {$yhi - $ylo}]] $island_span_um]
   }
 }
-puts [format "spares: %d islands, %d cells, %.2f um2" [llength $islands] $cell_count $area]
+foreach name [dict keys $used] {
+  fail "$name is listed in use but is no spare of the layout"
+}
+set full_islands {}
+foreach island $islands {
+  if {![info exists partial($island)]} { lappend full_islands $island }
+}
+puts [format "spares: %d islands, %d cells, %.2f um2, %d islands with cells in use" [llength $islands] $cell_count $area \
+  [expr {[llength $islands] - [llength $full_islands]}]]
 
 # COVERAGE
 # Samples along both edges of every row at a 0.5 um pitch and at the row
@@ -149,45 +188,60 @@ proc in_macro {x y} {
   return 0
 }
 
-set worst -1.0
-set worst_at {}
-set samples 0
-foreach row [$block getRows] {
-  lassign [box_um [$row getBBox]] left bottom right top
-  set xs {}
-  for {set x $left} {$x < $right} {set x [expr {$x + $sample_um}]} { lappend xs $x }
-  lappend xs $right
-  foreach y [list $bottom $top] {
-    set by_height {}
-    foreach island $islands {
-      lassign $island_box($island) xlo ylo xhi yhi
-      lappend by_height [list [expr {max(0.0, $ylo - $y, $y - $yhi)}] $xlo $xhi $island]
-    }
-    set by_height [lsort -real -index 0 $by_height]
-    foreach x $xs {
-      if {[llength $macros] && [in_macro $x $y]} continue
-      incr samples
-      set nearest 1e9
-      foreach entry $by_height {
-        lassign $entry dy xlo xhi
-        if {$dy >= $nearest} break
-        set distance [expr {$dy + max(0.0, $xlo - $x, $x - $xhi)}]
-        if {$distance < $nearest} { set nearest $distance }
+# The reach is bound on every island, since one that gave up cells still
+# offers the rest. The distance to an island with the full mix is reported.
+proc coverage {islands} {
+  global block sample_um macros island_box
+  set worst -1.0
+  set worst_at {}
+  set samples 0
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] left bottom right top
+    set xs {}
+    for {set x $left} {$x < $right} {set x [expr {$x + $sample_um}]} { lappend xs $x }
+    lappend xs $right
+    foreach y [list $bottom $top] {
+      set by_height {}
+      foreach island $islands {
+        lassign $island_box($island) xlo ylo xhi yhi
+        lappend by_height [list [expr {max(0.0, $ylo - $y, $y - $yhi)}] $xlo $xhi $island]
       }
-      if {$nearest > $worst} {
-        set worst $nearest
-        set worst_at [list $x $y]
+      set by_height [lsort -real -index 0 $by_height]
+      foreach x $xs {
+        if {[llength $macros] && [in_macro $x $y]} continue
+        incr samples
+        set nearest 1e9
+        foreach entry $by_height {
+          lassign $entry dy xlo xhi
+          if {$dy >= $nearest} break
+          set distance [expr {$dy + max(0.0, $xlo - $x, $x - $xhi)}]
+          if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $worst} {
+          set worst $nearest
+          set worst_at [list $x $y]
+        }
       }
     }
   }
+  return [list $samples $worst {*}$worst_at]
 }
+
+lassign [coverage $islands] samples worst x y
 if {$samples == 0} {
   fail "no samples in the standard-cell rows"
 } else {
-  puts [format "coverage: %d samples, worst distance %.2f um at (%.2f, %.2f)" $samples $worst {*}$worst_at]
+  puts [format "coverage: %d samples, worst distance %.2f um at (%.2f, %.2f)" $samples $worst $x $y]
   if {$worst > $reach_um} {
-    fail [format "point (%.2f, %.2f) is %.2f um from the nearest spare island, over %.0f um" \
-      {*}$worst_at $worst $reach_um]
+    fail [format "point (%.2f, %.2f) is %.2f um from the nearest spare island, over %.0f um" $x $y $worst $reach_um]
+  }
+}
+if {[llength $full_islands] < [llength $islands]} {
+  if {![llength $full_islands]} {
+    fail "no island keeps the full mix"
+  } else {
+    lassign [coverage $full_islands] samples worst x y
+    puts [format "full mix: worst distance %.2f um at (%.2f, %.2f) from an island with every spare free" $worst $x $y]
   }
 }
 finish spare_check

@@ -42,18 +42,25 @@ eco-patch-check: $(ECO_PATCH_CELLS) eco/make_patch.py eco/patch_map.txt
 # layout's equivalence is judged against.
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/woodpecker_tsr.v
 
-$(ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) eco/netlist.patch eco/patch_netlist.tcl
+$(ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) eco/netlist.patch eco/patch_netlist.tcl eco/netlist_cells.tcl
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) BASE_NETLIST=$(SYNTH_NETLIST) ECO_PATCH=eco/netlist.patch NETLIST=$@ \
 	  openroad -no_splash -exit eco/patch_netlist.tcl > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
 
 # ECO STAGE
+# A stage that starts from a released database checks the DEF beside it
+# against the release run's hash, then takes a copy of the database and its
+# SDC: $(call stage-start,FROM,HASH_FILE,RELEASE,FOLDER,TO)
+define stage-start
+	cd $(dir $(1)) && sha256sum --check --quiet $(abspath $(2)) \
+	  || { echo "the rebuilt layout is not $(3)"; exit 1; }
+	mkdir -p $(4)/results $(4)/reports $(4)/logs
+	cp $(1).odb $(5).odb
+	cp $(1).sdc $(5).sdc
+endef
+
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,$(ECO_SCRIPTS) $(LAYOUT_SETTINGS),$(LAYOUT_STAMP))
-	cd $(RESULTS) && sha256sum --check --quiet $(abspath eco/base_route.sha256) \
-	  || { echo "the rebuilt base is not release 1.1's routed layout"; exit 1; }
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/logs
-	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_base.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_base.sdc
+	$(call stage-start,$(RESULTS)/5_route,eco/base_route.sha256,release 1.1's routed layout,$(ECO_DIR),$(ECO_RESULTS)/5_base)
 	ECO_PATCH=$(abspath eco/netlist.patch) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
 	  > $(ECO_DIR)/logs/eco.out 2>&1 || (tail -30 $(ECO_DIR)/logs/eco.out; exit 1)
 	test -f $@ || (tail -30 $(ECO_DIR)/logs/eco.out; exit 1)
@@ -90,3 +97,49 @@ ECO_CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_
 eco-cells:
 	python3 flow/eco_cells.py $(RESULTS)/5_route.def $(ECO_RESULTS)/6_final.def eco/netlist.patch \
 	  $(SIGNOFF_RUN_DIR)/power/instances.tsv $(ECO_CELL_LEFS)
+
+# RELEASE 1.3 METAL PATCH
+# Release 1.2's final database, its DEF checked against the hash of the
+# release run's in eco/eco_final.sha256, takes the connections of
+# eco/metal.patch with every cell and the fill where they stand. Only the
+# touched nets are routed again; the stock flow's report step then extracts,
+# reports and writes the GDS in $(METAL_DIR).
+METAL_DIR = $(BUILD_DIR)/metal
+METAL_RESULTS = $(METAL_DIR)/results
+METAL_REPORTS = $(METAL_DIR)/reports
+METAL_FLOW = $(call layout-flow,$(METAL_DIR),$(METAL_RESULTS),$(METAL_REPORTS))
+METAL_SCRIPTS = eco/metal.patch eco/metal.tcl eco/metal_patch.tcl
+
+# The layout that the sign-off and every check of the routed block read.
+FINAL_RESULTS = $(METAL_RESULTS)
+FINAL_REPORTS = $(METAL_REPORTS)
+
+.PHONY: metal metal-layers
+
+metal: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(call stamp,metal,$(METAL_SCRIPTS) $(LAYOUT_SETTINGS),$(LAYOUT_STAMP))
+	$(call stage-start,$(ECO_RESULTS)/6_final,eco/eco_final.sha256,release 1.2's final layout,$(METAL_DIR),$(METAL_RESULTS)/6_base)
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
+	METAL_PATCH=$(abspath eco/metal.patch) $(METAL_FLOW) run RUN_SCRIPT=$(abspath eco/metal.tcl) RUN_LOG_NAME_STEM=6_metal \
+	  > $(METAL_DIR)/logs/metal.out 2>&1 || (tail -30 $(METAL_DIR)/logs/metal.out; exit 1)
+	test -f $@ || (tail -30 $(METAL_DIR)/logs/metal.out; exit 1)
+
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb
+	$(METAL_FLOW) do-6_final.sdc do-6_report
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb
+	$(METAL_FLOW) -o $(abspath $(METAL_RESULTS)/6_final.def) -o $(abspath $(METAL_DIR)/logs/6_report.log) $(abspath $@)
+
+# Release 1.2's patched synthesized netlist with the metal patch, the spares
+# made as cells.
+METAL_SYNTH_NETLIST = $(METAL_DIR)/synth/woodpecker_tsr.v
+
+$(METAL_SYNTH_NETLIST): $(ECO_SYNTH_NETLIST) eco/metal.patch eco/metal_patch.tcl eco/metal_netlist.tcl eco/netlist_cells.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) BASE_NETLIST=$(ECO_SYNTH_NETLIST) METAL_PATCH=eco/metal.patch NETLIST=$@ \
+	  openroad -no_splash -exit eco/metal_netlist.tcl > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
+
+# Routing and via layers whose wiring differs from release 1.2's.
+metal-layers: $(METAL_RESULTS)/6_final.gds flow/def_layers.py
+	python3 flow/def_layers.py $(ECO_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def | tee $(METAL_REPORTS)/layers.txt

@@ -22,13 +22,13 @@ VIEW_READBACKS = $(VIEW_CHECKS)/lef_readback.pass $(foreach corner,$(VIEW_CORNER
 # The views read the routed layout as it stands and never rebuild it, so a
 # list of its files with their sizes and times stands in for them as a
 # prerequisite.
-VIEW_LAYOUT_FILES = $(addprefix $(ECO_RESULTS)/,6_final.gds 6_final.def 6_final.spef 6_final.v) $(RESULTS)/3_place.def
+VIEW_LAYOUT_FILES = $(addprefix $(FINAL_RESULTS)/,6_final.gds 6_final.def 6_final.spef 6_final.v) $(RESULTS)/3_place.def
 VIEW_LAYOUT = $(VIEW_CHECKS)/layout.txt
 
 view-layout:
 
 $(VIEW_LAYOUT): view-layout | $(VIEW_CHECKS)
-	@ls -l --time-style=full-iso $(VIEW_LAYOUT_FILES) > $@.new || { rm -f $@.new; echo "no routed layout in $(ECO_RESULTS)"; exit 1; }
+	@ls -l --time-style=full-iso $(VIEW_LAYOUT_FILES) > $@.new || { rm -f $@.new; echo "no routed layout in $(FINAL_RESULTS)"; exit 1; }
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 views: $(VIEW_FILES) $(VIEW_READBACKS) views-selftest
@@ -43,18 +43,18 @@ $(VIEW_CHECKS) $(VIEWS_DIR)/sdc:
 # GDS
 # The flow's GDS, whose SRAM cells must carry the LEF's names.
 $(VIEW).gds: $(VIEW_LAYOUT) checks/gds_cells.py
-	python3 checks/gds_cells.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def --top woodpecker_tsr $(addprefix --lef ,$(VIEW_SRAM_LEFS)) \
+	python3 checks/gds_cells.py $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.def --top woodpecker_tsr $(addprefix --lef ,$(VIEW_SRAM_LEFS)) \
 	  > $(VIEW_CHECKS)/gds_cells.log 2>&1 || { cat $(VIEW_CHECKS)/gds_cells.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(FINAL_RESULTS)/6_final.gds $@
 
 # LEF
 $(VIEW).lef: $(VIEW_LAYOUT) flow/abstract.tcl flow/read_layout.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LEF=$@ TOP_LAYER=$(VIEW_TOP_LAYER) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LEF=$@ TOP_LAYER=$(VIEW_TOP_LAYER) \
 	  $(LAYOUT_SCRIPT) -threads $(VIEW_THREADS) flow/abstract.tcl > $(VIEW_CHECKS)/abstract.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/abstract.log; exit 1; }
 
 $(VIEW_CHECKS)/lef_readback.pass: $(VIEW).lef $(VIEW_LAYOUT) checks/lef_readback.tcl flow/read_layout.tcl
-	LEF=$< LAYOUT_DEF=$(ECO_RESULTS)/6_final.def TOP_LAYER=$(VIEW_TOP_LAYER) \
+	LEF=$< LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def TOP_LAYER=$(VIEW_TOP_LAYER) \
 	  openroad -no_splash -exit checks/lef_readback.tcl > $(VIEW_CHECKS)/lef_readback.log 2>&1 \
 	  || { grep -E '^(FAIL|CHECK)|rror' $(VIEW_CHECKS)/lef_readback.log; exit 1; }
 	touch $@
@@ -67,7 +67,7 @@ $(VIEWS_DIR)/sdc/model_func.sdc: constraints/func.sdc | $(VIEWS_DIR)/sdc
 	! grep -n set_driving_cell $@
 
 $(VIEW)_%.lib: $(VIEW_LAYOUT) $(VIEWS_DIR)/sdc/model_func.sdc flow/timing_model.tcl flow/read_layout.tcl $(TIMING_MODEL_SETTINGS)
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$(echo $* | tr a-z A-Z) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def SPEF=$(ECO_RESULTS)/6_final.spef \
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$(echo $* | tr a-z A-Z) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  SDC=$(VIEWS_DIR)/sdc/model_func.sdc MODEL_SETTINGS=$(TIMING_MODEL_SETTINGS) MODEL=$@ \
 	  $(LAYOUT_SCRIPT) -threads $(VIEW_THREADS) flow/timing_model.tcl > $(VIEW_CHECKS)/model_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/model_$*.log; exit 1; }
@@ -76,7 +76,7 @@ $(VIEW)_%.lib: $(VIEW_LAYOUT) $(VIEWS_DIR)/sdc/model_func.sdc flow/timing_model.
 # Liberty must give back.
 $(VIEW_CHECKS)/block_%.txt: $(VIEW_LAYOUT) constraints/func.sdc checks/block_timing.tcl checks/port_groups.tcl \
     flow/read_layout.tcl
-	CORNER=$$(echo $* | tr a-z A-Z) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/func.sdc FIGURES=$@ \
+	CORNER=$$(echo $* | tr a-z A-Z) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def SPEF=$(FINAL_RESULTS)/6_final.spef SDC=constraints/func.sdc FIGURES=$@ \
 	  openroad -no_splash -threads $(VIEW_THREADS) -exit checks/block_timing.tcl > $(VIEW_CHECKS)/block_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1; }
 
@@ -93,17 +93,17 @@ $(VIEW_CHECKS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW_CHECKS)/block_%.txt tests/ca
 # The kit has one set of extraction rules, so the flow's SPEF serves both
 # corners. The SDC are the block's own, as signed off.
 $(VIEW).v: $(VIEW_LAYOUT)
-	cp $(ECO_RESULTS)/6_final.v $@
+	cp $(FINAL_RESULTS)/6_final.v $@
 
 $(VIEW).spef: $(VIEW_LAYOUT)
-	cp $(ECO_RESULTS)/6_final.spef $@
+	cp $(FINAL_RESULTS)/6_final.spef $@
 
 $(VIEWS_DIR)/sdc/woodpecker_tsr_%.sdc: constraints/%.sdc | $(VIEWS_DIR)/sdc
 	cp $< $@
 
 # PIN ORDER
 $(VIEW).pins: $(VIEW_LAYOUT) flow/pin_order.tcl flow/read_layout.tcl doc/interface.rst
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def INTERFACE_NOTE=doc/interface.rst PIN_ORDER=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def INTERFACE_NOTE=doc/interface.rst PIN_ORDER=$@ \
 	  $(LAYOUT_SCRIPT) -threads $(VIEW_THREADS) flow/pin_order.tcl > $(VIEW_CHECKS)/pin_order.log 2>&1; \
 	  status=$$?; grep '^\(FAIL\|PIN ORDER\)' $(VIEW_CHECKS)/pin_order.log; \
 	  test $$status -eq 0 || { rm -f $@; exit 1; }
@@ -119,7 +119,7 @@ $(VIEWS_DIR)/box_report.txt: $(VIEW_LAYOUT) checks/box_report.tcl checks/load_la
 # fault: a swapped pair of stream pins, a moved pin and a setup arc 20 ps
 # too short.
 views-selftest: $(VIEW).lef $(VIEW)_ss.lib $(VIEW_CHECKS)/block_ss.txt
-	LAYOUT_SCRIPT="$(LAYOUT_SCRIPT) -threads $(VIEW_THREADS)" PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def \
+	LAYOUT_SCRIPT="$(LAYOUT_SCRIPT) -threads $(VIEW_THREADS)" PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def \
 	  LEF=$(VIEW).lef TOP_LAYER=$(VIEW_TOP_LAYER) MODEL=$(VIEW)_ss.lib FIGURES=$(VIEW_CHECKS)/block_ss.txt \
 	  TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) SELFTEST_DIR=$(VIEW_CHECKS)/selftest \
 	  tclsh checks/views_selftest.tcl

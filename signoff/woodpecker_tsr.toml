@@ -2,22 +2,24 @@ include = "signoff/woodpecker_tsr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/eco/synth/woodpecker_tsr.v"
-def = "build/eco/results/6_final.def"
-gds = "build/eco/results/6_final.gds"
+synth = "build/metal/synth/woodpecker_tsr.v"
+def = "build/metal/results/6_final.def"
+gds = "build/metal/results/6_final.gds"
 
-# RELEASE 1.2 ECO
-# The layout is release 1.1's routed database with the netlist patch of
-# eco/, so the synthesized netlist is release 1.1's with the same patch.
-# Against release 1.2's RTL synthesized alone, equiv leaves the dividends of
-# three fusion cells undecided (signoff/pending, equiv_full_resynthesis).
+# RELEASE 1.3 METAL PATCH
+# The layout is release 1.2's final layout with the connections of
+# eco/metal.patch, every cell and the fill where they stood. The synthesized
+# netlist is release 1.2's, release 1.1's synthesis with the netlist patch,
+# with the metal patch as well. Against the RTL synthesized alone, equiv
+# leaves the dividends of three fusion cells undecided (signoff/pending,
+# equiv_full_resynthesis).
 [frozen]
-start = "build/flow/results/5_route.def"
-keep = ["placement", "pins", "pin_order", "outline"]
+start = "build/eco/results/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
-# RELEASE 1.2 TARGETS
-# Release 1.1's record run gave 44.1 mW of standard-cell power and 66.5%
-# utilization at the finish.
+# RELEASE 1.3 TARGETS
+# Release 1.2's record run gave 44.38 mW of standard-cell power, 66.80%
+# utilization at the finish and +15.1 ps of setup slack at SS.
 [[goal]]
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
@@ -25,7 +27,7 @@ max = 44.6
 
 [[goal]]
 figure = "utilisation_pct"
-max = 67.0
+max = 66.80
 
 [[goal]]
 figure = "setup_slack_ns"
