@@ -6,6 +6,10 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # Synthesis is redone for a new release of gatesyn or a new command line.
 SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(SYNTHESIS)
 
+# Synthesis whose operators are built as in the run that wrote CHOICES, its
+# synth_choices.txt: $(call synthesis-like,CHOICES)
+synthesis-like = SYNTH_LIKE=$(abspath $(1)) $(SYNTHESIS)
+
 # RANDOM START
 # One bench run with every register and memory of the design drawn at random
 # in two states from a seed: $(call random-start-sim,SEED,PLUSARGS)
