@@ -7,14 +7,15 @@ NUM_CORES = 6
 BUILD_DIR ?= build
 
 # RTL
-# Release 1.2 is an ECO on the routed database of release 1.1 (eco/eco.mk), so
-# the layout stages below build release 1.1 from its own RTL: rtl/ with
-# eco/rtl.patch taken back out, checked against the release's hashes. rtl/ is
-# release 1.2's RTL, which the ECO's netlist is proved against.
+# Releases 1.2 and 1.3 are ECOs on release 1.1's routed database and on
+# release 1.2's final one (eco/eco.mk), so the layout stages below build
+# release 1.1 from its own RTL: rtl/ with eco/rtl_1_3.patch and eco/rtl.patch
+# taken back out, checked against the release's hashes. rtl/ is release 1.3's
+# RTL, which the final netlist is proved against.
 RELEASE_RTL_FILES = $(sort $(wildcard rtl/*.sv))
 BASE_RTL_FILES := $(shell sh eco/base_rtl.sh $(BUILD_DIR)/base_rtl || echo BASE_RTL_FAILED)
 ifneq ($(filter BASE_RTL_FAILED,$(BASE_RTL_FILES)),)
-$(error release 1.1's RTL could not be rebuilt from rtl/ and eco/rtl.patch)
+$(error release 1.1's RTL could not be rebuilt from rtl/ and the release patches in eco/)
 endif
 RTL_FILES = $(BASE_RTL_FILES)
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -59,8 +60,8 @@ $(STAMP_DIR)/%:
 .PHONY: outline synth floorplan place cts route finish congestion-map place-timing cts-timing clean-layout
 
 # SYNTHESIS
-# The base's netlist, and release 1.2's RTL synthesized alone, which sign-off
-# compares the ECO's netlist with.
+# The base's netlist, and release 1.3's RTL synthesized alone, which sign-off
+# compares the final netlist with.
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_STAMP))
@@ -76,9 +77,12 @@ RELEASE_SYNTH_INPUTS = $(RELEASE_RTL_FILES) constraints/func.sdc $(SDC_HELPER) t
 .PHONY: release-synth
 release-synth: $(RELEASE_SYNTH_NETLIST)
 
-$(RELEASE_SYNTH_NETLIST): $(call stamp,release_synth,$(RELEASE_SYNTH_INPUTS),$(SYNTHESIS_STAMP))
+# The release's RTL is built with the base's operator choices, so that its
+# products and compares keep the structure of the layout's.
+$(RELEASE_SYNTH_NETLIST): $(SYNTH_NETLIST) $(call stamp,release_synth,$(RELEASE_SYNTH_INPUTS),$(SYNTHESIS_STAMP))
 	mkdir -p $(RELEASE_SYNTH_DIR)
-	$(SYNTHESIS) $@ constraints/func.sdc $(RELEASE_RTL_FILES) > $(RELEASE_SYNTH_DIR)/synth.log 2>&1 \
+	$(call synthesis-like,$(SYNTH_DIR)/synth_choices.txt) $@ constraints/func.sdc $(RELEASE_RTL_FILES) \
+	  > $(RELEASE_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(RELEASE_SYNTH_DIR)/synth.log; exit 1)
 	cat $(RELEASE_SYNTH_DIR)/synth_hier.txt
 

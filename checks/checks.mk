@@ -82,7 +82,7 @@ final-checks: $(FINAL_RESULTS)/6_final.gds spare-check
 # fails at the end if any of them failed.
 .PHONY: signoff
 
-signoff: $(FINAL_RESULTS)/6_final.gds $(METAL_SYNTH_NETLIST)
+signoff: $(FINAL_RESULTS)/6_final.gds $(RELEASE_SYNTH_NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/woodpecker_tsr.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \

@@ -10,6 +10,18 @@ ECO_REPORTS = $(ECO_DIR)/reports
 ECO_FLOW = $(call layout-flow,$(ECO_DIR),$(ECO_RESULTS),$(ECO_REPORTS))
 ECO_SCRIPTS = eco/netlist.patch eco/eco.tcl eco/spares.tcl flow/hold_cells.tcl tools/eco_repair.tcl
 
+# RELEASE 1.3 METAL STAGE (below)
+METAL_DIR = $(BUILD_DIR)/metal
+METAL_RESULTS = $(METAL_DIR)/results
+METAL_REPORTS = $(METAL_DIR)/reports
+METAL_FLOW = $(call layout-flow,$(METAL_DIR),$(METAL_RESULTS),$(METAL_REPORTS))
+METAL_SCRIPTS = eco/metal.patch eco/metal.tcl eco/metal_patch.tcl
+
+# The final layout, release 1.3's, which the sign-off and every check of the
+# routed block read.
+FINAL_RESULTS = $(METAL_RESULTS)
+FINAL_REPORTS = $(METAL_REPORTS)
+
 # Setup is repaired 6 ps past zero after the ECO, so that the sign-off's
 # figure, 12.3 ps above the repair's own on trial e4, clears the release's
 # target of 14.8 ps with room.
@@ -42,7 +54,7 @@ eco-patch-check: $(ECO_PATCH_CELLS) eco/make_patch.py eco/patch_map.txt
 # layout's equivalence is judged against.
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/woodpecker_tsr.v
 
-$(ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) eco/netlist.patch eco/patch_netlist.tcl eco/netlist_cells.tcl
+$(ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) eco/netlist.patch eco/patch_netlist.tcl
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) BASE_NETLIST=$(SYNTH_NETLIST) ECO_PATCH=eco/netlist.patch NETLIST=$@ \
 	  openroad -no_splash -exit eco/patch_netlist.tcl > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
@@ -77,17 +89,20 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 eco-run:
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
 
-# The ECO's cells (red) and spare islands (blue) over the SRAMs.
-eco-map: $(ECO_RESULTS)/6_final.gds flow/eco_map.py flow/congestion_map.py
-	python3 flow/eco_map.py $(RESULTS)/5_route.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/eco_map.ppm $(SRAM_LEFS)
+# Release 1.2's cells (red) and spare islands (blue) over the SRAMs, with the
+# spares that release 1.3 uses (green).
+eco-map: $(FINAL_RESULTS)/6_final.gds flow/eco_map.py flow/congestion_map.py
+	python3 flow/eco_map.py $(RESULTS)/5_route.def $(FINAL_RESULTS)/6_final.def $(ECO_DIR)/eco_map.ppm \
+	  --used eco/metal.patch $(SRAM_LEFS)
 	magick $(ECO_DIR)/eco_map.ppm -resize 1000x -colors 16 runs/eco_cells.png
 
-# The layout picture: release 1.2's final layout without its wires.
+# The layout picture: the final layout without its wires. Release 1.3 keeps
+# release 1.2's cells where they stood.
 picture: runs/placed.png
 
-runs/placed.png: $(ECO_RESULTS)/6_final.gds $(call stamp,picture,flow/picture.tcl)
+runs/placed.png: $(FINAL_RESULTS)/6_final.gds $(call stamp,picture,flow/picture.tcl)
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(abspath $(ECO_DIR)/placed.png) \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$(abspath $(ECO_DIR)/placed.png) \
 	  openroad -no_init -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
 	magick $(ECO_DIR)/placed.png -resize 1200x -colors 32 $@
 
@@ -104,15 +119,6 @@ eco-cells:
 # eco/metal.patch with every cell and the fill where they stand. Only the
 # touched nets are routed again; the stock flow's report step then extracts,
 # reports and writes the GDS in $(METAL_DIR).
-METAL_DIR = $(BUILD_DIR)/metal
-METAL_RESULTS = $(METAL_DIR)/results
-METAL_REPORTS = $(METAL_DIR)/reports
-METAL_FLOW = $(call layout-flow,$(METAL_DIR),$(METAL_RESULTS),$(METAL_REPORTS))
-METAL_SCRIPTS = eco/metal.patch eco/metal.tcl eco/metal_patch.tcl
-
-# The layout that the sign-off and every check of the routed block read.
-FINAL_RESULTS = $(METAL_RESULTS)
-FINAL_REPORTS = $(METAL_REPORTS)
 
 .PHONY: metal metal-layers
 
@@ -130,15 +136,6 @@ $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb
 
 $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb
 	$(METAL_FLOW) -o $(abspath $(METAL_RESULTS)/6_final.def) -o $(abspath $(METAL_DIR)/logs/6_report.log) $(abspath $@)
-
-# Release 1.2's patched synthesized netlist with the metal patch, the spares
-# made as cells.
-METAL_SYNTH_NETLIST = $(METAL_DIR)/synth/woodpecker_tsr.v
-
-$(METAL_SYNTH_NETLIST): $(ECO_SYNTH_NETLIST) eco/metal.patch eco/metal_patch.tcl eco/metal_netlist.tcl eco/netlist_cells.tcl
-	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) BASE_NETLIST=$(ECO_SYNTH_NETLIST) METAL_PATCH=eco/metal.patch NETLIST=$@ \
-	  openroad -no_splash -exit eco/metal_netlist.tcl > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
 
 # Routing and via layers whose wiring differs from release 1.2's.
 metal-layers: $(METAL_RESULTS)/6_final.gds flow/def_layers.py

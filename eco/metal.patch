@@ -4,8 +4,7 @@
 #   pin  CELL PIN REFERENCE    the pin leaves its net for the net referenced, or for none (-)
 #
 # References: net:NAME, a net of the layout; port:NAME, the net behind the
-# port's input buffer (the port itself in a synthesized netlist); new:NAME, a
-# net that the patch makes.
+# port's input buffer; new:NAME, a net that the patch makes.
 
 # STATUS READ IN CORE RESET
 # error_q's next state was the inverse of eco_0215. A read access of word 0x004

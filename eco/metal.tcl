@@ -17,7 +17,7 @@ set base [cell_state $block]
 
 # PATCH
 global_route -start_incremental
-set touched [apply_metal_patch $block $::env(METAL_PATCH) 1]
+set touched [apply_metal_patch $block $::env(METAL_PATCH)]
 
 # ROUTING
 # A net that lost a pin loses its wires, since they still reach that pin. The

@@ -1,12 +1,11 @@
-# Applies eco/metal.patch to the loaded block. In a layout every spare that
-# the patch uses must already stand with its master; in a synthesized netlist,
-# which has no spares, it is made. Returns the nets whose pins changed, and
-# leaves those that lost a pin in ::metal_patch_left.
+# Applies eco/metal.patch to the loaded layout, in which every spare that the
+# patch uses must stand with its master. Returns the nets whose pins changed,
+# and leaves those that lost a pin in ::metal_patch_left.
 proc metal_patch_name {name} {
   return [string map {/ \\/ [ \\[ ] \\]} $name]
 }
 
-proc metal_patch_net {block reference layout new_nets} {
+proc metal_patch_net {block reference new_nets} {
   upvar $new_nets made
   set object [join [lrange [split $reference :] 1 end] :]
   switch [lindex [split $reference :] 0] {
@@ -25,14 +24,11 @@ proc metal_patch_net {block reference layout new_nets} {
     port {
       set bterm [$block findBTerm $object]
       if {$bterm eq "NULL"} { error "metal patch: no port $object" }
-      set net [$bterm getNet]
-      if {$layout} {
-        set loads [$net getITerms]
-        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-          error "metal patch: port $object does not end on one input buffer"
-        }
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      set loads [[$bterm getNet] getITerms]
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "metal patch: port $object does not end on one input buffer"
       }
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
     default {
       error "metal patch: unknown reference $reference"
@@ -42,8 +38,7 @@ proc metal_patch_net {block reference layout new_nets} {
   return $net
 }
 
-proc apply_metal_patch {block patch_file layout} {
-  set db [ord::get_db]
+proc apply_metal_patch {block patch_file} {
   set ::metal_patch_left [dict create]
   set touched [dict create]
   set new_nets [dict create]
@@ -58,21 +53,14 @@ proc apply_metal_patch {block patch_file layout} {
         lassign $line kind name master_name
         if {![string match spare_* $name]} { error "metal patch: $name is no spare cell" }
         set inst [$block findInst $name]
-        if {$layout} {
-          if {$inst eq "NULL"} { error "metal patch: no spare $name in the layout" }
-          if {[[$inst getMaster] getName] ne $master_name} {
-            error "metal patch: $name is [[$inst getMaster] getName], not $master_name"
+        if {$inst eq "NULL"} { error "metal patch: no spare $name in the layout" }
+        if {[[$inst getMaster] getName] ne $master_name} {
+          error "metal patch: $name is [[$inst getMaster] getName], not $master_name"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            error "metal patch: spare $name already drives [[$iterm getNet] getName]"
           }
-          foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-              error "metal patch: spare $name already drives [[$iterm getNet] getName]"
-            }
-          }
-        } else {
-          if {$inst ne "NULL"} { error "metal patch: $name already stands in the netlist" }
-          set master [$db findMaster $master_name]
-          if {$master eq "NULL"} { error "metal patch: no master $master_name" }
-          odb::dbInst_create $block $master $name
         }
         incr used
       }
@@ -97,7 +85,7 @@ proc apply_metal_patch {block patch_file layout} {
           $old setDoNotTouch $old_held
         }
         if {$reference ne "-"} {
-          set net [metal_patch_net $block $reference $layout new_nets]
+          set net [metal_patch_net $block $reference new_nets]
           set net_held [$net isDoNotTouch]
           $net setDoNotTouch 0
           $iterm connect $net

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Marks the ECO's cells and the spare islands on the die, against the base layout."""
+"""Marks the ECO's cells and the spare islands on the die, against the base layout, and the spares
+that a metal patch takes into use (--used PATCH)."""
 import re
 import sys
 
@@ -19,7 +20,7 @@ def placed_cells(path):
     return cells
 
 
-def main(base_def, final_def, image_path, lef_paths):
+def main(base_def, final_def, image_path, lef_paths, used_patch=None):
     die, macros, _ = read_def(final_def)
     sizes = macro_sizes(lef_paths)
     width = int(die[2] * SCALE) + 1
@@ -46,12 +47,34 @@ def main(base_def, final_def, image_path, lef_paths):
     for x, y in spares.values():
         fill(x - 0.2, y - 0.2, x + 0.8, y + 0.8, (30, 60, 220))
 
+    # Spares in use are drawn larger, in green, over their islands.
+    used = []
+    if used_patch:
+        for line in open(used_patch):
+            words = line.split()
+            if words[:1] == ['use']:
+                used.append(words[1])
+        missing = [name for name in used if name not in spares]
+        if not used or missing:
+            sys.exit('ECO map: spares in use that the layout lacks: %s' % (' '.join(missing) or 'none listed'))
+        for name in used:
+            x, y = spares[name]
+            fill(x - 1.5, y - 1.5, x + 2.1, y + 2.1, (20, 160, 40))
+
     with open(image_path, 'wb') as out:
         out.write(b'P6 %d %d 255\n' % (width, height))
         for row in image:
             out.write(bytes(value for pixel in row for value in pixel))
     print('ECO map: %d new cells, %d of them spares' % (len(new), len(spares)))
+    for name in used:
+        print('spare in use: %s at (%.2f, %.2f)' % (name, *spares[name]))
 
 
 if __name__ == '__main__':
-    main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:])
+    arguments = sys.argv[1:]
+    used_patch = None
+    if '--used' in arguments:
+        index = arguments.index('--used')
+        used_patch = arguments[index + 1]
+        del arguments[index:index + 2]
+    main(arguments[0], arguments[1], arguments[2], arguments[3:], used_patch)

@@ -2,17 +2,15 @@ include = "signoff/woodpecker_tsr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/metal/synth/woodpecker_tsr.v"
+synth = "build/release_synth/woodpecker_tsr.v"
 def = "build/metal/results/6_final.def"
 gds = "build/metal/results/6_final.gds"
 
 # RELEASE 1.3 METAL PATCH
 # The layout is release 1.2's final layout with the connections of
 # eco/metal.patch, every cell and the fill where they stood. The synthesized
-# netlist is release 1.2's, release 1.1's synthesis with the netlist patch,
-# with the metal patch as well. Against the RTL synthesized alone, equiv
-# leaves the dividends of three fusion cells undecided (signoff/pending,
-# equiv_full_resynthesis).
+# netlist is release 1.3's RTL synthesized alone, with the operators built as
+# in the base's synthesis, whose structure the layout keeps.
 [frozen]
 start = "build/eco/results/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
