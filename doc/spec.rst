@@ -703,6 +703,31 @@ enable moves to the nearest net of the ``scan_en`` tree, and it takes the
 scan input of the nearest flop of its clock, whose scan input then takes the
 spare's output, as the ECO stage does for the patch's flops.
 
+Release 1.3 takes six spares into use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - spares in use
+     - function
+   * - 12
+     - ``spare_12_nand0``, ``spare_12_nand1``, ``spare_12_nor0``,
+       ``spare_12_ao0``
+     - a ``STATUS`` read access holds the error flag low
+   * - 11
+     - ``spare_11_nor0``, ``spare_11_inv0``
+     - the ``STATUS`` read mask takes ``core_up``
+
+The spare check takes the list from the metal patch. A spare in use must have
+every pin on a net and no input on its island's tie, and every other spare
+keeps the rules above. An island that has given up a cell still counts
+toward the 30 um reach, since its other cells stay free, and the check also
+reports the worst distance from an island that keeps its full mix. That
+distance is 51.87 um, at (163.32, 26.73) beside island 11, on release 1.3's
+layout (spare check of the metal stage's final DEF). The 30 um reach holds
+with 29.27 um, as before.
+
 Release 1.2 ECO
 ---------------
 
@@ -724,6 +749,40 @@ chain just ahead of its nearest flop of that clock, routes only the nets
 whose pins changed, repairs with the base cells held, and lays fill again.
 The setup, hold and slew margins are those of the routed repair of the
 release 1.1 flow (hold 7 ps on extracted wires), and nothing is given away.
+
+Release 1.3 metal patch
+-----------------------
+
+Release 1.3 lets software read ``STATUS`` while the core is in reset
+(interface note, "Where requests meet") and sets ``ID.revision`` to 0x13. It
+is made on release 1.2's final layout by connections alone. The layout
+stages rebuild release 1.1, the ECO stage rebuilds release 1.2, and its final
+DEF must match release 1.2's release run byte for byte
+(``eco/eco_final.sha256``). ``eco/metal.patch`` lists the spares that the
+change takes into use and each pin that moves to another net. It is written
+by hand on release 1.2's nets:
+
+- The error flag's next state was the inverse of ``eco_0215``. Two NAND2,
+  a NOR2 and an AO21 of island 12 decode a read access of word 0x004 from
+  the access term ``eco_0161`` and the address terms ``eco_0164``,
+  ``eco_0165``, ``eco_0162`` and ``paddr[4]``, and OR it into ``eco_0215``
+  ahead of the inverter ``eco_0573``, so that such a read never sets the
+  flag.
+- The read mask of ``STATUS`` and ``CENTRE`` (``u_apb/_225_``) took the
+  inverse of ``copy_ready``. A NOR2 and an INV of island 11 give it the
+  inverse of ``copy_ready`` and ``core_up`` instead. ``CENTRE`` reads in core
+  reset end in an error, so their data is 0 either way.
+- Revision bit 0 moves from its low tie to its high tie.
+
+The stage loads release 1.2's final database with every cell and the fill
+where they stand, applies the patch, lifts the wires of each net that lost a
+pin, and routes the touched nets again by incremental global and detailed
+routing. It stops if any cell was added, removed, moved or changed master,
+and it repairs nothing. The router takes every touched net up again, so the
+new wiring is held to M2 to M4. The upper layers then only lose the old
+wires of the nets that were routed again. ``make metal-layers`` compares the
+routed DEFs by layer. The equivalence proof (release 1.3's RTL against its
+synthesis, and that against the final netlist) covers the patch.
 
 RTL freeze
 ----------
