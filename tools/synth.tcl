@@ -2,19 +2,11 @@ set netlist [lindex $argv 0]
 set out_dir [file dirname $netlist]
 set sdc_file [lindex $argv 1]
 set sources [lrange $argv 2 end]
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
 
 # LIBRARIES
-# LVT comes first, so that flops, ties and port buffers take the low-leakage
-# flavour; the SRAM views come last, because the first file sets the units.
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-}
+source [file join [file dirname [info script]] synth_libraries.tcl]
+
+# The SRAM views come after the cells, because the first file sets the units.
 foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
 }
@@ -22,11 +14,6 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
 # Every register must have a scan twin, and only rising-edge flops are
 # wanted. Clock gates come only from the RTL and set_clock_gating below.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*}
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-flow_source $platform/setRC.tcl
 
 # SETTINGS
 set_thread_count 2

@@ -1,7 +1,9 @@
 # SYNTHESIS
 # gatesyn runs tools/synth.tcl with the netlist to write, the SDC and the RTL;
-# its reports go beside the netlist.
+# its reports go beside the netlist. The cell libraries that it reads are
+# listed in tools/synth_libraries.tcl, which the patch's synthesis reads too.
 SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_SCRIPTS = tools/synth.tcl tools/synth_libraries.tcl
 
 # Synthesis is redone for a new release of gatesyn or a new command line.
 SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(SYNTHESIS)
@@ -63,6 +65,7 @@ LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE) $(LAYOUT_DONT
 # The patch is synthesized by gatesyn with tools/eco_synth.tcl, as the base
 # was, and the ECO stage runs in laypnr within the stock flow's settings.
 ECO_SYNTHESIS = gatesyn tools/eco_synth.tcl
+ECO_SYNTHESIS_SCRIPTS = tools/eco_synth.tcl tools/synth_libraries.tcl
 ECO_SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(ECO_SYNTHESIS)
 
 # TIMING VIEWS
