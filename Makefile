@@ -29,7 +29,7 @@ REPORTS = $(LAYOUT_DIR)/reports
 # The netlist and the stage databases are passed on by date. The stock flow's
 # scripts and the tool's release count as settings of every layout stage.
 SDC_HELPER = /opt/signoff/sdc.tcl
-SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc $(SDC_HELPER) tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc $(SDC_HELPER) $(SYNTHESIS_SCRIPTS)
 STOCK_FLOW_FILES = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk) \
   $(PLATFORM_DIR)/config.mk
 LAYOUT_SETTINGS = flow/config.mk $(OUTLINE_FILE) constraints/func.sdc constraints/flow_free.sdc $(SDC_HELPER) tools/estimates.tcl \
@@ -72,7 +72,7 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_STAMP))
 
 RELEASE_SYNTH_DIR = $(BUILD_DIR)/release_synth
 RELEASE_SYNTH_NETLIST = $(RELEASE_SYNTH_DIR)/woodpecker_tsr.v
-RELEASE_SYNTH_INPUTS = $(RELEASE_RTL_FILES) constraints/func.sdc $(SDC_HELPER) tools/synth.tcl
+RELEASE_SYNTH_INPUTS = $(RELEASE_RTL_FILES) constraints/func.sdc $(SDC_HELPER) $(SYNTHESIS_SCRIPTS)
 
 .PHONY: release-synth
 release-synth: $(RELEASE_SYNTH_NETLIST)

@@ -37,7 +37,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # eco/netlist.patch must equal a fresh one.
 ECO_PATCH_CELLS = $(ECO_DIR)/patch/patch_cells.v
 
-$(ECO_PATCH_CELLS): $(call stamp,eco_synth,eco/patch.sv eco/patch.sdc tools/eco_synth.tcl,$(ECO_SYNTHESIS_STAMP))
+$(ECO_PATCH_CELLS): $(call stamp,eco_synth,eco/patch.sv eco/patch.sdc $(ECO_SYNTHESIS_SCRIPTS),$(ECO_SYNTHESIS_STAMP))
 	mkdir -p $(@D)
 	$(ECO_SYNTHESIS) $@ eco/patch.sdc eco/patch.sv > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
