@@ -156,13 +156,14 @@ congestion-map: $(RESULTS)/5_route.odb flow/congestion_map.py
 
 # Workload power by unit, class and clock gate, and cell area by class, from
 # a sign-off run's power table, activity and layout, with the synthesized
-# netlist for the cells that the layout resized.
+# netlist for the cells that the layout resized. That netlist is the one that
+# the sign-off run reads, release 1.1's synthesis with the ECO's patch.
 SIGNOFF_RUN_DIR ?= $(BUILD_DIR)/signoff/woodpecker_tsr
 POWER_TABLES ?= $(BUILD_DIR)/power_area.rst
 
 .PHONY: power-tables
 power-tables:
-	openroad -python -no_splash -exit flow/power_area.py $(SIGNOFF_RUN_DIR) $(SYNTH_NETLIST) \
+	openroad -python -no_splash -exit flow/power_area.py $(SIGNOFF_RUN_DIR) $(ECO_SYNTH_NETLIST) \
 	  signoff/woodpecker_tsr.limits.toml $(POWER_TABLES)
 
 place-timing: $(RESULTS)/3_place.odb flow/timing.tcl

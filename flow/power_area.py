@@ -104,27 +104,71 @@ def read_activity(path):
     return activity
 
 
+# Synthesis writes each cell with its connections on lines of their own, and
+# the layout tool's netlist writer puts the first connection on the cell's
+# line, so the netlist is read by statements, not by lines.
+NETLIST_TOKEN = re.compile(r"\\\S+|/\*.*?\*/|//[^\n]*|[A-Za-z_][\w$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|\S", re.S)
+CELL_NAME = re.compile(r"^(\\\S+|[A-Za-z_][\w$]*)$")
+DECLARATION = {"input", "output", "inout", "wire", "assign"}
+
+
 def read_netlist(path):
     need(os.path.isfile(path), f"missing {path}")
+    text = open(path).read()
+
+    # STATEMENTS
+    statements = []
+    words = []
+    for token in NETLIST_TOKEN.finditer(text):
+        word = token[0]
+        if word.startswith(("/*", "//")):
+            continue
+        if not words:
+            start = token.start()
+        if word == ";" or (word == "endmodule" and not words):
+            statements.append((start, words or [word]))
+            words = []
+        else:
+            words.append(word)
+    if words:
+        raise Failure(f"{path} line {text.count(chr(10), 0, start) + 1}: statement without its end")
+
+    # CELLS
     masters = {}
-    instance = re.compile(r"^  (\w+) (\\\S+ |\w+) ?\($")
-    skip = re.compile(r"^\s*(\.\w+\(.*\),?|\);|(input|output|inout|wire)\b.*;|assign .*;|endmodule|/\*.*\*/|)$")
-    with open(path) as netlist:
-        in_header = False
-        for number, line in enumerate(netlist, 1):
-            line = line.rstrip("\n")
-            if line.startswith("module "):
-                in_header = not line.endswith(");")
-                continue
-            if in_header:
-                in_header = not line.endswith(");")
-                continue
-            if match := instance.match(line):
-                masters[match[2].strip().lstrip("\\")] = match[1]
-            elif not skip.match(line):
-                raise Failure(f"{path} line {number}: unparsed")
+    modules = 0
+    for start, words in statements:
+        fault = None
+        if words[0] == "module":
+            modules += 1
+            if modules > 1:
+                fault = "a second module, so the netlist is not flat"
+        elif words[0] == "endmodule" or words[0] in DECLARATION:
+            pass
+        elif modules != 1:
+            fault = "a cell outside the module"
+        elif not (len(words) >= 4 and CELL_NAME.match(words[0]) and CELL_NAME.match(words[1]) and words[2] == "("
+                  and words[-1] == ")" and balanced(words[2:-1])):
+            fault = "unparsed"
+        elif words[1].lstrip("\\") in masters:
+            fault = f"{words[1]} listed twice"
+        else:
+            masters[words[1].lstrip("\\")] = words[0]
+        if fault:
+            raise Failure(f"{path} line {text.count(chr(10), 0, start) + 1}: {fault}")
+    need(modules == 1, f"{path} holds no module")
     need(masters, f"{path} holds no instances")
     return masters
+
+
+# The connections of a cell, from its opening parenthesis to the last
+# connection, close no more parentheses than they open.
+def balanced(words):
+    depth = 0
+    for word in words:
+        depth += {"(": 1, ")": -1}.get(word, 0)
+        if depth < 1:
+            return False
+    return depth == 1
 
 
 def read_figures(path):
