@@ -846,6 +846,17 @@ Changes since the freeze:
        of the history that the fusion rejects, which release 1.1 did not
        report
      - see runs
+   * - release 1.3: a ``STATUS`` read while the core is in reset completes
+       without ``pslverr`` and reads 0, because ``STATUS`` masks its copies
+       with ``core_up`` as well as ``copy_ready``, and ``ID.revision`` reads
+       0x13; made as a metal-only ECO on the final layout of release 1.2
+     - a ``STATUS`` read in core reset completed with ``pslverr``, so
+       ``core_ready`` = 0, the one value that exists then, could never be
+       read cleanly. A driver that polls ``core_ready`` after it has
+       asserted and released ``rst_n`` took a bus error on every read until
+       the APB side saw the core leave reset, and on the chip's processor an
+       APB slave error is a data abort.
+     - see runs
 
 The sign-off power report of release 1.0 (per instance, TT, on the workload
 run) gave 10,800 registers on the free clock 21.2 mW, about 2.0 uW each,
