@@ -281,9 +281,18 @@ fill aside, by kind, with the record run's workload power:
      - 0.41%
 
 The sign-off's ``frozen`` check counts 1,191 cells added, 8 fewer than this
-comparison of the DEFs; how the command counts them was not read. Both
-find no base cell moved, removed or resized, and ``frozen`` counts 1,320
-nets routed again. Of the 0.28 mW by which the standard cells rose, the
+comparison of the DEFs. The eight are revision ties with nothing connected.
+The patch places a tie-high and a tie-low cell for each bit of
+``ID.revision`` and connects only the one of 0x12, so the tie-high cells of
+bits 0, 2, 3, 5, 6 and 7 and the tie-low cells of bits 1 and 4
+(``eco_revision_0_high`` and so on) have an open output. The netlist that
+the check writes of the final layout lists them with no connection, as it
+lists fill and taps, and they are the only added cells that it lists so.
+The comparison of the DEFs counts every new cell but fill. The sign-off's
+count of synthesized cells, 91,174, leaves out the same eight and the 16
+SRAMs of the patched netlist's 91,198 cells. Both comparisons find no
+base cell moved, removed or resized, and ``frozen`` counts 1,320 nets
+routed again. Of the 0.28 mW by which the standard cells rose, the
 ECO's own cells take 0.18 mW and the spares 0.001 mW; the remaining
 0.1 mW is in base cells and was not broken down further.
 
