@@ -292,9 +292,56 @@ The comparison of the DEFs counts every new cell but fill. The sign-off's
 count of synthesized cells, 91,174, leaves out the same eight and the 16
 SRAMs of the patched netlist's 91,198 cells. Both comparisons find no
 base cell moved, removed or resized, and ``frozen`` counts 1,320 nets
-routed again. Of the 0.28 mW by which the standard cells rose, the
-ECO's own cells take 0.18 mW and the spares 0.001 mW; the remaining
-0.1 mW is in base cells and was not broken down further.
+routed again.
+
+The standard cells rose by 0.264 mW, from 44.111 mW in release 1.1's
+sign-off run to 44.376 mW. The cells that the ECO added take 0.184 mW of it
+and the base cells 0.081 mW. We compared the per-instance power tables of
+the two sign-off runs, their extracted TT parasitics, their workload
+activity and their final netlists. The activity of the base is the same in
+both: 86 of 426,594 entries differ, all of them scan inputs of flops that
+now follow a new flop in their chain. The base cells' rise is the load
+that the ECO hangs on base nets:
+
+.. list-table:: Workload power of release 1.1's cells, release 1.1 to 1.2
+   :header-rows: 1
+
+   * - base cells
+     - cells
+     - change (mW)
+     - cause
+   * - clock-tree leaf buffers that now drive the patch's 139 flops (11 of
+       ``clk``, 4 of the fusion cells' stage gates, 4 of ``pclk``)
+     - 19
+     - +0.044
+     - the flops' clock pins and 40 fF more wire
+   * - drivers of the nets that the patch taps, mostly the fusion cells'
+       ``decayed_1`` and ``weight_1`` registers (71 of them, +0.011 mW)
+     - 170
+     - +0.009
+     - the patch's input pins and 279 fF more wire
+   * - cells whose pins are unchanged but whose nets gained capacitance
+     - 18,985
+     - +0.026
+     - 0.46 pF in all, coupling to the ECO's new wires beside them
+   * - flops with a new scan input, and drivers of nets whose loads moved
+     - 257
+     - +0.001
+     -
+   * - every other base cell
+     - 84,603
+     - +0.001
+     -
+   * - total
+     - 104,034
+     - +0.081
+     -
+
+The third row's nets keep their wires. Of 300 of them drawn at random, 297
+have the same routing in the base's and the final DEF. Their drivers' rise
+in switching power, 0.0168 mW, is half C V squared f of the added
+capacitance at 0.7 V and each net's own toggle rate to within 0.1%. The
+other 0.009 mW of that row is internal power, through the slower slews.
 
 .. list-table:: Release 1.1 (record run of ``2388465``) and release 1.2 (record run of ``5c100e7``)
    :header-rows: 1
