@@ -9,8 +9,8 @@
            "files": ["tb/tsr_model_pkg.sv", "tb/tsr_fabric_pkg.sv", "tb/tsr_tb.sv"],
            "inc": [], "data": ["tests/cases"], "seconds": 40,
            "plusargs": ["+test=workload", "+test=backpressure +seed=3", "+test=divergent,spill",
-                        "+test=fallback", "+test=still", "+test=reset_core +seed=5", "+test=reset_apb +seed=6",
-                        "+test=reset_both +seed=7", "+test=frames", "+test=tlast", "+test=cases",
+                        "+test=fallback", "+test=still", "+test=reset_core,status_core +seed=5", "+test=reset_apb,status_apb +seed=6",
+                        "+test=reset_both,status_both +seed=7", "+test=frames", "+test=tlast", "+test=cases",
                         "+test=stats,stats_phase,stats_reset,stats_window +seed=8"]},
  "spec": "doc/spec.rst", "model": "model/block.py",
  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"], "platform": "asap7",

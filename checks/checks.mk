@@ -26,7 +26,7 @@ sim-fourstate:
 
 # The reset runs, each from several random start states of the design. The
 # seed also moves the bench's own draws, such as the phase of each reset.
-RESET_RUNS = reset_core reset_apb reset_both stats_reset stats_window
+RESET_RUNS = reset_core reset_apb reset_both stats_reset stats_window status_core status_apb status_both
 RESET_SEEDS = 1 2 3 4
 RESET_DIR = $(BUILD_DIR)/reset_random
 

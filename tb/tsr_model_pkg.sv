@@ -90,6 +90,41 @@ package tsr_model_pkg;
             + (4 - fx) * fy * s01 + fx * fy * s11 + 8) >>> 4;
   endfunction
 
+  // REGISTERS
+  localparam int CTRL = 'h000;
+  localparam int GEOM = 'h004;
+  localparam int MATCH = 'h008;
+  localparam int FUSE = 'h00c;
+  localparam int STATUS = 'h010;
+  localparam int CENTRE = 'h014;
+  localparam int ERROR = 'h018;
+  localparam int ID = 'h01c;
+  localparam int STATS = 'h020;
+  localparam logic [7:0] REVISION = 8'h13;
+  localparam logic [31:0] ID_VALUE = {16'h7452, REVISION, 4'h0, 4'(LANES)};
+
+  // Whether an access completes with pslverr, given whether the APB side
+  // sees the core out of reset at the pclk edge that samples it.
+  function automatic bit access_error(int addr, bit write, bit core_up);
+    case (addr & 'hffc)
+      CTRL: return write && !core_up;
+      GEOM, MATCH, FUSE, ERROR: return 1'b0;
+      STATUS, ID: return write;
+      CENTRE, STATS: return write || !core_up;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // What a read of STATUS, CENTRE or STATS returns from the copies of the
+  // core's status. STATUS reads 0 in core reset, without pslverr.
+  function automatic logic [31:0] copy_read(int addr, bit core_up, bit copy_ready, logic [31:0] copy);
+    if (access_error(addr, 1'b0, core_up) || !copy_ready)
+      return 32'h0;
+    if ((addr & 'hffc) == STATUS && !core_up)
+      return 32'h0;
+    return copy;
+  endfunction
+
   // FRAME DATA
   // Arrays are flat, indexed by lane, block or tile, row and column.
   frame_cfg_t cfg_now;

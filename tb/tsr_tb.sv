@@ -10,16 +10,6 @@ module tsr_tb;
   localparam int INPUT_SLACK = 8;     // input beats that the port buffers may take ahead of a lane
   localparam real PX_PER_CYCLE_GOAL = 2.95;
 
-  localparam int CTRL = 'h000;
-  localparam int GEOM = 'h004;
-  localparam int MATCH = 'h008;
-  localparam int FUSE = 'h00c;
-  localparam int STATUS = 'h010;
-  localparam int CENTRE = 'h014;
-  localparam int ERROR = 'h018;
-  localparam int ID = 'h01c;
-  localparam int STATS = 'h020;
-  localparam logic [31:0] ID_VALUE = {16'h7452, 8'h12, 4'h0, 4'(LANES)};
 
   // CLOCKS
   real clk_period = 0.7407;
@@ -547,6 +537,92 @@ module tsr_tb;
     end
   end
 
+  // RESET STATE SEEN FROM PCLK
+  // The bench's own copy of both reset chains, of each domain's reset state
+  // synchronized into the other, and of the first status transfer after a
+  // reset, driven from the pins in functional mode. It gives, for each pclk
+  // edge, whether the APB side sees the core out of reset (core_up) and
+  // whether a status has arrived since the core reset (copy_ready). Its cycle
+  // counts are those of the release 1.3 RTL, so a change of the chains or of
+  // the status handshake needs them changed here.
+  typedef struct {
+    bit core_up;
+    bit copy_ready;
+    int arrivals;                     // first statuses after a reset so far
+    int ready_edges;                  // pclk edges since copy_ready rose, up to 99
+  } core_seen_t;
+
+  bit [1:0] core_pin_model = 2'b11;
+  bit core_port_model = 1'b1;
+  bit core_logic_model = 1'b1;
+  bit [1:0] apb_pin_model = 2'b11;
+  bit apb_port_model = 1'b1;
+  bit apb_logic_model = 1'b1;
+  bit [1:0] apb_up_model = 2'b11;
+  bit [1:0] core_up_model = 2'b11;
+  bit resend_model = 1'b0;
+  bit request_model = 1'b0;
+  bit [1:0] request_apb_model = 2'b00;
+  bit captured_model = 1'b0;
+  bit stayed_model = 1'b0;
+  int watch_model = 0;
+  bit copy_ready_model = 1'b1;
+  int arrivals_model = 0;
+  int ready_edges_model = 99;
+
+  always @(posedge clk) begin
+    core_pin_model <= {core_pin_model[0], rst_n !== 1'b0};
+    core_port_model <= core_pin_model[1] & core_logic_model;
+    core_logic_model <= core_pin_model[1] | core_port_model;
+    apb_up_model <= {apb_up_model[0], apb_logic_model};
+    if (!core_logic_model || !apb_up_model[1]) begin
+      resend_model <= 1'b1;
+      request_model <= 1'b0;
+    end else if (resend_model) begin
+      resend_model <= 1'b0;
+      request_model <= 1'b1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    apb_pin_model <= {apb_pin_model[0], presetn !== 1'b0};
+    apb_port_model <= apb_pin_model[1] & apb_logic_model;
+    apb_logic_model <= apb_pin_model[1] | apb_port_model;
+    core_up_model <= {core_up_model[0], core_logic_model};
+    request_apb_model <= {request_apb_model[0], request_model};
+    ready_edges_model <= !copy_ready_model ? 0 : ready_edges_model < 99 ? ready_edges_model + 1 : 99;
+    if (!apb_logic_model) begin
+      captured_model <= 1'b0;
+      watch_model <= 0;
+      copy_ready_model <= 1'b0;
+    end else begin
+      if (request_apb_model[1] && !captured_model && core_up_model[1]) begin
+        captured_model <= 1'b1;
+        stayed_model <= 1'b1;
+        watch_model <= 3;
+      end else if (watch_model != 0) begin
+        watch_model <= watch_model - 1;
+        stayed_model <= stayed_model & core_up_model[1];
+        if (watch_model == 1 && stayed_model && core_up_model[1]) begin
+          copy_ready_model <= 1'b1;
+          if (!copy_ready_model)
+            arrivals_model <= arrivals_model + 1;
+        end
+      end else if (!request_apb_model[1]) begin
+        captured_model <= 1'b0;
+      end
+      if (!core_up_model[1])
+        copy_ready_model <= 1'b0;
+    end
+  end
+
+  // Read at a pclk edge, before its updates, this is the state that the
+  // edge samples.
+  function automatic core_seen_t core_seen();
+    return '{core_up: core_up_model[1], copy_ready: copy_ready_model, arrivals: arrivals_model,
+             ready_edges: ready_edges_model};
+  endfunction
+
   // WATCHDOG
   always @(posedge clk) begin
     if (clk_cycle > watchdog_cycles)
@@ -564,12 +640,14 @@ module tsr_tb;
   //
   // One process drives every access and checks it for exactly one wait
   // state, except an access that starts within five pclk edges of an APB
-  // reset in functional mode, which may be extended. A read can also be
-  // checked against an expected value.
+  // reset or meets one in functional mode, which may be extended. A read can
+  // also be checked against an expected value. A probe write leaves its
+  // pslverr to the caller, with the pclk edge that sampled it.
   typedef enum int {
     ACCESS_READ,
     ACCESS_WRITE,
-    ACCESS_EXPECT
+    ACCESS_EXPECT,
+    ACCESS_PROBE_WRITE
   } access_t;
 
   typedef struct {
@@ -584,22 +662,25 @@ module tsr_tb;
   int apb_done = 0;
   logic [31:0] apb_rdata;
   bit apb_err;
+  core_seen_t apb_sampled;            // the bench's reset state at the edge that sampled the access
 
   initial begin : apb_master
     apb_request_t request;
     int waits;
     bit relaxed;
+    bit write;
     forever begin
       wait (apb_requests.size() > 0);
       request = apb_requests.pop_front();
+      write = request.kind == ACCESS_WRITE || request.kind == ACCESS_PROBE_WRITE;
       waits = 0;
       @(posedge pclk);
       relaxed = !test_mode && apb_rise_edges <= 5;
       psel <= 1'b1;
       penable <= 1'b0;
-      pwrite <= request.kind == ACCESS_WRITE;
+      pwrite <= write;
       paddr <= 12'(request.addr);
-      pwdata <= request.kind == ACCESS_WRITE ? request.data : 32'h0;
+      pwdata <= write ? request.data : 32'h0;
       @(posedge pclk);
       penable <= 1'b1;
       forever begin
@@ -608,6 +689,9 @@ module tsr_tb;
           break;
         if (pready !== 1'b0)
           fail($sformatf("pready unknown in an access to 0x%03h", request.addr));
+        if (!test_mode && presetn !== 1'b1)
+          relaxed = 1'b1;
+        apb_sampled = core_seen();
         waits++;
         if (waits > 64)
           fail($sformatf("APB access to 0x%03h never completed", request.addr));
@@ -620,8 +704,8 @@ module tsr_tb;
       apb_rdata = prdata;
       psel <= 1'b0;
       penable <= 1'b0;
-      if (request.kind == ACCESS_WRITE) begin
-        if (apb_err != request.expect_err)
+      if (write) begin
+        if (request.kind == ACCESS_WRITE && apb_err != request.expect_err)
           fail($sformatf("write of 0x%08h to 0x%03h gave pslverr %0d, expected %0d", request.data,
                          request.addr, apb_err, request.expect_err));
       end else begin
@@ -1359,8 +1443,9 @@ module tsr_tb;
     rst_n = 1'b0;
     #60.0;
     apb_read(STATUS, data, err);
-    if (!err)
-      fail("STATUS read during a core reset completed without pslverr");
+    if (err || data !== 32'h0)
+      fail($sformatf("STATUS read during a core reset gave 0x%08h with pslverr %0d, expected 0 without it", data,
+                     err));
     apb_read(CENTRE, data, err);
     if (!err)
       fail("CENTRE read during a core reset completed without pslverr");
@@ -2110,6 +2195,203 @@ module tsr_tb;
       fail("the releases inside the window did not meet both halves of each clock's cycle");
   endtask
 
+  // STATUS POLLING THROUGH RESETS
+  // One process polls STATUS back to back. In mixed rounds it also reads
+  // CENTRE and STATS and writes CTRL and STATUS, in random order and with
+  // 0 to 3 idle pclk cycles before each access. Every
+  // access is judged by the reset state that the pclk edge sampling it saw,
+  // so the reset meets the polls at every phase. The copies read before the
+  // first status that follows the reset are those of the last frame, and
+  // those after it the copies that the reset leaves.
+  typedef struct {
+    logic [31:0] status;
+    logic [31:0] centre;
+    logic [31:0] stats;
+  } copies_t;
+
+  localparam int POLL_KINDS = 5;
+  localparam string POLL_NAMES [POLL_KINDS] = '{"STATUS read", "CENTRE read", "STATS read", "CTRL write",
+                                                "STATUS write"};
+  localparam int POLL_ADDRS [POLL_KINDS] = '{STATUS, CENTRE, STATS, CTRL, STATUS};
+
+  copies_t poll_before;
+  copies_t poll_after;
+  bit poll_on = 1'b0;
+  bit poll_mixed = 1'b0;
+  bit poll_idle = 1'b1;
+  int poll_pause = 0;                 // idle pclk cycles before the next access, once
+  int poll_start_arrivals;
+  int poll_accesses = 0;              // accesses of the round
+  int poll_settled = 0;               // accesses of the round after the first status that followed the reset
+  int poll_core_down [POLL_KINDS];    // accesses sampled with the core in reset as the APB side sees it
+  int poll_empty [POLL_KINDS];        // sampled with the core out of reset but no status arrived yet
+  int poll_masked = 0;                // STATUS reads sampled after core_up fell but before copy_ready did
+  int poll_first = 0;                 // STATUS reads sampled at the first edge after the status arrived
+
+  function automatic logic [31:0] copy_of(copies_t copies, int addr);
+    if (addr == STATUS)
+      return copies.status;
+    if (addr == CENTRE)
+      return copies.centre;
+    return copies.stats;
+  endfunction
+
+  initial begin : poll_service
+    int kind;
+    int addr;
+    bit write;
+    bit expect_err;
+    logic [31:0] expected;
+    core_seen_t seen;
+    forever begin
+      wait (poll_on);
+      poll_idle = 1'b0;
+      while (poll_on) begin
+        kind = 0;
+        if (poll_mixed) begin
+          kind = random_range(0, POLL_KINDS - 1);
+          repeat (random_range(0, 3))
+            @(posedge pclk);
+        end
+        repeat (poll_pause)
+          @(posedge pclk);
+        poll_pause = 0;
+        addr = POLL_ADDRS[kind];
+        write = kind >= 3;
+        apb_request(write ? ACCESS_PROBE_WRITE : ACCESS_READ, addr, 32'h0, 1'b0);
+        seen = apb_sampled;
+        expect_err = access_error(addr, write, seen.core_up);
+        if (apb_err != expect_err)
+          fail($sformatf("%s gave pslverr %0d, expected %0d (core_up %0d, copy_ready %0d at its edge)",
+                         POLL_NAMES[kind], apb_err, expect_err, seen.core_up, seen.copy_ready));
+        if (!write) begin
+          expected = copy_read(addr, seen.core_up, seen.copy_ready,
+                               copy_of(seen.arrivals == poll_start_arrivals ? poll_before : poll_after, addr));
+          if (apb_rdata !== expected)
+            fail($sformatf("%s gave 0x%08h, expected 0x%08h (core_up %0d, copy_ready %0d at its edge)",
+                           POLL_NAMES[kind], apb_rdata, expected, seen.core_up, seen.copy_ready));
+          compared++;
+        end
+        if (!seen.core_up)
+          poll_core_down[kind]++;
+        else if (!seen.copy_ready)
+          poll_empty[kind]++;
+        if (kind == 0 && !seen.core_up && seen.copy_ready)
+          poll_masked++;
+        if (kind == 0 && seen.core_up && seen.copy_ready && seen.ready_edges == 0 &&
+            seen.arrivals != poll_start_arrivals)
+          poll_first++;
+        poll_accesses++;
+        if (seen.core_up && seen.copy_ready && seen.arrivals != poll_start_arrivals)
+          poll_settled++;
+      end
+      poll_idle = 1'b1;
+    end
+  end
+
+  // Steps to a time at least 50 ps from every rising edge of clk and pclk.
+  task automatic step_clear_of_edges();
+    while ($realtime - clk_rise_time < 0.05 || clk_rise_time + clk_period - $realtime < 0.05 ||
+           $realtime - pclk_rise_time < 0.05 || pclk_rise_time + PCLK_PERIOD - $realtime < 0.05)
+      #0.01;
+  endtask
+
+  // One reset of the chosen domains while the polls run. It falls in the
+  // given pclk cycle after the second poll, at a random time within it, and
+  // lasts from the minimum to the given length more. The polls go on until
+  // three have been sampled after the first status that follows it. An APB
+  // reset extends the access in progress, which sets the phase of the polls
+  // after it, so the polls also pause once after the release for the given
+  // number of pclk cycles.
+  task automatic poll_across_reset(input bit core, input bit apb, input bit mixed, input real longer,
+                                   input int phase, input copies_t old_copies, input copies_t new_copies);
+    poll_before = old_copies;
+    poll_after = new_copies;
+    poll_mixed = mixed;
+    poll_start_arrivals = arrivals_model;
+    poll_accesses = 0;
+    poll_settled = 0;
+    poll_on = 1'b1;
+    wait (poll_accesses >= 2);
+    #(phase * PCLK_PERIOD + random_range(0, 4999) / 1000.0);
+    step_clear_of_edges();
+    if (core)
+      rst_n = 1'b0;
+    if (apb)
+      presetn = 1'b0;
+    #(RESET_MIN + random_range(0, int'(1000.0 * longer)) / 1000.0);
+    step_clear_of_edges();
+    if (core)
+      rst_n = 1'b1;
+    if (apb)
+      presetn = 1'b1;
+    poll_pause = phase;
+    wait (poll_settled >= 3);
+    poll_on = 1'b0;
+    wait (poll_idle);
+  endtask
+
+  // A short frame runs before each round whose reset clears its status, so
+  // that STATUS, CENTRE and STATS hold other values than their reset ones.
+  task automatic test_status_poll(input bit core, input bit apb);
+    scene_t scene = base_scene(1, 1);
+    int rounds = core && !apb ? 24 : 16;
+    copies_t frame_copies;
+    copies_t old_copies;
+    copies_t new_copies;
+    scene.target_x = 2;
+    scene.target_y = -3;
+    scene.jitter = 1;
+    scene.noise = 2;
+    scene.prior = PRIOR_FAR;
+    scenes.delete();
+    scenes.push_back(scene);
+    prepare_counted();
+    gap_pct = 10;
+    ready_pct = 80;
+    fresh_start(RESET_MIN);
+    check_register_file();
+    watchdog_cycles = clk_cycle + 20000 + 4000 * rounds;
+    poll_masked = 0;
+    poll_first = 0;
+    for (int k = 0; k < POLL_KINDS; k++) begin
+      poll_core_down[k] = 0;
+      poll_empty[k] = 0;
+    end
+    frame_copies = '{status: 32'h0001_0001, centre: frame_centre[0], stats: 32'(frame_rejected[0])};
+    new_copies = core ? '{status: 32'h0000_0001, centre: 32'h0, stats: 32'h0} :
+                   '{status: frame_copies.status, centre: frame_copies.centre, stats: 32'h0};
+    old_copies = frame_copies;
+    for (int round = 0; round < rounds; round++) begin
+      if (round == 0 || core) begin
+        if (round > 0)
+          release_sources();
+        new_segment_state();
+        run_frame_alone(0, 1'b1);
+        hold_sources();
+        old_copies = frame_copies;
+      end
+      poll_across_reset(core, apb, round % 2 == 1, round % 2 == 1 ? 80.0 : 40.0, (round / 2) % 4, old_copies,
+                        new_copies);
+      old_copies = new_copies;
+    end
+
+    $display("%s: %0d rounds; STATUS reads with the core in reset %0d, after core_up fell with copy_ready high %0d, out of reset before the first status %0d, at the first edge after it %0d",
+             test_name, rounds, poll_core_down[0], poll_masked, poll_empty[0], poll_first);
+    for (int k = 1; k < POLL_KINDS; k++)
+      $display("%s: %s with the core in reset %0d, before the first status %0d", test_name, POLL_NAMES[k],
+               poll_core_down[k], poll_empty[k]);
+    if (poll_first == 0 || poll_empty[0] == 0)
+      fail("no STATUS read met the arrival of the first status after a reset");
+    if (core && !apb) begin
+      if (poll_masked == 0)
+        fail("no STATUS read was sampled between the fall of core_up and that of copy_ready");
+      for (int k = 0; k < POLL_KINDS; k++)
+        if (poll_core_down[k] == 0)
+          fail($sformatf("no %s was sampled with the core in reset", POLL_NAMES[k]));
+    end
+  endtask
+
   // CASES
   // Each case holds the model's packets and fused planes. The bench's own
   // model must agree with them before the design runs them.
@@ -2332,6 +2614,9 @@ module tsr_tb;
       "stats_phase": test_stats_phase();
       "stats_reset": test_stats_reset();
       "stats_window": test_stats_window();
+      "status_core": test_status_poll(1'b1, 1'b0);
+      "status_apb": test_status_poll(1'b0, 1'b1);
+      "status_both": test_status_poll(1'b1, 1'b1);
       default: fail({"unknown test ", name});
     endcase
   endtask
