@@ -15,6 +15,7 @@ from block import (ERROR_LR, BlockModel, Config, Vector, axis_taps, bilinear, ce
 from casefile import write_case
 from check_case import check
 from fabric import Fabric
+from registers import CENTRE, CTRL, GEOM, ID, STATS, STATUS, Registers
 
 
 def small_frame(seed, lanes=2, width=2, rows=2):
@@ -164,6 +165,57 @@ class Centre(unittest.TestCase):
 
     def test_register_word(self):
         self.assertEqual(centre_word(3, (-1, -64)), 0x0003C0FF)
+
+
+class RegisterFile(unittest.TestCase):
+    def ready(self):
+        registers = Registers()
+        registers.status_arrives(busy=0, frames=3, centre=0x0003_02FE, rejected=517)
+        return registers
+
+    def test_id(self):
+        self.assertEqual(Registers().read(ID | 3), (0x7452_1302, False))
+        self.assertEqual(Registers(lanes=1).read(ID), (0x7452_1301, False))
+        self.assertTrue(Registers().write(ID, 0))
+
+    def test_status_in_core_reset_reads_zero(self):
+        registers = self.ready()
+        self.assertEqual(registers.read(STATUS), (0x0003_0001, False))
+        registers.core_reset()
+        self.assertEqual(registers.read(STATUS), (0, False))
+        self.assertTrue(registers.write(STATUS, 0xFFFF_FFFF))
+
+    def test_other_accesses_in_core_reset_fail(self):
+        registers = self.ready()
+        registers.write(CTRL, 1)
+        registers.core_reset()
+        self.assertEqual(registers.read(CENTRE), (0, True))
+        self.assertEqual(registers.read(STATS), (0, True))
+        self.assertTrue(registers.write(CTRL, 1))
+        self.assertEqual(registers.read(CTRL), (0, False))
+        self.assertEqual(registers.read(GEOM), (0x0810, False))
+
+    def test_core_ready_rises_with_first_status(self):
+        registers = self.ready()
+        registers.core_reset()
+        registers.core_release()
+        self.assertEqual(registers.read(STATUS), (0, False))
+        self.assertEqual(registers.read(CENTRE), (0, False))
+        self.assertEqual(registers.read(STATS), (0, False))
+        registers.status_arrives(busy=0, frames=0, centre=0, rejected=0)
+        self.assertEqual(registers.read(STATUS), (1, False))
+
+    def test_apb_reset_drops_copies(self):
+        registers = self.ready()
+        registers.write(GEOM, 0x0305)
+        registers.apb_reset()
+        self.assertEqual(registers.read(GEOM), (0x0810, False))
+        self.assertEqual(registers.read(STATUS), (0, False))
+        self.assertEqual(registers.read(CENTRE), (0, False))
+
+    def test_unmapped_offsets_fail(self):
+        self.assertEqual(Registers().read(0x24), (0, True))
+        self.assertTrue(Registers().write(0xFFC, 0))
 
 
 class Scatter(unittest.TestCase):
