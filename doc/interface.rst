@@ -263,7 +263,8 @@ ignored.
    * - 0x10
      - ``STATUS``
      - RO
-     - [0] ``core_ready``; [1] ``busy``; [31:16] ``frames``, frames started
+     - [0] ``core_ready``; [1] ``busy``; [31:16] ``frames``, frames started;
+       reads 0 while the core is in reset
    * - 0x14
      - ``CENTRE``
      - RO
@@ -276,7 +277,7 @@ ignored.
    * - 0x1C
      - ``ID``
      - RO
-     - [3:0] lanes (2 or 1); [15:8] ``revision``, 0x12 in release 1.2;
+     - [3:0] lanes (2 or 1); [15:8] ``revision``, 0x13 in release 1.3;
        [31:16] 0x7452
    * - 0x20
      - ``STATS``
@@ -333,7 +334,11 @@ Where requests meet
        from the next frame.
    * - ``run`` cleared in mid-frame
      - The frame in progress completes, then the core is idle.
-   * - read of ``STATUS``, ``CENTRE``, ``STATS`` or write of ``CTRL`` while the core is in reset
+   * - read of ``STATUS`` while the core is in reset
+     - completes without ``pslverr`` and returns 0 (``core_ready``, ``busy``
+       and ``frames`` 0), from the pclk edge given under Resets until the
+       first status after the release
+   * - read of ``CENTRE`` or ``STATS``, or write of ``CTRL``, while the core is in reset
      - completes with ``pslverr``; reads return 0, the write changes nothing
    * - read of ``STATS`` in the ``pclk`` cycles around the arrival of a frame-end status
      - the read returns either the old count with the old ``STATUS`` and
@@ -373,3 +378,33 @@ Each reset must stay asserted for at least 20 ns (4 ``pclk`` cycles, 27
 ``clk`` cycles) with both clocks running. That covers the four stages of each
 reset chain, the synchronizers of the other domain, and the abort of any
 handshake between the clocks.
+
+The APB side sees a core reset through a two-stage synchronizer on ``pclk``
+from the core logic's reset, which follows ``rst_n`` at the fourth ``clk``
+edge after its fall. An access is sampled at the ``pclk`` edge that ends its
+first access cycle. A ``STATUS`` read then returns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pclk`` edge that samples the read
+     - ``STATUS``
+     - ``CENTRE``, ``STATS`` and a ``CTRL`` write
+   * - before the core logic is reset, and the first and second edge after it
+     - the last status, with ``core_ready`` 1
+     - as outside reset
+   * - third edge after it
+     - 0, without ``pslverr`` (release 1.2 gave ``pslverr``)
+     - ``pslverr``
+   * - fourth edge and later, while the core is in reset
+     - 0, without ``pslverr``
+     - ``pslverr``
+
+From the third edge on, ``STATUS`` never reads ``core_ready`` = 1 until the
+first status after the release has arrived, and ``core_ready`` rises with
+that status, which has ``busy`` and ``frames`` at 0. The core logic leaves
+reset at the third ``clk`` edge after ``rst_n`` rises, and reads sampled
+from the third ``pclk`` edge after that see the core out of reset, so
+``CENTRE`` and ``STATS`` read 0 without ``pslverr`` until the first status
+arrives. A ``pclk`` edge that comes close after the ``clk`` edge at which
+the core logic changes may see the change one edge later.
