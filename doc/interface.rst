@@ -382,7 +382,7 @@ handshake between the clocks.
 The APB side sees a core reset through a two-stage synchronizer on ``pclk``
 from the core logic's reset, which follows ``rst_n`` at the fourth ``clk``
 edge after its fall. An access is sampled at the ``pclk`` edge that ends its
-first access cycle. A ``STATUS`` read then returns:
+first access cycle, and completes as follows:
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +391,7 @@ first access cycle. A ``STATUS`` read then returns:
      - ``STATUS``
      - ``CENTRE``, ``STATS`` and a ``CTRL`` write
    * - before the core logic is reset, and the first and second edge after it
-     - the last status, with ``core_ready`` 1
+     - the last status
      - as outside reset
    * - third edge after it
      - 0, without ``pslverr`` (release 1.2 gave ``pslverr``)
