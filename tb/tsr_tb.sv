@@ -2331,8 +2331,22 @@ module tsr_tb;
     wait (poll_idle);
   endtask
 
+  // Polls STATUS until it reads the given value.
+  task automatic wait_status(input logic [31:0] value);
+    logic [31:0] data;
+    bit err;
+    for (int polls = 0; polls < 100; polls++) begin
+      apb_read(STATUS, data, err);
+      if (data === value)
+        return;
+    end
+    fail($sformatf("STATUS 0x%08h, never 0x%08h", data, value));
+  endtask
+
   // A short frame runs before each round whose reset clears its status, so
   // that STATUS, CENTRE and STATS hold other values than their reset ones.
+  // Every fourth such round instead starts a frame with the sources held, so
+  // that the core resets with busy set and no status transfer in flight.
   task automatic test_status_poll(input bit core, input bit apb);
     scene_t scene = base_scene(1, 1);
     int rounds = core && !apb ? 24 : 16;
@@ -2363,7 +2377,14 @@ module tsr_tb;
                    '{status: frame_copies.status, centre: frame_copies.centre, stats: 32'h0};
     old_copies = frame_copies;
     for (int round = 0; round < rounds; round++) begin
-      if (round == 0 || core) begin
+      if (core && round % 4 == 3) begin
+        restart_pointers();
+        new_segment_state();
+        program_scene(scenes[0], 1'b0);
+        set_run(1'b1, 1);
+        wait_status(32'h0001_0003);
+        old_copies = '{status: 32'h0001_0003, centre: 32'h0, stats: 32'h0};
+      end else if (round == 0 || core) begin
         if (round > 0)
           release_sources();
         new_segment_state();
