@@ -362,6 +362,24 @@ Release 1.2 changes
   beside its read gate, one of them connected, so the revision can be set by
   metal alone.
 
+Release 1.3 changes
+-------------------
+
+- A ``STATUS`` read while the core is in reset completes without
+  ``pslverr`` and reads 0, so a driver can poll ``core_ready`` across the
+  assertion and release of ``rst_n``. A ``STATUS`` write, ``CENTRE`` and
+  ``STATS`` reads and ``CTRL`` writes in core reset still end in
+  ``pslverr``. The interface note, section Resets, gives what a read returns
+  at each ``pclk`` edge. ``ID.revision`` reads 0x13.
+- The change is made in metal alone on release 1.2's final layout: every
+  cell and the fill stand where they stood, and the pins, their order and
+  the outline are unchanged, so the pin-order file and the floorplan of a
+  chip that placed release 1.2 stay. Six spare cells of islands 11 and 12
+  are taken into use (specification, section Spare cells); the other 45
+  islands keep their full mix.
+- The scan chains are those of release 1.2. No port, pin, beat or cycle
+  count changed.
+
 Keep-outs and halos
 -------------------
 

@@ -108,3 +108,26 @@ reason = "the rejection count's holding register loads with the status holding r
 [[rebuilt]]
 committed = "doc/woodpecker_tsr.pins"
 built = "build/views/woodpecker_tsr.pins"
+
+# FAULTS
+# The mutant draw reaches no line that release 1.3 changed in the APB unit,
+# so each of them is planted here, and the bench must catch it.
+[[fault]]
+patch = "tests/faults/status_error_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_mask_copy_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_mask_core_up.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_busy_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_0x12.patch"
+fails = "bench"
