@@ -2218,6 +2218,7 @@ module tsr_tb;
   copies_t poll_after;
   bit poll_on = 1'b0;
   bit poll_mixed = 1'b0;
+  bit poll_aim = 1'b0;
   bit poll_idle = 1'b1;
   int poll_pause = 0;                 // idle pclk cycles before the next access, once
   int poll_start_arrivals;
@@ -2226,6 +2227,7 @@ module tsr_tb;
   int poll_core_down [POLL_KINDS];    // accesses sampled with the core in reset as the APB side sees it
   int poll_empty [POLL_KINDS];        // sampled with the core out of reset but no status arrived yet
   int poll_masked = 0;                // STATUS reads sampled after core_up fell but before copy_ready did
+  int poll_busy_masked = 0;           // the same, with busy set in the copies
   int poll_first = 0;                 // STATUS reads sampled at the first edge after the status arrived
 
   function automatic logic [31:0] copy_of(copies_t copies, int addr);
@@ -2241,6 +2243,7 @@ module tsr_tb;
     int addr;
     bit write;
     bit expect_err;
+    logic [31:0] copy;
     logic [31:0] expected;
     core_seen_t seen;
     forever begin
@@ -2248,7 +2251,15 @@ module tsr_tb;
       poll_idle = 1'b0;
       while (poll_on) begin
         kind = 0;
-        if (poll_mixed) begin
+        if (poll_aim && poll_accesses >= 2) begin
+          // The third edge after the core logic is reset is a single pclk
+          // edge, which random polls often miss. This STATUS read is
+          // requested as the core logic falls, so that the master's setup
+          // and access edges are the first two after it and it is sampled
+          // at the third.
+          wait (!core_logic_model);
+          poll_aim = 1'b0;
+        end else if (poll_mixed) begin
           kind = random_range(0, POLL_KINDS - 1);
           repeat (random_range(0, 3))
             @(posedge pclk);
@@ -2264,9 +2275,9 @@ module tsr_tb;
         if (apb_err != expect_err)
           fail($sformatf("%s gave pslverr %0d, expected %0d (core_up %0d, copy_ready %0d at its edge)",
                          POLL_NAMES[kind], apb_err, expect_err, seen.core_up, seen.copy_ready));
+        copy = copy_of(seen.arrivals == poll_start_arrivals ? poll_before : poll_after, addr);
         if (!write) begin
-          expected = copy_read(addr, seen.core_up, seen.copy_ready,
-                               copy_of(seen.arrivals == poll_start_arrivals ? poll_before : poll_after, addr));
+          expected = copy_read(addr, seen.core_up, seen.copy_ready, copy);
           if (apb_rdata !== expected)
             fail($sformatf("%s gave 0x%08h, expected 0x%08h (core_up %0d, copy_ready %0d at its edge)",
                            POLL_NAMES[kind], apb_rdata, expected, seen.core_up, seen.copy_ready));
@@ -2278,6 +2289,8 @@ module tsr_tb;
           poll_empty[kind]++;
         if (kind == 0 && !seen.core_up && seen.copy_ready)
           poll_masked++;
+        if (kind == 0 && !seen.core_up && seen.copy_ready && copy[1])
+          poll_busy_masked++;
         if (kind == 0 && seen.core_up && seen.copy_ready && seen.ready_edges == 0 &&
             seen.arrivals != poll_start_arrivals)
           poll_first++;
@@ -2302,12 +2315,15 @@ module tsr_tb;
   // three have been sampled after the first status that follows it. An APB
   // reset extends the access in progress, which sets the phase of the polls
   // after it, so the polls also pause once after the release for the given
-  // number of pclk cycles.
-  task automatic poll_across_reset(input bit core, input bit apb, input bit mixed, input real longer,
-                                   input int phase, input copies_t old_copies, input copies_t new_copies);
+  // number of pclk cycles. An aimed round stops the polls after the second
+  // until the core logic is reset, and then reads STATUS at the third edge.
+  task automatic poll_across_reset(input bit core, input bit apb, input bit mixed, input bit aim,
+                                   input real longer, input int phase, input copies_t old_copies,
+                                   input copies_t new_copies);
     poll_before = old_copies;
     poll_after = new_copies;
     poll_mixed = mixed;
+    poll_aim = aim;
     poll_start_arrivals = arrivals_model;
     poll_accesses = 0;
     poll_settled = 0;
@@ -2346,10 +2362,14 @@ module tsr_tb;
   // A short frame runs before each round whose reset clears its status, so
   // that STATUS, CENTRE and STATS hold other values than their reset ones.
   // Every fourth such round instead starts a frame with the sources held, so
-  // that the core resets with busy set and no status transfer in flight.
+  // that the core resets with busy set and no status transfer in flight. With
+  // the core reset alone, each of those rounds reads STATUS at the third edge,
+  // the one edge at which busy is still set in the copies and only core_up
+  // masks it.
   task automatic test_status_poll(input bit core, input bit apb);
     scene_t scene = base_scene(1, 1);
     int rounds = core && !apb ? 24 : 16;
+    int busy_rounds = 0;
     copies_t frame_copies;
     copies_t old_copies;
     copies_t new_copies;
@@ -2367,6 +2387,7 @@ module tsr_tb;
     check_register_file();
     watchdog_cycles = clk_cycle + 20000 + 4000 * rounds;
     poll_masked = 0;
+    poll_busy_masked = 0;
     poll_first = 0;
     for (int k = 0; k < POLL_KINDS; k++) begin
       poll_core_down[k] = 0;
@@ -2384,6 +2405,7 @@ module tsr_tb;
         set_run(1'b1, 1);
         wait_status(32'h0001_0003);
         old_copies = '{status: 32'h0001_0003, centre: 32'h0, stats: 32'h0};
+        busy_rounds++;
       end else if (round == 0 || core) begin
         if (round > 0)
           release_sources();
@@ -2392,13 +2414,13 @@ module tsr_tb;
         hold_sources();
         old_copies = frame_copies;
       end
-      poll_across_reset(core, apb, round % 2 == 1, round % 2 == 1 ? 80.0 : 40.0, (round / 2) % 4, old_copies,
-                        new_copies);
+      poll_across_reset(core, apb, round % 2 == 1, core && !apb && round % 4 == 3,
+                        round % 2 == 1 ? 80.0 : 40.0, (round / 2) % 4, old_copies, new_copies);
       old_copies = new_copies;
     end
 
-    $display("%s: %0d rounds; STATUS reads with the core in reset %0d, after core_up fell with copy_ready high %0d, out of reset before the first status %0d, at the first edge after it %0d",
-             test_name, rounds, poll_core_down[0], poll_masked, poll_empty[0], poll_first);
+    $display("%s: %0d rounds; STATUS reads with the core in reset %0d, after core_up fell with copy_ready high %0d (%0d of them with busy set), out of reset before the first status %0d, at the first edge after it %0d",
+             test_name, rounds, poll_core_down[0], poll_masked, poll_busy_masked, poll_empty[0], poll_first);
     for (int k = 1; k < POLL_KINDS; k++)
       $display("%s: %s with the core in reset %0d, before the first status %0d", test_name, POLL_NAMES[k],
                poll_core_down[k], poll_empty[k]);
@@ -2407,6 +2429,9 @@ module tsr_tb;
     if (core && !apb) begin
       if (poll_masked == 0)
         fail("no STATUS read was sampled between the fall of core_up and that of copy_ready");
+      if (busy_rounds == 0 || poll_busy_masked < busy_rounds)
+        fail($sformatf("%0d STATUS reads were sampled between the fall of core_up and that of copy_ready with busy set, fewer than the %0d rounds that reset a busy core",
+                       poll_busy_masked, busy_rounds));
       for (int k = 0; k < POLL_KINDS; k++)
         if (poll_core_down[k] == 0)
           fail($sformatf("no %s was sampled with the core in reset", POLL_NAMES[k]));
