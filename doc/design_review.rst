@@ -322,6 +322,157 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The specification's section on spare cells says how it joins a
        chain.
      - none (no metal-only change made yet)
+   * - E6
+     - The island 11 rewiring (``spare_11_nor0``, ``spare_11_inv0`` into
+       ``u_apb/_225_`` B) changes no function. With ``core_up`` 0 and
+       ``copy_ready`` 1 (the third ``pclk`` edge), a ``STATUS`` read access
+       gives ``prdata`` next state 0 on bits 0, 1, 16 and 31 already in
+       release 1.2's netlist, because the ``prdata`` path zeroes on its own
+       fault term and the patch changes only ``error_q``'s next state. With
+       ``_225_`` B put back on ``_1701_``, the next state of all 75 ``u_apb``
+       flops and the 34 APB outputs still matches release 1.3's RTL over
+       12,288 biased random vectors. A check with ``_225_`` B tied low fails
+       on 32 ``prdata`` bits, so the check does see that pin. The RTL's
+       ``status_ready`` changes no ``prdata`` value either, since the old
+       ``fault`` zeroed the read for ``!core_up``. The two spares make island
+       11 partial, and the specification's worst distance from an island
+       with the full mix (51.87 um at (163.32, 26.73), beside island 11)
+       comes from that. With island 12 alone partial it would be 35.85 um.
+     - minor
+     - Fixed: the metal patch leaves ``_225_`` on ``_1701_`` and no longer
+       uses island 11, and its ``STATUS MASK`` comment says why no
+       connection is needed. The full-mix distance is now 35.85 um.
+     - equivalence proof, both steps proved on the patch without the mask
+   * - E7
+     - After release 1.3, the 30 um reach holds only per island, not per
+       function. Island 12 has given up both of its NAND2 and its only
+       AO21. The row point (58.32, 29.97) is 35.85 um from the nearest free
+       NAND2x1 and from the nearest free AO21x1. The spare check still passes
+       with 29.27 um: it counts a partial island toward the bound, counts
+       used cells in the mix, and only reports the full-mix distance. The
+       specification says "The 30 um reach holds with 29.27 um, as before",
+       which a later metal change needing a NAND2 or AO21 there would not
+       find to be true.
+     - minor
+     - The specification (section Spare cells) now says that the reach is
+       held per island and gives the full-mix distance, 35.85 um, which is
+       the distance to a free NAND2 or AO21 near island 12. No bound per
+       function is set, since a metal-only release cannot add spares.
+     - the spare check reports the full-mix distance; no check fails on it
+   * - E8
+     - Holding the new wiring to M2 to M4 does not limit the masks that
+       change. Removing a wire changes a mask as much as adding one. The DEF
+       difference against release 1.2 has wire changes on M2 to M7 (146,
+       174, 101, 42, 14 and 6 segments) and via changes on VIA12 to VIA67.
+       ``eco_0162``, ``eco_0164`` and ``net449`` only gained a pin, yet they
+       lost all of their M5 to M7 wiring. ``eco_0165`` gained a new VIA45 at
+       (52.380, 26.652), with its M5 wire split there, so the claim that
+       the upper layers "only lose old wires" does not hold either. The
+       router also moved ``u_cdc/_0143_``, a net that the patch does not
+       touch (an M2/M3 jog and a VIA12 near (161.4, 29.0)), and
+       ``metal_nets.txt`` does not list it. The metal log gives 17 nets
+       touched.
+     - minor
+     - The specification and the metal script's comment now say that above
+       M4 the change is mostly removal, and the run record lists the
+       changed layers from ``make metal-layers``. With the patch of E6,
+       12 nets change, all of them touched. Routing only the new branches,
+       with the old wiring held, was not tried.
+     - ``make metal-layers`` (reports, never fails); sign-off DRC and LVS
+       for soundness
+   * - E9
+     - ``STATUS`` read around a core reset, by ``pclk`` edge. The core logic
+       is reset at the fourth ``clk`` edge after ``rst_n`` falls. At
+       ``pclk`` edges 1 and 2 after that, ``core_up`` is still 1, so
+       ``prdata`` and ``error_q``, both sampled at the edge that ends the
+       first access cycle, take the last status. At edge 3, ``core_up`` is
+       0 and ``copy_ready`` is 1: the mask gives 0, and ``fault`` is only
+       ``pwrite``, so there is no ``pslverr``. From edge 4 on, both are 0.
+       ``copy_ready`` can rise again only through ``status_commit``, which
+       needs ``core_up`` and ``status_core_stayed``, so ``core_ready`` never
+       reads 1 before the first status after the release. After the
+       release, ``core_up`` is seen at the third ``pclk`` edge after the
+       core logic's release, and ``CENTRE`` and ``STATS`` then read 0
+       without ``pslverr`` until a status arrives. The draft note's table
+       matches this. No fault.
+     - none
+     - none needed. The note's claim that the first status has ``busy`` and
+       ``frames`` at 0 rests on the core's control, which this review did
+       not read.
+     - ``status_core``, ``reset_core``
+   * - E10
+     - Both resets together, and ``apb_port_en`` masking. ``pready`` and
+       ``pslverr`` are masked from the third ``pclk`` edge. An access in
+       flight is held (``ready_q`` is not set while the port is closed)
+       and resampled at the edge that sets ``ready_q``, where
+       ``apb_rst_n`` is already high. ``core_up`` rises at about the third
+       ``pclk`` edge, and the port opens at the fourth, so the first
+       ``STATUS`` read gives 0 without ``pslverr`` whichever side of that
+       edge ``core_up`` falls on. ``copy_ready`` is cleared by the APB
+       logic reset, so an APB reset alone also reads 0 until the status
+       is sent again, as in release 1.2. No fault.
+     - none
+     - none needed
+     - ``status_both``, ``status_apb``, ``reset_both``
+   * - E11
+     - The metal patch against the RTL difference. ``_1700_`` is the QN of
+       ``u_core_state/q`` (DFFHQN, holds ``!core_up``). ``_1701_`` is the QN
+       of ``copy_ready`` (SDFH, ``!copy_ready`` with ``scan_en`` 0). The
+       NOR2 of the two gives ``copy_ready && core_up`` (since dropped, E6).
+       ``eco_0161`` holds
+       ``!pwrite`` and ``access`` (through ``_1699_``, ``!ready_q``), so a
+       ``STATUS`` write keeps ``pslverr``. ``eco_0162``, ``eco_0164``,
+       ``eco_0165`` and ``paddr[4]`` decode word 0x004 exactly. The revision
+       pair is right: the high tie was open and now drives
+       ``eco_revision_0`` (into ``eco_0535``), the low tie's output is open,
+       and the two stand side by side. The next-state cones of all 75
+       ``u_apb`` flops and the 34 APB outputs were simulated in four ways.
+       Release 1.3's netlist against release 1.3's RTL gave no mismatch over
+       61,440 biased vectors, unreachable states included, and exhaustively
+       for ``error_q`` (19 inputs), ``prdata[8]`` (21), ``reg_run`` (22) and
+       ``ready_q``. Release 1.2's netlist against release 1.2's RTL also
+       matched. Release 1.2's netlist against release 1.3's RTL differed in
+       exactly 8 ``error_q`` points (a ``STATUS`` read access with
+       ``core_up`` 0 and the APB logic out of reset) and in ``prdata[8]`` on
+       ``ID`` reads. The ``CENTRE`` and ``STATS`` reads, the ``CTRL`` and
+       other writes, and the ``ERROR`` flags are unchanged. No fault (see
+       E6).
+     - none
+     - none needed
+     - sign-off ``equiv``. Bench runs on the final netlist.
+   * - E12
+     - Spares and ties. In each used spare, every input has left the tie and
+       the output drives the new net. Every other cell of islands 11 and 12
+       is still on ``spare_11_low`` or ``spare_12_low`` (island 11 is no
+       longer used, E6), which reach no
+       other cell. The spare flops' clock, D, SI and SE stay on the tie.
+       ``eco_0215`` now drives only ``spare_12_ao0`` B, and ``eco_0573``
+       takes the AO21's output. All new paths are ``pclk`` paths. The
+       longest runs are from ``paddr`` decoders near x = 3 um to island 12
+       at x = 68 um, and from there to ``eco_0573`` at (97.8, 8.6). They
+       fall within a 5 ns period. No slack figure was read in this
+       review. No fault.
+     - none
+     - none needed
+     - ``make spare-check`` (used spares and ties); sign-off ``slack`` and
+       slew/capacitance
+   * - E13
+     - Frozen settings. ``start`` is release 1.2's rebuilt final DEF, which
+       the metal stage checks against ``eco/eco_final.sha256`` before it
+       copies the database. ``keep`` holds ``base_layers`` (the same cells
+       in the same places, fill included), the pins, the pin order and the
+       outline. The stage runs no placement, repair or fill. It compares
+       name, master, place and orientation of every instance, fillers
+       included, before writing. The report step adds only ``global_connect``
+       and removes routing obstructions. In the final DEF, COMPONENTS, PINS,
+       SPECIALNETS, BLOCKAGES, ROWS and REGIONS are byte for byte those of
+       release 1.2. NETS differed in 18 nets: 17 touched and ``u_cdc/_0143_``
+       (12, all touched, after E6)
+       (E8). No fault. ``[frozen]`` sets no ``layers``, so nothing bounds
+       the wiring layers (E8).
+     - none
+     - none needed
+     - sign-off ``frozen``; metal stage's own cell check
 
 The reviewers found sound: the per-tile stream beats against the interleaved
 streams, the single-port bank schedule, the matcher's cycle count, the pin
@@ -367,3 +518,15 @@ register contents), measured the spare coverage at 29.39 um, and compared the
 final DEF with the base: every base cell kept its name, master, place,
 orientation and status, and the pins and die are unchanged. It found no
 fault in the function.
+
+Rows E6 to E13 come from a review of release 1.3's metal change, by a
+reviewer with only the requirements, the specification, the RTL
+difference, the metal patch, the metal stage's scripts, the spare check and
+the ``[frozen]`` settings. It worked ``STATUS`` reads through both resets
+edge by edge, simulated the next state of every ``u_apb`` flop and APB
+output of the patched netlist against release 1.3's RTL (61,440 random
+vectors, and exhaustively for ``error_q``, ``prdata[8]``, ``reg_run`` and
+``ready_q``), and compared the final DEF with release 1.2's. It found no
+functional fault. Its three findings were a rewiring without effect (E6,
+removed), the reach of the spares per function (E7) and the layers that
+the rerouting changes (E8). It read no slack figure.

@@ -374,8 +374,8 @@ Release 1.3 changes
 - The change is made in metal alone on release 1.2's final layout: every
   cell and the fill stand where they stood, and the pins, their order and
   the outline are unchanged, so the pin-order file and the floorplan of a
-  chip that placed release 1.2 stay. Six spare cells of islands 11 and 12
-  are taken into use (specification, section Spare cells); the other 45
+  chip that placed release 1.2 stay. Four spare cells of island 12 are
+  taken into use (specification, section Spare cells); the other 46
   islands keep their full mix.
 - The scan chains are those of release 1.2. No port, pin, beat or cycle
   count changed.

@@ -703,30 +703,20 @@ enable moves to the nearest net of the ``scan_en`` tree, and it takes the
 scan input of the nearest flop of its clock, whose scan input then takes the
 spare's output, as the ECO stage does for the patch's flops.
 
-Release 1.3 takes six spares into use:
-
-.. list-table::
-   :header-rows: 1
-
-   * - island
-     - spares in use
-     - function
-   * - 12
-     - ``spare_12_nand0``, ``spare_12_nand1``, ``spare_12_nor0``,
-       ``spare_12_ao0``
-     - a ``STATUS`` read access holds the error flag low
-   * - 11
-     - ``spare_11_nor0``, ``spare_11_inv0``
-     - the ``STATUS`` read mask takes ``core_up``
-
-The spare check takes the list from the metal patch. A spare in use must have
-every pin on a net and no input on its island's tie, and every other spare
-keeps the rules above. An island that has given up a cell still counts
-toward the 30 um reach, since its other cells stay free, and the check also
-reports the worst distance from an island that keeps its full mix. That
-distance is 51.87 um, at (163.32, 26.73) beside island 11, on release 1.3's
-layout (spare check of the metal stage's final DEF). The 30 um reach holds
-with 29.27 um, as before.
+Release 1.3 takes four spares of island 12 into use (``spare_12_nand0``,
+``spare_12_nand1``, ``spare_12_nor0`` and ``spare_12_ao0``), so that a
+``STATUS`` read access holds the error flag low. The spare check takes the
+list from the metal patch. A spare in use must have every pin on a net and
+no input on its island's tie, and every other spare keeps the rules above.
+An island that has given up a cell still counts toward the 30 um reach,
+since its other cells stay free, so the reach is held for islands and not
+for each function. The check also reports the worst distance from an
+island that keeps its full mix, which is how far a point may now be from a
+free cell of the functions that island 12 has used up. On release 1.3's
+layout (spare check of the metal stage's final DEF) the reach to any island
+is 29.27 um, as before, and to a full island 35.85 um, at (58.32, 29.97).
+A later change near island 12 that needs a NAND2 or an AO21 takes it from
+a neighbouring island.
 
 Release 1.2 ECO
 ---------------
@@ -768,10 +758,10 @@ by hand on release 1.2's nets:
   ``eco_0165``, ``eco_0162`` and ``paddr[4]``, and OR it into ``eco_0215``
   ahead of the inverter ``eco_0573``, so that such a read never sets the
   flag.
-- The read mask of ``STATUS`` and ``CENTRE`` (``u_apb/_225_``) took the
-  inverse of ``copy_ready``. A NOR2 and an INV of island 11 give it the
-  inverse of ``copy_ready`` and ``core_up`` instead. ``CENTRE`` reads in core
-  reset end in an error, so their data is 0 either way.
+- The RTL masks ``STATUS`` with ``core_up`` as well, because its read no
+  longer ends in an error in core reset. The netlist's read data path keeps
+  release 1.2's own fault term, which zeroes a ``STATUS`` read while
+  ``core_up`` is low, so the mask needs no connection of its own.
 - Revision bit 0 moves from its low tie to its high tie.
 
 The stage loads release 1.2's final database with every cell and the fill
@@ -779,10 +769,11 @@ where they stand, applies the patch, lifts the wires of each net that lost a
 pin, and routes the touched nets again by incremental global and detailed
 routing. It stops if any cell was added, removed, moved or changed master,
 and it repairs nothing. The router takes every touched net up again, so the
-new wiring is held to M2 to M4. The upper layers then only lose the old
-wires of the nets that were routed again. ``make metal-layers`` compares the
-routed DEFs by layer. The equivalence proof (release 1.3's RTL against its
-synthesis, and that against the final netlist) covers the patch.
+new wiring is held to M2 to M4. Above M4 the change is then mostly the
+removal of old wiring from the nets that the router laid again lower down.
+``make metal-layers`` compares the routed DEFs by layer. The equivalence
+proof (release 1.3's RTL against its synthesis, and that against the final
+netlist) covers the patch.
 
 RTL freeze
 ----------

@@ -31,18 +31,10 @@ pin spare_12_ao0 Y new:metal_error_hold_n
 pin eco_0573 A new:metal_error_hold_n
 
 # STATUS MASK
-# u_apb/_225_ took the inverse of copy_ready (_1701_) into the read mask of
-# STATUS and CENTRE. It now takes the inverse of copy_ready and core_up, with
-# _1700_ the inverse of core_up. CENTRE reads in core reset end in an error
-# and read 0 either way. Island 11.
-use spare_11_nor0 NOR2x1_ASAP7_75t_L
-use spare_11_inv0 INVx1_ASAP7_75t_L
-pin spare_11_nor0 A net:_1701_
-pin spare_11_nor0 B net:_1700_
-pin spare_11_nor0 Y new:metal_status_ready
-pin spare_11_inv0 A new:metal_status_ready
-pin spare_11_inv0 Y new:metal_status_ready_n
-pin u_apb/_225_ B new:metal_status_ready_n
+# The RTL masks STATUS with core_up as well, because its STATUS read no longer
+# faults in core reset. The netlist's read data path keeps release 1.2's own
+# fault term, which zeroes a STATUS read while core_up is low, so the mask
+# needs no change here; the equivalence proof holds this.
 
 # REVISION 0x13
 # Bit 0 of the revision moves from its low tie to its high tie.
