@@ -341,8 +341,10 @@ chain with no mismatch and no unknown bit.
 
 After the release 1.2 ECO the seven ``clk`` chains hold 3,618 to 3,677 flops
 and the ``pclk`` chain 278: each new flop went into its clock's chain ahead
-of its nearest flop. A full load then takes 3,677 shift cycles. The views of
-release 1.2 have not been built and read back yet.
+of its nearest flop. A full load then takes 3,677 shift cycles. The record
+runs of releases 1.2 and 1.3 built the views and read them back (their run
+records); release 1.3's Liberty views read every port class within 0.56 ps
+of flat timing at SS and 0.29 ps at FF.
 
 Release 1.2 changes
 -------------------

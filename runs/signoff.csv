@@ -10,7 +10,7 @@ woodpecker_tsr,max_delays_ns,15.7407
 woodpecker_tsr,period_ns,0.7407
 woodpecker_tsr,power_mw,141.213
 woodpecker_tsr,setup_slack_ns,0.0151
-woodpecker_tsr,std_cell_power_mw,44.3755
-woodpecker_tsr,synth_cells,91174
+woodpecker_tsr,std_cell_power_mw,44.3759
+woodpecker_tsr,synth_cells,93732
 woodpecker_tsr,timed_endpoints,107724
-woodpecker_tsr,wire_length_um,1.01015e+06
+woodpecker_tsr,wire_length_um,1.01029e+06
