@@ -94,6 +94,7 @@ signoff: $(FINAL_RESULTS)/6_final.gds $(RELEASE_SYNTH_NETLIST)
 # The landing test: bench and mutants, the reset runs from random starts,
 # the model, release 1.1's layout rebuilt through detailed routing, the
 # constraints before routing, the own checks, the netlist patch against its
-# source, the ECO on the rebuilt database with the checks of its routed
-# layout, and the proof that the ECO's netlist equals release 1.2's RTL.
+# source, release 1.2's ECO on the rebuilt database, release 1.3's metal
+# patch on its final layout with the checks of the routed layout and its
+# spares, and the proof that the final netlist equals release 1.3's RTL.
 ci: bench-signoff reset-random model-test place early checks checks-selftest eco-patch-check route-checks spare-check equivalence

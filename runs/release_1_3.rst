@@ -7,8 +7,9 @@ connections alone: four spare cells of island 12 and one tie of the
 revision field are taken into use, and no cell is added, removed, moved or
 resized, fill included. The record run of commit ``0860fd8`` gave SIGNOFF
 PASS with 31 checks passed, ``frozen`` on ``base_layers`` among them.
-Release 1.3 is the commit that carries this record and
-``runs/signoff.csv``, tagged ``release-1.3``.
+Release 1.3 is commit ``739d90c``, tagged ``release-1.3``. Its release
+run from a clean checkout passed every check of the sign-off command under
+the release bars and rebuilt the record run's layout byte for byte.
 
 Start
 -----
@@ -496,6 +497,78 @@ to any island, not to each function; no other open item changed
 Release run
 -----------
 
-The release run rebuilds the tagged commit from a clean checkout with an
-empty build folder and runs ``make signoff SIGNOFF_FLAGS=--release``. Its
-result is added here once it has run.
+A clean checkout of commit ``739d90c`` (tag ``release-1.3``), beside the
+lock and with an empty build folder, ran ``make signoff
+SIGNOFF_FLAGS=--release``. It rebuilt release 1.1's base, release 1.2's ECO
+and the metal stage from the committed files, and took 87 minutes in all.
+The sign-off command gave SIGNOFF PASS with 32 checks under the release
+bars, the record compared (17 of 17 figures within bounds) and the lock
+compared:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 80 s
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  grid         7 of 7 items passed, 101 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  design       14 of 14 items passed, 142 s
+   PASS  crossings    8 of 8 items passed, 289 s
+   PASS  frozen       4 of 4 items passed, 334 s
+   PASS  equiv        6 of 6 items passed, 468 s
+   PASS  lvs          7 of 7 items passed, 497 s
+   PASS  electrical   13 of 13 items passed, 742 s
+   PASS  parasitics   3 of 3 items passed, 745 s
+   PASS  slack        36 of 36 items passed, 754 s
+   PASS  corners      11 of 11 items passed, 755 s
+   PASS  macros       15 of 15 items passed, 1484 s
+   PASS  power        4 of 4 items passed, 1584 s
+   PASS  bench        16 of 16 items passed, 1699 s
+   PASS  coverage     3 of 3 items passed, 2032 s
+   PASS  ir           2 of 2 items passed, 2135 s
+   PASS  rtl          7 of 7 items passed, 2183 s
+   PASS  exceptions   3 of 3 items passed, 2232 s
+   PASS  constrained  19 of 19 items passed, 2232 s
+   PASS  clocks       16 of 16 items passed, 2233 s
+   PASS  sdc          21 of 21 items passed, 2234 s
+   PASS  routing      6 of 6 items passed, 2554 s
+   PASS  gatesim      24 of 24 items passed, 3305 s
+   PASS  drc          3 of 3 items passed, 3801 s
+   PASS  mutants      2 of 2 items passed, 3870 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 309 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS woodpecker_tsr: 32 passed; not applicable: antenna, levels
+
+The project's own scripts passed on the same netlist and layout: the
+Liberty and LEF read-backs, the scan shift through all eight chains, the
+four-state reset run, the spare check, the placement boxes, the SLVT share,
+the clock report at SS and FF and the two-step equivalence proof. The
+rebuilt files are byte for byte the record run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - base ``5_route.def``
+     - ``ac6cc5c86f7bd02e1942fb8bff83609d792c54f699715b3d9b1e4069cf91b211``
+   * - release 1.2 ``6_final.def``
+     - ``515c228e2b7a056c4ab83a19431033d091dfac2dd1f1b497f30c063f5c297869``
+   * - release 1.3 ``6_final.def``
+     - ``487f689f4066a52b80f3037baad38869d998d0e9dbdb62cc6b6ea6388ef520d3``
+   * - release 1.3 ``6_final.v``
+     - ``e92ef6368d36b89cbbbc729de2467302cbb04694f28e3c64596964e87701d0e5``
+   * - ``files.synth``
+     - ``d2337e4106c37b250644a1df97457ac37cfd97c28fe7d246532c3039fb163ed3``
+
+The GDS has the same size as the record run's and differs in 1,928 bytes
+from byte 16 on, where GDS library and cell headers hold the time they were
+written. It was not compared record by record; the sign-off's ``drc`` and
+``lvs`` passed on it.
+
+A clean clone of the same commit passed ``.ci/run`` with an empty ``HOME``
+and a minimal ``PATH`` in 21 minutes.
