@@ -25,9 +25,9 @@ EQUIVALENCE_SCAN_OUTPUTS = scan_out
 EQUIVALENCE_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 
 # JOBS
-# The ECO's netlist is proved in two steps: release 1.2's RTL against its own
-# synthesis, with that synthesis's stages as hints, then that synthesized
-# netlist against the ECO's netlist, whose registers carry the same names.
+# The final netlist is proved in two steps: the RTL against its synthesis,
+# with that synthesis's stages as hints, then the synthesized netlist against
+# the final layout's netlist, whose registers carry the same names.
 # Registers are compared free, not paired, because synthesis drops flops that
 # are constant or unread. The control rule is off because clk and pclk are
 # asynchronous; the crossings are left to the crossing check of sign-off.
@@ -60,11 +60,11 @@ $(EQUIVALENCE_INPUTS):
 	mkdir -p $@
 
 # INPUTS
-$(EQUIVALENCE_INPUTS)/reference.v: $(call stamp,reference,$(RELEASE_RTL_FILES) tools/equivalence.mk,$(shell gatesyn --version 2>&1)) \
+$(EQUIVALENCE_INPUTS)/reference.v: $(call stamp,reference,$(RTL_FILES) tools/equivalence.mk,$(shell gatesyn --version 2>&1)) \
   | $(EQUIVALENCE_INPUTS)
 	$(SYNTHESIS_REFERENCE) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
 	  $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) \
-	  --findings $(EQUIVALENCE_INPUTS)/findings.txt -o $@ $(RELEASE_RTL_FILES) \
+	  --findings $(EQUIVALENCE_INPUTS)/findings.txt -o $@ $(RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
 
 $(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_NETLIST) $(call stamp,netlist,tools/equivalence_netlist.py) | $(EQUIVALENCE_INPUTS)
@@ -72,7 +72,7 @@ $(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_NETLIST) $(call stamp,netlist,too
 	  $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) \
 	  $(foreach pattern,$(EQUIVALENCE_PHYSICAL_CELLS),--drop-cells '$(pattern)')
 
-$(EQUIVALENCE_INPUTS)/synth.v: $(RELEASE_SYNTH_NETLIST) $(call stamp,synth_netlist,tools/equivalence_netlist.py) | $(EQUIVALENCE_INPUTS)
+$(EQUIVALENCE_INPUTS)/synth.v: $(SYNTH_NETLIST) $(call stamp,synth_netlist,tools/equivalence_netlist.py) | $(EQUIVALENCE_INPUTS)
 	python3 tools/equivalence_netlist.py $< $@ $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS))
 
 # PROOF
@@ -97,9 +97,9 @@ endef
 $(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_INPUTS)/synth.v $(EQUIVALENCE_INPUTS)/netlist.v \
   $(call stamp,proof,tools/equivalence.mk,$(shell eqcheck --version 2>&1))
 	rm -rf $@ $(EQUIVALENCE_INPUTS)/stages $(EQUIVALENCE_DIR)/*.json $(EQUIVALENCE_DIR)/summary.txt
-	test -f $(RELEASE_SYNTH_DIR)/stages/hints.lec || { echo "no synthesis stages in $(RELEASE_SYNTH_DIR)"; exit 1; }
-	cp -rl $(RELEASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages 2>/dev/null \
-	  || cp -r $(RELEASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages
+	test -f $(SYNTH_DIR)/stages/hints.lec || { echo "no synthesis stages in $(SYNTH_DIR)"; exit 1; }
+	cp -rl $(SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages 2>/dev/null \
+	  || cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages
 	$(file > $(EQUIVALENCE_DIR)/rtl_synth.yaml,$(call equivalence-job,reference.v,synth.v,hints: ['inputs/stages'],rtl_synth.json))
 	$(file > $(EQUIVALENCE_DIR)/synth_layout.yaml,$(call equivalence-job,synth.v,netlist.v,,synth_layout.json))
 	echo "netlist  $(EQUIVALENCE_NETLIST)" > $(EQUIVALENCE_DIR)/summary.txt

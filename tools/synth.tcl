@@ -45,15 +45,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except {u_stream u_apb u_cdc}
 
 # SYNTHESIS
-# An ECO's RTL is synthesized with the operators of the base's build, named
-# by SYNTH_LIKE. Built afresh, the products and compares of the fusion cells
-# came out in another structure than the layout's, and equivalence could not
-# decide them.
-set like_options {}
-if {[info exists ::env(SYNTH_LIKE)]} {
-  set like_options [list -like $::env(SYNTH_LIKE)]
-}
-synthesize -stages $out_dir/stages {*}$like_options
+synthesize -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $netlist
 report_choices > $out_dir/synth_choices.txt

@@ -1,16 +1,12 @@
 # SYNTHESIS
 # gatesyn runs tools/synth.tcl with the netlist to write, the SDC and the RTL;
 # its reports go beside the netlist. The cell libraries that it reads are
-# listed in tools/synth_libraries.tcl, which the patch's synthesis reads too.
+# listed in tools/synth_libraries.tcl.
 SYNTHESIS = gatesyn tools/synth.tcl
 SYNTHESIS_SCRIPTS = tools/synth.tcl tools/synth_libraries.tcl
 
 # Synthesis is redone for a new release of gatesyn or a new command line.
 SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(SYNTHESIS)
-
-# Synthesis whose operators are built as in the run that wrote CHOICES, its
-# synth_choices.txt: $(call synthesis-like,CHOICES)
-synthesis-like = SYNTH_LIKE=$(abspath $(1)) $(SYNTHESIS)
 
 # RANDOM START
 # One bench run with every register and memory of the design drawn at random
@@ -61,12 +57,10 @@ LAYOUT_CTS_ARGS = -max_skew 50
 # barred cells or new tree settings.
 LAYOUT_STAMP = $(shell $(LAYPNR) -version 2>&1) $(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE_ROUTING) $(LAYOUT_CTS_ARGS)
 
-# ECO
-# The patch is synthesized by gatesyn with tools/eco_synth.tcl, as the base
-# was, and the ECO stage runs in laypnr within the stock flow's settings.
-ECO_SYNTHESIS = gatesyn tools/eco_synth.tcl
-ECO_SYNTHESIS_SCRIPTS = tools/eco_synth.tcl tools/synth_libraries.tcl
-ECO_SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(ECO_SYNTHESIS)
+# CLOSURE STAGE
+# The repair that the closure stage (flow/close.mk) runs in laypnr on the
+# routed database.
+CLOSE_REPAIR_SCRIPT = tools/close_repair.tcl
 
 # TIMING VIEWS
 # Layout tool settings that flow/timing_model.tcl sources before it writes a
