@@ -7,17 +7,9 @@ NUM_CORES = 6
 BUILD_DIR ?= build
 
 # RTL
-# Releases 1.2 and 1.3 are ECOs on release 1.1's routed database and on
-# release 1.2's final one (eco/eco.mk), so the layout stages below build
-# release 1.1 from its own RTL: rtl/ with eco/rtl_1_3.patch and eco/rtl.patch
-# taken back out, checked against the release's hashes. rtl/ is release 1.3's
-# RTL, which the final netlist is proved against.
-RELEASE_RTL_FILES = $(sort $(wildcard rtl/*.sv))
-BASE_RTL_FILES := $(shell sh eco/base_rtl.sh $(BUILD_DIR)/base_rtl || echo BASE_RTL_FAILED)
-ifneq ($(filter BASE_RTL_FAILED,$(BASE_RTL_FILES)),)
-$(error release 1.1's RTL could not be rebuilt from rtl/ and the release patches in eco/)
-endif
-RTL_FILES = $(BASE_RTL_FILES)
+# Release 2.0 is built from rtl/ through every stage. Releases 1.0 to 1.3
+# are built from their tags (README).
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/woodpecker_tsr.v
 LAYOUT_DIR = $(BUILD_DIR)/flow
@@ -37,7 +29,7 @@ LAYOUT_SETTINGS = flow/config.mk $(OUTLINE_FILE) constraints/func.sdc constraint
 FLOORPLAN_SCRIPTS = flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
   flow/port_registers.tcl flow/stream_pins.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/port_buffer.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/port_buffer.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl flow/spares.tcl
 ROUTE_SCRIPTS = flow/hold_cells.tcl tools/route_repair.tcl
 
 # STAGE STAMPS
@@ -60,8 +52,6 @@ $(STAMP_DIR)/%:
 .PHONY: outline synth floorplan place cts route finish congestion-map place-timing cts-timing clean-layout
 
 # SYNTHESIS
-# The base's netlist, and release 1.3's RTL synthesized alone, which sign-off
-# compares the final netlist with.
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_STAMP))
@@ -69,22 +59,6 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_STAMP))
 	$(SYNTHESIS) $@ constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/synth_hier.txt
-
-RELEASE_SYNTH_DIR = $(BUILD_DIR)/release_synth
-RELEASE_SYNTH_NETLIST = $(RELEASE_SYNTH_DIR)/woodpecker_tsr.v
-RELEASE_SYNTH_INPUTS = $(RELEASE_RTL_FILES) constraints/func.sdc $(SDC_HELPER) $(SYNTHESIS_SCRIPTS)
-
-.PHONY: release-synth
-release-synth: $(RELEASE_SYNTH_NETLIST)
-
-# The release's RTL is built with the base's operator choices, so that its
-# products and compares keep the structure of the layout's.
-$(RELEASE_SYNTH_NETLIST): $(SYNTH_NETLIST) $(call stamp,release_synth,$(RELEASE_SYNTH_INPUTS),$(SYNTHESIS_STAMP))
-	mkdir -p $(RELEASE_SYNTH_DIR)
-	$(call synthesis-like,$(SYNTH_DIR)/synth_choices.txt) $@ constraints/func.sdc $(RELEASE_RTL_FILES) \
-	  > $(RELEASE_SYNTH_DIR)/synth.log 2>&1 \
-	  || (tail -20 $(RELEASE_SYNTH_DIR)/synth.log; exit 1)
-	cat $(RELEASE_SYNTH_DIR)/synth_hier.txt
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -145,7 +119,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(LAYOUT_FLOW) -o $(abspath $(RESULTS)/6_final.def) -o $(abspath $(LAYOUT_DIR)/logs/6_report.log) $(abspath $@)
 
 # REPORTS
-# The layout picture is drawn from release 1.2's final layout (eco/eco.mk).
+# The layout picture is drawn from the final layout (flow/close.mk).
 
 # Global routing's overflow over the die, drawn from its congestion report.
 SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -157,13 +131,13 @@ congestion-map: $(RESULTS)/5_route.odb flow/congestion_map.py
 # Workload power by unit, class and clock gate, and cell area by class, from
 # a sign-off run's power table, activity and layout, with the synthesized
 # netlist for the cells that the layout resized. That netlist is the one that
-# the sign-off run reads, release 1.1's synthesis with the ECO's patch.
+# the sign-off run reads.
 SIGNOFF_RUN_DIR ?= $(BUILD_DIR)/signoff/woodpecker_tsr
 POWER_TABLES ?= $(BUILD_DIR)/power_area.rst
 
 .PHONY: power-tables
 power-tables:
-	openroad -python -no_splash -exit flow/power_area.py $(SIGNOFF_RUN_DIR) $(ECO_SYNTH_NETLIST) \
+	openroad -python -no_splash -exit flow/power_area.py $(SIGNOFF_RUN_DIR) $(SYNTH_NETLIST) \
 	  signoff/woodpecker_tsr.limits.toml $(POWER_TABLES)
 
 place-timing: $(RESULTS)/3_place.odb flow/timing.tcl
@@ -184,7 +158,7 @@ endef
 
 clean-layout:
 	rm -rf $(RESULTS) $(REPORTS) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/objects $(LAYOUT_DIR)/timing
-include eco/eco.mk
+include flow/close.mk
 include checks/checks.mk
 include checks/netlist.mk
 include checks/route.mk

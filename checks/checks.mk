@@ -59,9 +59,9 @@ FINAL_ENV = LAYOUT_DEF=$(FINAL_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
 
 .PHONY: final-checks spare-check
 
-# Spare islands of the ECO within 30 um of every point of the rows.
+# Spare islands within 30 um of every point of the rows.
 spare-check: $(FINAL_RESULTS)/6_final.gds
-	$(FINAL_ENV) SPARES_USED=eco/metal.patch openroad -no_splash -exit checks/spare_check.tcl
+	$(FINAL_ENV) openroad -no_splash -exit checks/spare_check.tcl
 
 final-checks: $(FINAL_RESULTS)/6_final.gds spare-check
 	mkdir -p $(LAYOUT_DIR)/checks
@@ -82,7 +82,7 @@ final-checks: $(FINAL_RESULTS)/6_final.gds spare-check
 # fails at the end if any of them failed.
 .PHONY: signoff
 
-signoff: $(FINAL_RESULTS)/6_final.gds $(RELEASE_SYNTH_NETLIST)
+signoff: $(FINAL_RESULTS)/6_final.gds $(SYNTH_NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/woodpecker_tsr.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
@@ -92,9 +92,8 @@ signoff: $(FINAL_RESULTS)/6_final.gds $(RELEASE_SYNTH_NETLIST)
 	exit $$status
 
 # The landing test: bench and mutants, the reset runs from random starts,
-# the model, release 1.1's layout rebuilt through detailed routing, the
-# constraints before routing, the own checks, the netlist patch against its
-# source, release 1.2's ECO on the rebuilt database, release 1.3's metal
-# patch on its final layout with the checks of the routed layout and its
-# spares, and the proof that the final netlist equals release 1.3's RTL.
-ci: bench-signoff reset-random model-test place early checks checks-selftest eco-patch-check route-checks spare-check equivalence
+# the model, the layout built through placement with the constraints checked
+# before routing and the own checks of the floorplan, then routed at full
+# size and closed, with the checks of the routed layout and its spares, and
+# the proof that the final netlist equals the RTL.
+ci: bench-signoff reset-random model-test place early checks checks-selftest route-checks spare-check equivalence

@@ -1,7 +1,7 @@
 # NETLIST SIMULATIONS
 NETLIST ?= $(FINAL_RESULTS)/6_final.v
-SCAN_SUMMARY ?= $(ECO_REPORTS)/scan_chains.txt
-SCAN_ORDER ?= $(ECO_REPORTS)/scan_chain_order.txt
+SCAN_SUMMARY ?= $(REPORTS)/scan_chains.txt
+SCAN_ORDER ?= $(REPORTS)/scan_chain_order.txt
 NETSIM_DIR ?= $(BUILD_DIR)/netsim
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETLIST_CELLS = $(NETSIM_DIR)/cells.v

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] load_layout.tcl]
 
-# The spares on a copy of a layout, as the ECO stage adds them once the
+# The spares on a copy of a layout, as the clock tree stage adds them once the
 # fillers are out.
 remove_fillers
-source [file join [file dirname [info script]] .. eco spares.tcl]
+source [file join [file dirname [info script]] .. flow spares.tcl]
 check_placement
 write_def $::env(SPARE_DEF)

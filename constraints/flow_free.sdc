@@ -18,3 +18,12 @@ if {[llength $sram_clock_pins] != 16} {
   error "expected 16 SRAM clock pins, found [llength $sram_clock_pins]"
 }
 set_clock_uncertainty -hold 15 $sram_clock_pins
+
+# RESET BYPASS
+# With test_mode free, a reset pin reaches the logic and the stream ports
+# through its test-mode bypass gate as well. That path exists only with
+# test_mode high, which no functional or shift mode of the sign-off has (both
+# hold test_mode by case analysis), and at 666.7 ps it set a reset pin's
+# bound of one period against an output budget of 370 ps on the placed
+# trial (rst_n to m_fus_tvalid, -40.5 ps). The flow leaves it untimed.
+set_false_path -from [get_ports {rst_n presetn}] -through [get_pins {u_reset/u_core_bypass/*/Y u_reset/u_apb_bypass/*/Y}]

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk -period 740.7 [get_ports clk]
+# Release 2.0 is the 1.5 GHz speed grade: 666.7 ps at SS, 0.63 V, 100 C.
+set core_period 666.7
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
@@ -72,7 +74,7 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
 # to the logic and the port gates is off. Every path from them is bounded by
 # one period of their own clock instead of a port budget, and has no hold
 # check.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -81,7 +83,7 @@ set_false_path -hold -from [get_ports presetn]
 # Every path between clk and pclk ends at a synchronizer's first stage or at a
 # held word that a synchronized strobe loads two or more cycles later. Each is
 # bounded by one core period, the shorter of the two, and has no hold check.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -221,3 +221,9 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 repair_design_helper
 repair_timing_helper
 detailed_placement
+
+# SPARE CELL ISLANDS
+# The islands go in once the tree and its repair stand, onto sites that are
+# free, so that no cell of the design moves for them. Routing and its hold
+# repair then work around them.
+source [file join [file dirname [info script]] spares.tcl]

@@ -2,34 +2,27 @@ include = "signoff/woodpecker_tsr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/release_synth/woodpecker_tsr.v"
-def = "build/metal/results/6_final.def"
-gds = "build/metal/results/6_final.gds"
+synth = "build/synth/woodpecker_tsr.v"
+def = "build/close/results/6_final.def"
+gds = "build/close/results/6_final.gds"
 
-# RELEASE 1.3 METAL PATCH
-# The layout is release 1.2's final layout with the connections of
-# eco/metal.patch, every cell and the fill where they stood. The synthesized
-# netlist is release 1.3's RTL synthesized alone, with the operators built as
-# in the base's synthesis, whose structure the layout keeps.
-[frozen]
-start = "build/eco/results/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+# RELEASE 2.0 TARGETS
+# Release 2.0 is the 1.5 GHz speed grade of release 1.3, built again from
+# the RTL. The locked limits keep 1.35 GHz as the longest period allowed; the
+# grade's own period is a goal. Standard-cell power may reach release 1.3's
+# 44.38 mW scaled by 1.5/1.35, plus 10%.
+[[goal]]
+figure = "period_ns"
+max = 0.6667
 
-# RELEASE 1.3 TARGETS
-# Release 1.2's record run gave 44.38 mW of standard-cell power, 66.80%
-# utilization at the finish and +15.1 ps of setup slack at SS.
 [[goal]]
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 44.6
+max = 54.2
 
 [[goal]]
 figure = "utilisation_pct"
-max = 66.80
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0148
+max = 70.0
 
 # MODES
 [[mode]]
