@@ -225,5 +225,7 @@ detailed_placement
 # SPARE CELL ISLANDS
 # The islands go in once the tree and its repair stand, onto sites that are
 # free, so that no cell of the design moves for them. Routing and its hold
-# repair then work around them.
-source [file join [file dirname [info script]] spares.tcl]
+# repair then work around them. The script's procedures share its
+# variables as globals, so it runs at the global level, not inside the
+# procedure that sources this hook.
+uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
