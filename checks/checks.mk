@@ -97,3 +97,19 @@ signoff: $(FINAL_RESULTS)/6_final.gds $(SYNTH_NETLIST)
 # size and closed, with the checks of the routed layout and its spares, and
 # the proof that the final netlist equals the RTL.
 ci: bench-signoff reset-random model-test place early checks checks-selftest route-checks spare-check equivalence
+
+# DROP-IN CHECK
+# Release 1.3's final layout is rebuilt from its tag in a folder of its own,
+# and the sign-off's frozen check holds release 2.0's outline, pins and pin
+# order to it (signoff/dropin.toml).
+RELEASE_1_3_SOURCE = $(BUILD_DIR)/release_1_3_source
+RELEASE_1_3_BUILD ?= $(abspath $(BUILD_DIR))/release_1_3
+DROPIN_OUT = $(BUILD_DIR)/signoff_dropin
+
+.PHONY: dropin
+dropin: $(FINAL_RESULTS)/6_final.gds
+	rm -rf $(RELEASE_1_3_SOURCE)
+	mkdir -p $(RELEASE_1_3_SOURCE)
+	git archive release-1.3 | tar -x -C $(RELEASE_1_3_SOURCE)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_3_SOURCE) metal BUILD_DIR=$(RELEASE_1_3_BUILD)
+	signoff run signoff/dropin.toml --only frozen -v --out $(DROPIN_OUT) -D release_1_3=$(RELEASE_1_3_BUILD)

@@ -775,6 +775,188 @@ removal of old wiring from the nets that the router laid again lower down.
 proof (release 1.3's RTL against its synthesis, and that against the final
 netlist) covers the patch.
 
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 runs ``clk`` at 666.7 ps (1.5 GHz) at SS, 0.63 V, 100 C, with
+release 1.3's function, register map, outline, pins and SRAMs. It is built
+again from the RTL, with the new period in every stage from synthesis on.
+The APB side, the scan shift at 100 MHz and every margin other than the
+period stay as they were.
+
+Trial at the new clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two measurements set the plan (runs/release_2_0.rst, trials s1 and s2):
+
+- Release 1.3's routed layout, timed at 666.7 ps at SS on its sign-off
+  parasitics, fails 1,537 endpoints, worst -67.9 ps and -25.8 ns in total.
+  The matchers hold 1,008 of them (worst -50.1 ps), the fusion units 397
+  (-60.9 ps), the scatter units 76 (-56.3 ps), and the rest lie in the
+  global vector's sums and quotients (-67.9 ps), the rejection counter
+  (-47.7 ps) and the status holding register of the crossing (-17.7 ps).
+  The accumulate loop misses by 29.0 ps.
+- The same RTL synthesized and placed at 666.7 ps, with wires estimated from
+  the placement and the clocks still ideal, fails 358 endpoints, worst
+  -62.1 ps. The matcher's absolute-difference stage takes 188 of them, and
+  its worst path spends 215 ps in a scan flop and an inverter that drive a
+  long net, before any repair of timing. The accumulate loop has 18.7 ps
+  to spare.
+
+The misses in release 1.3's layout are those of a layout sized for
+740.7 ps. Synthesis at the new period and the flow's repairs after the tree
+close every class in the first full run (r1): the repair after the tree
+starts at -190 ps and ends at +19 ps with 0.3% more area, and routing ends
+at +15.0 ps in the flow's extraction with no failing endpoint.
+
+Path budgets
+~~~~~~~~~~~~
+
+A register-to-register path has 644.7 ps after 22 ps of setup uncertainty,
+for clock-to-output, logic, wire, setup and the skew between its two
+registers. With 72 ps of clock-to-output and 15 ps of setup for the SDFHx1,
+and up to 40 ps of skew, about 518 ps are left for logic and wire, against
+592 ps at 740.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - deepest path class
+     - release 1.3 at 666.7 ps
+     - run r1
+   * - matcher
+     - absolute difference (10-bit subtract and negate) and the row adder tree
+     - -50.1 ps
+     - +21.0 ps
+   * - scatter
+     - sample select into the visit registers
+     - -56.3 ps
+     - +11.4 ps
+   * - fusion
+     - divider remainder steps and the blend's dividend
+     - -60.9 ps
+     - +19.2 ps
+   * - accumulator
+     - the accumulate loop (below)
+     - -29.0 ps
+     - +56.0 ps
+   * - global vector
+     - 21-bit sums and the quotient steps
+     - -67.9 ps
+     - +9.7 ps
+   * - SRAM wrappers
+     - write data and address from the lane's registers
+     - -14.8 ps
+     - +25.5 ps
+
+Figures for run r1 are the flow's extraction timed with the functional
+constraints (project endpoint table, runs/release_2_0.rst). The sign-off's
+figures of the release are in its run record.
+
+No path is pipelined in the RTL. A register stage in the matcher's
+difference path, the one class that needs the most repair, would cost
+560 flops a lane and a cycle of latency on every matcher pass, while the
+repair closes it with sizing and Vt alone. The only RTL change of the grade
+gives the revision bits nets of their own (Spare cells).
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+The loop must stay one cycle: a tap's sum is its entry's value plus the
+tap, and the next tap to the same entry, one cycle later, takes that sum
+through the bypass. Its worst path in run r1 (lane 1, port 0, bit 0 to
+bit 14), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - delay
+   * - clock to output
+     - SDFHx1 ``base_sum``
+     - 72.0 ps
+   * - add
+     - OR2, three full-adder carries and four OA21 carry terms
+     - 279.0 ps
+   * - add, last sum bit
+     - FAx1 sum output with 9 loads (the bypass and the port's 8 entries)
+     - 121.1 ps
+   * - bypass and write select
+     - INV, OA332, AND3, INV
+     - 96.4 ps
+   * - wire
+     - within the cell delays, all in the accumulator's region
+     - 
+   * - setup
+     - SDFHx1
+     - 15.3 ps
+   * - skew
+     - launch 5.0 ps after capture, after pessimism removal
+     - 5.0 ps
+   * - uncertainty
+     - 
+     - 22.0 ps
+
+That is 610.8 ps, 56.0 ps inside the period. The loop is cut by synthesis
+at the new period, which maps the 20-bit add with SLVT carry terms, and by
+the repair, which keeps hold padding off the loop's data pins (release
+1.3's layout carried two HB1xp67 there, 45 ps). The sum bit that drives the
+eight entries and the bypass is the next part to cut if the loop falls
+short. A buffer on the entries' branch would take the FAx1 from 121 ps to
+about 40 ps and leave the bypass on the adder's own output.
+
+Ports
+~~~~~
+
+The fabric's and the bridge's delays do not shrink with the period, so the
+inside share of every stream port path shrinks by 74 ps. The timing budget
+above gives the figures at 740.7 ps. At 666.7 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - inside, after 22 ps of uncertainty
+   * - ``s_lr_*``, ``s_win_*`` inputs, ``m_fus_tready``
+     - 333 ps
+     - 311.7 ps
+   * - ``s_pri_*`` inputs
+     - 296 ps
+     - 348.7 ps
+   * - ``m_fus_*`` outputs and every ``tready``
+     - 370 ps
+     - 274.7 ps
+   * - APB
+     - 2.5 ns each way on ``pclk``
+     - 2.35 ns
+
+Every stream port is a register within 20 um of its pin, so each such path
+is one register, the wire to the pin and the port buffer. The worst of them
+has 46.9 ps to spare in run r1. The port registers must be clocked within
+33.3 ps (5% of the period) of their own mean arrival.
+
+A reset pin reaches the logic and the stream ports through its test-mode
+bypass gate as well. That path exists only with ``test_mode`` high, which
+neither sign-off mode has, and the flow's own constraints leave it untimed
+since at 666.7 ps it set a reset pin's bound of one period against a 370 ps
+output budget (trial s2).
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, the regions and the channels are release 1.1's. The only
+paths between units that fail in the trial run from the accumulator's drain
+registers into the fusion unit's blend (worst -32.6 ps), which share one
+region, and into the status holding register of the crossing (-17.7 ps),
+which the shared units drive. No failing path crosses between the two
+lanes' regions. The clock tree keeps its
+plan, with every ``clk`` sink within 40 ps of the mean at SS. The spare
+islands and the revision ties go in with the clock tree (Spare cells), so
+the repairs and the router see them.
+
 RTL freeze
 ----------
 

@@ -11,6 +11,11 @@ CLOSE_REPORTS = $(CLOSE_DIR)/reports
 CLOSE_FLOW = $(call layout-flow,$(CLOSE_DIR),$(CLOSE_RESULTS),$(CLOSE_REPORTS))
 CLOSE_SCRIPTS = flow/close.tcl flow/hold_cells.tcl $(CLOSE_REPAIR_SCRIPT)
 
+# Setup is repaired 6 ps past zero. The sign-off's setup slack came out
+# above the routed repair's own figure on release 1.2's ECO (12.3 ps on its
+# trial e4), so 6 ps leaves room without padding paths that meet.
+CLOSE_SETUP_MARGIN = 6
+
 FINAL_RESULTS = $(CLOSE_RESULTS)
 FINAL_REPORTS = $(CLOSE_REPORTS)
 

@@ -158,6 +158,22 @@ foreach class [dict keys $by_class] {
   }
 }
 
+# Worst slack by unit, failing or not, over the endpoints within 200 ps.
+set near [find_timing_paths -path_delay max -sort_by_slack -slack_max 200 -group_path_count 200000 -endpoint_path_count 1]
+set unit_worst [dict create]
+foreach path $near {
+  set unit [unit_of [get_full_name [$path endpoint]]]
+  if {![dict exists $unit_worst $unit]} {
+    dict set unit_worst $unit [sta::time_sta_ui [$path slack]]
+  }
+}
+set file [open $out_dir/units_$corner.txt w]
+puts $file "$label: worst setup slack at $corner by unit, endpoints within 200 ps"
+foreach unit [lsort [dict keys $unit_worst]] {
+  puts $file [format "%-36s %8.1f" $unit [dict get $unit_worst $unit]]
+}
+close $file
+
 # Worst slack of the accumulate loop, failing or not.
 set loop_paths [find_timing_paths -from [get_cells *u_lane*/u_accum/*] -to [get_cells *u_lane*/u_accum/*] \
   -path_delay max -sort_by_slack -group_path_count 1]
