@@ -62,12 +62,20 @@ module tsr_apb #(
   logic [2:0]  error_flags;
   logic        write_ok;
   logic        status_ready;
+  logic [7:0]  revision;
 
   // Bits 1:0 of the byte address are ignored.
   // verilator lint_off UNUSEDSIGNAL
   logic [1:0]  byte_offset;
   // verilator lint_on UNUSEDSIGNAL
   assign {word, byte_offset} = paddr;
+
+  // REVISION
+  tsr_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // ACCESS TIMING
   assign access   = psel && penable && !ready_q;
@@ -118,7 +126,7 @@ module tsr_apb #(
       end
       ADDR_ID: begin
         fault     = pwrite;
-        read_data = {ID_CODE, REVISION, 4'h0, 4'(LANES)};
+        read_data = {ID_CODE, revision, 4'h0, 4'(LANES)};
       end
       ADDR_STATS: begin
         fault     = pwrite || !core_up;
