@@ -24,6 +24,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # FLOORPLAN
 # The outline was frozen with the RTL.
 include $(OUTLINE_FILE)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_keep.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -222,6 +222,12 @@ repair_design_helper
 repair_timing_helper
 detailed_placement
 
+# REVISION TIES
+# The revision bits' tie pairs take their free sites before the islands do,
+# so that each pair stands beside its loads. The script shares the free-site
+# procedures' globals, so it runs at the global level, as the islands do.
+uplevel #0 [list source [file join [file dirname [info script]] revision_ties.tcl]]
+
 # SPARE CELL ISLANDS
 # The islands go in once the tree and its repair stand, onto sites that are
 # free, so that no cell of the design moves for them. Routing and its hold
