@@ -71,6 +71,16 @@ if {[catch {exec openroad -no_splash -exit [file join checks spare_check.tcl] 2>
 set source [open $spare_def]
 set text [read $source]
 close $source
+
+# revision bit 0 moved to the other tie of its pair
+if {![regexp {\( revision_tie_0_(high|low) [HL] \)} $text -> level]} {
+  puts "SELFTEST FAIL spare_check: revision bit 0 is on neither tie of its pair"
+  exit 1
+}
+set other [expr {$level eq "high" ? "low L" : "high H"}]
+set def [broken_copy revision_swap {\( revision_tie_0_(high H|low L) \)} "( revision_tie_0_$other )" 0]
+expect_failure spare_check $def "revision ties spell"
+
 set corner ""
 foreach {line island x y} [regexp -all -inline -line {^\s*- spare_(\d+)_flop0 \S+ \+ PLACED \( (\d+) (\d+) \)} $text] {
   if {$corner eq "" || $x + $y < [lindex $corner 1]} { set corner [list $island [expr {$x + $y}]] }

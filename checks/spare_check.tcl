@@ -166,6 +166,97 @@ foreach island $islands {
 puts [format "spares: %d islands, %d cells, %.2f um2, %d islands with cells in use" [llength $islands] $cell_count $area \
   [expr {[llength $islands] - [llength $full_islands]}]]
 
+# REVISION TIES
+# Each bit of ID.revision has a tie-high and a tie-low cell of its own,
+# close together. The bit's net must be driven by exactly one of them and
+# reach a load but no port, the other output must be open, and the levels
+# in use must spell the revision that the RTL sets.
+set pair_span_um 4.0
+set source [open [file join [file dirname [info script]] .. rtl tsr_apb.sv]]
+set rtl [read $source]
+close $source
+set expected -1
+if {![regexp {localparam\s+logic\s+\[7:0\]\s+REVISION\s*=\s*8'h([0-9A-Fa-f]{1,2})\s*;} $rtl -> hex]} {
+  fail "no REVISION localparam in the RTL of the APB registers"
+} else {
+  set expected [expr {"0x$hex"}]
+}
+
+set failures_before $failures
+set revision 0
+set revision_ok 1
+set widest_pair 0.0
+set bit_nets {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set connected {}
+  set boxes {}
+  foreach level {high low} pattern {{^TIEHIx} {^TIELOx}} {
+    set name revision_tie_${bit}_$level
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "$name is missing"
+      continue
+    }
+    if {![regexp $pattern [[$inst getMaster] getName]]} {
+      fail "$name is a [[$inst getMaster] getName]"
+    }
+    if {![$inst isPlaced]} {
+      fail "$name is not placed"
+    }
+    lappend boxes [box_um [$inst getBBox]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend connected [list $level [$iterm getNet]]
+      }
+    }
+  }
+  if {[llength $boxes] == 2} {
+    lassign [lindex $boxes 0] xlo ylo xhi yhi
+    lassign [lindex $boxes 1] xlo2 ylo2 xhi2 yhi2
+    set span [expr {max(max($xhi, $xhi2) - min($xlo, $xlo2), max($yhi, $yhi2) - min($ylo, $ylo2))}]
+    set widest_pair [expr {max($widest_pair, $span)}]
+    if {$span > $pair_span_um} {
+      fail [format "revision ties of bit %d span %.2f um, over %.1f um" $bit $span $pair_span_um]
+    }
+  }
+  if {[llength $connected] != 1} {
+    fail "bit $bit of the revision is on [llength $connected] of its pair, not one"
+    set revision_ok 0
+    continue
+  }
+  lassign [lindex $connected 0] level net
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers }
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$drivers != 1 || [llength [$net getBTerms]]} {
+    fail "revision net [$net getName] of bit $bit has $drivers drivers and [llength [$net getBTerms]] ports"
+  }
+  if {!$loads} {
+    fail "revision net [$net getName] of bit $bit has no load"
+  }
+  if {[$net getName] in $bit_nets} {
+    fail "revision net [$net getName] carries two bits"
+  }
+  lappend bit_nets [$net getName]
+  if {$level eq "high"} {
+    set revision [expr {$revision | (1 << $bit)}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_apb/u_revision/* [string map {\\ {}} [$inst getName]]]} {
+    fail "synthesized revision tie [$inst getName] is still in the layout"
+  }
+}
+if {$revision_ok && $expected >= 0 && $revision != $expected} {
+  fail [format "revision ties spell 0x%02X, the RTL's REVISION is 0x%02X" $revision $expected]
+}
+if {$failures == $failures_before} {
+  puts [format "revision: 8 tie pairs spell 0x%02X as the RTL does, widest pair %.2f um" $revision $widest_pair]
+}
+
 # COVERAGE
 # Samples along both edges of every row at a 0.5 um pitch and at the row
 # ends, less the macros and their halos. The distance is the Manhattan
