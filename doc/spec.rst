@@ -718,6 +718,25 @@ is 29.27 um, as before, and to a full island 35.85 um, at (58.32, 29.97).
 A later change near island 12 that needs a NAND2 or an AO21 takes it from
 a neighbouring island.
 
+Each bit of ``ID.revision`` has a tie-high and a tie-low cell of its own, so
+that a metal-only change can set the revision. Releases 1.2 and 1.3 added
+these pairs by ECO. In release 2.0 the RTL takes the revision from
+``tsr_revision``, a wrapper that drives each bit from one tie cell of the
+kit, because synthesis folds a plain constant into the read logic and
+leaves no net for the bit. The floorplan holds these eight cells where
+synthesis put them, since its tie repair would otherwise give each load a
+new tie named after the load. The clock tree stage then replaces each cell
+with a pair, ``revision_tie_<n>_high`` (TIEHIx1) and
+``revision_tie_<n>_low`` (TIELOx1), on free sites beside the bit's loads,
+before the spare islands take theirs. The bit's net stays on the cell of
+its value, the other output is open, and both cells are marked dont_touch.
+
+A metal change flips bit ``n`` by moving the bit's net from the output of
+the connected cell to that of the other cell of its pair. The base layers
+stay as they are. The spare check requires all eight pairs, each within
+4 um, every bit's net driven by exactly one cell of its pair and reaching
+no port, and the connected levels equal to ``REVISION`` in the RTL.
+
 Release 1.2 ECO
 ---------------
 
@@ -848,6 +867,13 @@ Changes since the freeze:
        the APB side saw the core leave reset, and on the chip's processor an
        APB slave error is a data abort.
      - see runs
+   * - release 2.0: each bit of ``ID.revision`` comes from a tie cell of
+       its own in ``tsr_revision`` (section Spare cells), with no change of
+       function
+     - the revision ties are designed into the layout by the flow, and
+       synthesis had folded the constant into the read logic of ``u_apb``,
+       which left no net for a bit
+     - 95,308
 
 The sign-off power report of release 1.0 (per instance, TT, on the workload
 run) gave 10,800 registers on the free clock 21.2 mW, about 2.0 uW each,
