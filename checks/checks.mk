@@ -19,10 +19,13 @@ early: $(PLACED_DEF)
 bench-signoff:
 	signoff run signoff/woodpecker_tsr.toml --only lock,design,bench,mutants,coverage
 
+# The bench's core clock, which the sign-off takes from design.json.
+BENCH_PERIOD = +period_ns=0.6667
+
 # One bench run in the four-state simulator, with the tests' data.
 TEST ?= workload
 sim-fourstate:
-	$(FOURSTATE_SIM) +test=$(TEST)
+	$(FOURSTATE_SIM) +test=$(TEST) $(BENCH_PERIOD)
 
 # The reset runs, each from several random start states of the design. The
 # seed also moves the bench's own draws, such as the phase of each reset.
@@ -36,7 +39,7 @@ reset-random:
 	for seed in $(RESET_SEEDS); do \
 	  for run in $(RESET_RUNS); do \
 	    log=$(RESET_DIR)/$$run.$$seed.log; \
-	    if $(call random-start-sim,$$seed,+test=$$run +seed=$$seed) > $$log 2>&1 \
+	    if $(call random-start-sim,$$seed,+test=$$run +seed=$$seed $(BENCH_PERIOD)) > $$log 2>&1 \
 	        && tail -n 1 $$log | grep -q '^BENCH PASS'; then \
 	      echo "$$run from random start $$seed: pass"; \
 	    else \
