@@ -27,10 +27,10 @@ STOCK_FLOW_FILES = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $
 LAYOUT_SETTINGS = flow/config.mk $(OUTLINE_FILE) constraints/func.sdc constraints/flow_free.sdc $(SDC_HELPER) tools/estimates.tcl \
   $(STOCK_FLOW_FILES)
 FLOORPLAN_SCRIPTS = flow/revision_keep.tcl flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
-  flow/port_registers.tcl flow/stream_pins.tcl flow/write_def.tcl
+  flow/port_registers.tcl flow/stream_pins.tcl flow/free_sites.tcl flow/spares.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/port_buffer.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl flow/free_sites.tcl \
-  flow/revision_ties.tcl flow/spares.tcl
+  flow/revision_ties.tcl
 ROUTE_SCRIPTS = flow/hold_cells.tcl tools/route_repair.tcl
 
 # STAGE STAMPS

@@ -474,6 +474,107 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - none needed
      - sign-off ``frozen``; metal stage's own cell check
 
+   * - G1
+     - The plan's run r1 figures disagree: the flow's routed repair read
+       +15.0 ps, the project's endpoint table on the same extraction
+       +9.7 ps (global vector) and +11.4 ps (scatter), below the 12 ps that
+       the repairs aim at. The target margin at 666.7 ps was not stated.
+     - medium
+     - The target is no negative slack at SS on the sign-off's extraction
+       (Release 2.0 speed grade, Path budgets). The flow's figure differs
+       because its constraints add the free scan controls and the SRAMs'
+       hold margin. The specification now says which figure is which.
+     - sign-off slack check of run r1: +18.9 ps at SS, every endpoint
+   * - G2
+     - The 40 ps skew allowance is about the mean, so two sinks may be
+       80 ps apart. In release 1.3's layout a drain-to-blend path already
+       used 39.2 ps. The loop's +56.0 ps rests on a measured 5.0 ps of skew,
+       and with a 40 ps allowance it would keep 21.0 ps.
+     - medium
+     - The budget now takes skew as measured per path class, 5 to 40 ps
+       after pessimism removal, and states the loop's figure with both.
+       The derate is in every figure, since the tables read the functional
+       constraints with their 5% derates.
+     - sign-off slack check (every loop endpoint); clock report
+   * - G3
+     - Clock-gate enable paths have no budget row. They were the repair's
+       worst endpoint after the tree in run r1 (-190 ps before sizing) and
+       failed in release 1.3's layout at 666.7 ps (matcher -31.2 ps).
+     - medium
+     - The specification says that the sign-off's slack check times them
+       (gating checks), and no separate budget is set.
+     - sign-off slack check of run r1 and the release, gating items
+   * - G4
+     - The flow leaves a reset pin's path through its test-mode bypass
+       untimed because it failed (interpolation token -42.2 ps,
+       ``m_fus_tvalid`` -40.5 ps at placement). The reviewer read this as an
+       exception that hides a real path.
+     - low
+     - No sign-off mode has the path: ``func`` holds ``test_mode`` at 0,
+       which holds the bypass gate's output, and ``shift`` holds both reset
+       pins at 1. Only the flow's constraints leave ``test_mode`` free, to
+       repair its buffer tree. The specification now gives that reason.
+     - sign-off constrained and exceptions checks
+   * - G5
+     - The repairs close the matcher with sizing and Vt, but the plan gave
+       no SLVT count against the 28% limit.
+     - medium
+     - Counted on every run.
+     - ``make final-checks`` (SLVT share)
+   * - G6
+     - Hold at FF, SRAM hold and the shift mode are not reported for run r1,
+       and release 1.3's loop carried 45 ps of hold cells on its data pins.
+     - medium
+     - Reported from the sign-off.
+     - sign-off slack check of run r1: hold +8.8 ps at FF in ``func`` and
+       ``shift``, shift setup +6.20 ns
+   * - G7
+     - The output paths have 274.7 ps inside, less the port registers'
+       allowed spread of 33.3 ps, which leaves 241.4 ps, less than release
+       1.3's 246.1 ps on ``m_fus_tvalid``.
+     - low
+     - The output budget counts from the mean arrival, so the spread is
+       already in the slack. The sign-off holds the spread and the slack.
+     - sign-off clocks and slack checks
+   * - G8
+     - The specification said that only hold repair used the delay cells,
+       but release 1.3's ``u_pwgt1`` write data carried 335.7 ps of
+       HB1xp67 from routed repairs, and SRAM read paths have no row.
+     - low
+     - The specification now says that every repair from global routing on
+       may use the delay cells. SRAM paths are estimates, since the SRAMs
+       have a typical view only, and the sign-off marks them so.
+     - sign-off slack check, its note on the SRAMs
+   * - G9
+     - The plan's table named the wrong worst stages: the matcher's -50.1 ps
+       is the interpolated samples, the fusion's -60.9 ps the blend's
+       rejection flag, the scatter's -56.3 ps the current-block address.
+     - low
+     - Table corrected from the endpoint table by stage.
+     - project endpoint tables (runs/release_2_0.rst)
+   * - G10
+     - The budget took the best case of clock-to-output (72 ps) and setup
+       (15 ps); the trial's paths show 72 to 91 ps and 15 to 30 ps. The old
+       loop budget (520 ps of logic and 40 ps of skew) no longer fits the
+       period.
+     - low
+     - The budget now gives the range, 460 to 540 ps of logic and wire.
+     - sign-off slack check
+   * - G11
+     - Static IR drop is not checked again at 1.5 GHz, with 11% more
+       switching current and more buffers.
+     - low
+     - The sign-off's drop runs at the signed-off period on the workload.
+     - sign-off ir check
+   * - G12
+     - The fallback for the loop (a buffer on the entries' branch of the
+       last sum bit) moves delay onto the entry writes, which the plan does
+       not report, nor whether the crossings' bounds follow the period.
+     - note
+     - The fallback was not needed. The crossings' bounds take the core
+       period from the constraints' own clock definition.
+     - sign-off slack and constrained checks
+
 The reviewers found sound: the per-tile stream beats against the interleaved
 streams, the single-port bank schedule, the matcher's cycle count, the pin
 count and the accumulator widths.
@@ -530,3 +631,15 @@ vectors, and exhaustively for ``error_q``, ``prdata[8]``, ``reg_run`` and
 functional fault. Its three findings were a rewiring without effect (E6,
 removed), the reach of the spares per function (E7) and the layers that
 the rerouting changes (E8). It read no slack figure.
+
+Rows G1 to G12 come from a review of release 2.0's speed-grade plan, by a
+reviewer with only the requirements, the plan and the trial's path reports
+(release 1.3's layout timed at 666.7 ps, the RTL placed at that period, and
+the first full run). It worked the accumulate loop, the matcher, fusion,
+global vector, port, SRAM and crossing paths through the budgets. It found
+no functional fault and no requirement that the plan breaks. Its findings
+were figures that the plan did not state or gave from the wrong report, and
+checks that had not yet run on the new layout. It confirmed the trial's
+counts, the loop's sum, the ports' inside budgets, the repair's figures,
+and that the loop stays one cycle with no change of latency. It did not read
+the RTL, the scripts or the sign-off's reports.

@@ -562,9 +562,11 @@ extraction, which the flow now uses (run record of release 1.1):
      - 6.3 ps
 
 Hold repair pads with the delay cells HB1xp67 to HB4xp67, which the platform
-bars with its other weak cells. The tree, the port buffers and the placement's
-repairs keep to full-size buffers; the steps from the tree on get the delay
-cells for hold.
+bars with its other weak cells. The tree, the port buffers and the repairs
+of placement and of the tree stage keep to full-size buffers. From global
+routing on, the delay cells are free to every repair, so a routed repair
+can also use one as a setup or slew buffer (release 1.3's ``rebuffer2309``
+on the write data of ``u_pwgt1``).
 
 The repair on extracted wires must cover the largest gap between the flow's
 extraction and the sign-off's, so it aims 7 ps past zero. The repairs before
@@ -831,29 +833,36 @@ at +15.0 ps in the flow's extraction with no failing endpoint.
 Path budgets
 ~~~~~~~~~~~~
 
-A register-to-register path has 644.7 ps after 22 ps of setup uncertainty,
-for clock-to-output, logic, wire, setup and the skew between its two
-registers. With 72 ps of clock-to-output and 15 ps of setup for the SDFHx1,
-and up to 40 ps of skew, about 518 ps are left for logic and wire, against
-592 ps at 740.7 ps.
+The grade must meet setup at SS with no negative slack, on the sign-off's
+extraction, with 5% OCV on cells and wires. The repairs before routing still
+aim 12 ps past zero and the closure stage 6 ps (Setup margin above). A
+register-to-register path has 644.7 ps after 22 ps of setup uncertainty, for
+clock-to-output, logic, wire, setup and the skew between its two registers.
+The SDFHx1 takes 72 to 91 ps from clock to output and 15 to 30 ps of setup
+on the trial's paths, and two sinks may be up to 80 ps apart, since each is
+held within 40 ps of the mean. On a path whose registers share a leaf or a
+region the skew after pessimism removal was 5 to 40 ps in the trial. That
+leaves 460 to 540 ps for logic and wire, against 534 to 614 ps at 740.7 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - deepest path class
+     - worst stage in release 1.3 at 666.7 ps
      - release 1.3 at 666.7 ps
      - run r1
    * - matcher
-     - absolute difference (10-bit subtract and negate) and the row adder tree
+     - interpolated samples, then the absolute differences (-49.8 ps) and
+       the vertical blends (-45.9 ps)
      - -50.1 ps
      - +21.0 ps
    * - scatter
-     - sample select into the visit registers
+     - the current-block address, then the request row (-35.4 ps)
      - -56.3 ps
      - +11.4 ps
    * - fusion
-     - divider remainder steps and the blend's dividend
+     - the blend's rejection flag and dividend, then its divisor
+       (-45.6 ps) and the bilinear pairs (-45.2 ps)
      - -60.9 ps
      - +19.2 ps
    * - accumulator
@@ -861,23 +870,33 @@ and up to 40 ps of skew, about 518 ps are left for logic and wire, against
      - -29.0 ps
      - +56.0 ps
    * - global vector
-     - 21-bit sums and the quotient steps
+     - 21-bit sums, then the quotient steps (-23.3 ps)
      - -67.9 ps
      - +9.7 ps
+   * - shared units
+     - the rejection counter (-47.7 ps) and the status holding register of
+       the crossing (-17.7 ps)
+     - -47.7 ps
+     - +44.4 ps
    * - SRAM wrappers
      - write data and address from the lane's registers
      - -14.8 ps
      - +25.5 ps
 
-Figures for run r1 are the flow's extraction timed with the functional
-constraints (project endpoint table, runs/release_2_0.rst). The sign-off's
-figures of the release are in its run record.
+The columns are each unit's worst endpoint at SS with the functional
+constraints: release 1.3 on its sign-off parasitics, run r1 on the flow's
+own extraction (project endpoint tables, runs/release_2_0.rst). The flow's
+own constraints add the scan controls left free and the SRAMs' hold margin,
+so its figure differs from these by a few ps. The sign-off's figures of run
+r1 and of the release are in the run record. Clock-gate enables, hold at FF
+and the shift mode have no budget of their own here. The sign-off's slack
+check times every one of them.
 
 No path is pipelined in the RTL. A register stage in the matcher's
-difference path, the one class that needs the most repair, would cost
-560 flops a lane and a cycle of latency on every matcher pass, while the
-repair closes it with sizing and Vt alone. The only RTL change of the grade
-gives the revision bits nets of their own (Spare cells).
+difference path, the class with the most failing endpoints, would cost 560
+flops a lane and a cycle of latency on every matcher pass, while the repair
+closes it with sizing and Vt alone. The only RTL change of the grade gives
+the revision bits nets of their own (Spare cells).
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
@@ -918,7 +937,10 @@ bit 14), at SS:
      - 
      - 22.0 ps
 
-That is 610.8 ps, 56.0 ps inside the period. The loop is cut by synthesis
+That is 610.8 ps, 56.0 ps inside the period, with the 5% derate of the
+functional constraints in every cell delay. The skew here is that of two
+flops of one port, which sit on one leaf of the tree. Were the loop to take
+the 40 ps that the old budget allowed for skew, it would keep 21.0 ps. The loop is cut by synthesis
 at the new period, which maps the 20-bit add with SLVT carry terms, and by
 the repair, which keeps hold padding off the loop's data pins (release
 1.3's layout carried two HB1xp67 there, 45 ps). The sum bit that drives the
@@ -958,10 +980,13 @@ has 46.9 ps to spare in run r1. The port registers must be clocked within
 33.3 ps (5% of the period) of their own mean arrival.
 
 A reset pin reaches the logic and the stream ports through its test-mode
-bypass gate as well. That path exists only with ``test_mode`` high, which
-neither sign-off mode has, and the flow's own constraints leave it untimed
-since at 666.7 ps it set a reset pin's bound of one period against a 370 ps
-output budget (trial s2).
+bypass gate as well. In ``func`` the gate's output is held by ``test_mode``
+at 0, and in ``shift`` both reset pins are held at 1, so neither sign-off
+mode has that path. The flow's own constraints leave ``test_mode`` free,
+and at 666.7 ps that path set a reset pin's bound of one period against a
+370 ps output budget (trial s2), so they leave it untimed. The paths from
+the crossings' exceptions are bounded by the core period, which the
+constraints take from the clock's own definition.
 
 Floorplan and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~

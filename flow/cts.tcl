@@ -223,15 +223,9 @@ repair_timing_helper
 detailed_placement
 
 # REVISION TIES
-# The revision bits' tie pairs take their free sites before the islands do,
-# so that each pair stands beside its loads. The script shares the free-site
-# procedures' globals, so it runs at the global level, as the islands do.
+# REVISION TIES
+# Each revision bit's tie pair takes free sites beside the bit's loads. The
+# script shares the free-site procedures' globals, so it runs at the global
+# level, not inside the procedure that sources this hook.
 uplevel #0 [list source [file join [file dirname [info script]] revision_ties.tcl]]
 
-# SPARE CELL ISLANDS
-# The islands go in once the tree and its repair stand, onto sites that are
-# free, so that no cell of the design moves for them. Routing and its hold
-# repair then work around them. The script's procedures share its
-# variables as globals, so it runs at the global level, not inside the
-# procedure that sources this hook.
-uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]

@@ -73,3 +73,18 @@ dict for {flop pin_x} $placed {
 }
 puts [format "port registers: %d placed for %d pin connections, farthest %.1f um from its pin" \
   [dict size $placed] [llength $wanted] $farthest]
+
+# SPARE CELL ISLANDS
+# The islands go in with the floorplan, onto the free sites at their
+# lattice points, and are held there (FIRM, as the port registers are), so
+# that placement flows around them.
+# Placed after the tree, in a full layout, they found no compact room in
+# the accumulator regions (an island 18 x 17 um wide, a point 41 um from any
+# island). The script's procedures share its variables as globals, so it
+# runs at the global level, not inside the procedure that sources this hook.
+uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -70,6 +70,7 @@ proc port_net {block port} {
 set domain [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {$root ni {clk pclk}} {
     error "scan flop [$inst getName] is clocked from '$root', not from clk or pclk"
