@@ -289,8 +289,11 @@ proc clock_port {net} {
   return ""
 }
 
+# A spare island's flop is tied off and on no chain until a metal change
+# takes it into use.
 set scan_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
     set on_chain([$inst getName]) 0

@@ -82,11 +82,11 @@ set def [broken_copy revision_swap {\( revision_tie_0_(high H|low L) \)} "( revi
 expect_failure spare_check $def "revision ties spell"
 
 set corner ""
-foreach {line island x y} [regexp -all -inline -line {^\s*- spare_(\d+)_flop0 \S+ \+ PLACED \( (\d+) (\d+) \)} $text] {
+foreach {line island x y} [regexp -all -inline -line {^\s*- spare_(\d+)_flop0 \S+ \+ (?:PLACED|FIXED) \( (\d+) (\d+) \)} $text] {
   if {$corner eq "" || $x + $y < [lindex $corner 1]} { set corner [list $island [expr {$x + $y}]] }
 }
 set island [lindex $corner 0]
-set removed [regsub -all -line "^\\s*- spare_${island}_\\S+ \\S+ \\+ PLACED .*\\n" $text {} text]
+set removed [regsub -all -line "^\\s*- spare_${island}_\\S+ \\S+ \\+ (?:PLACED|FIXED) .*\\n" $text {} text]
 regsub -all "\\( spare_${island}_\\S+ \\S+ \\) ?" $text {} text
 if {$removed != 12 || ![regsub "\\n\\s*- spare_${island}_low \[^;\]*;" $text {} text]} {
   puts "SELFTEST FAIL spare_check: island '$island' not found ($removed cells)"

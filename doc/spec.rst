@@ -670,8 +670,9 @@ SRAM and 3.0 mW for each 256x128.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.2 the ECO stage adds islands of spare cells, so that a later
-fix can be made in metal alone. Each island holds two NAND2x1, two NOR2x1,
+Islands of spare cells let a later fix be made in metal alone. Releases 1.2
+and 1.3 had them from the ECO stage; in release 2.0 the floorplan places
+them, ahead of global placement. Each island holds two NAND2x1, two NOR2x1,
 two INVx1, one BUFx2, one AO21x1, one OA21x2, one XOR2x2 and one SDFHx1, the
 smallest LVT master of each function that the flow allows, and one TIELOx1.
 The tie cell drives every input of its island, the flop's clock, data, scan
@@ -688,11 +689,18 @@ islands for the 31,580 um2 of rows. The rows above the macros are channels
 are left out, islands are added where they cover the most rows still out of
 reach, and islands that no row needs are dropped. Islands go into the soft
 blockages of the channels only where no other room is within reach. Every
-cell takes a free site, and no placed cell moves.
+cell takes a free site, and no placed cell moves. In release 2.0 the
+islands are placed once the macros, taps and port registers stand and are
+held FIRM, so that placement flows around them. Placed after the tree, in
+the full layout, they found no compact room in the accumulator regions: on
+run r2 one island spread over 18 x 17 um and a point lay 41 um from any
+island (runs/release_2_0.rst).
 
-On the release 1.1 layout this gives 47 islands (11 of them in soft
-blockages), 564 cells and 59.6 um2, and utilization rises from 66.51% to
-66.62%. The farthest point of the rows is 29.27 um from an island. The
+On the release 1.1 layout this gave 47 islands (11 of them in soft
+blockages), 564 cells and 59.6 um2, and utilization rose from 66.51% to
+66.62%. The farthest point of the rows was 29.27 um from an island. On the
+release 2.0 floorplan it gives 54 islands, 648 cells and 68.5 um2, and the
+farthest point of the final layout's rows is 29.40 um from an island. The
 project's spare check measures this on a 0.5 um grid and also checks each
 island's mix and ties.
 
@@ -729,8 +737,7 @@ leaves no net for the bit. The floorplan holds these eight cells where
 synthesis put them, since its tie repair would otherwise give each load a
 new tie named after the load. The clock tree stage then replaces each cell
 with a pair, ``revision_tie_<n>_high`` (TIEHIx1) and
-``revision_tie_<n>_low`` (TIELOx1), on free sites beside the bit's loads,
-before the spare islands take theirs. The bit's net stays on the cell of
+``revision_tie_<n>_low`` (TIELOx1), on free sites beside the bit's loads. The bit's net stays on the cell of
 its value, the other output is open, and both cells are marked dont_touch.
 
 A metal change flips bit ``n`` by moving the bit's net from the output of
@@ -998,8 +1005,8 @@ region, and into the status holding register of the crossing (-17.7 ps),
 which the shared units drive. No failing path crosses between the two
 lanes' regions. The clock tree keeps its
 plan, with every ``clk`` sink within 40 ps of the mean at SS. The spare
-islands and the revision ties go in with the clock tree (Spare cells), so
-the repairs and the router see them.
+islands go in with the floorplan and the revision ties with the clock tree
+(Spare cells), so the repairs and the router see them.
 
 RTL freeze
 ----------

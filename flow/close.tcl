@@ -22,6 +22,11 @@ remove_fillers
 # round.
 source $::env(CLOSE_REPAIR_SCRIPT)
 
+# ROUTER CHECK
+# The detailed router runs once more over the repaired wiring, which it
+# leaves as it is where nothing is open, and writes its violation report.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
 # FILL AND SAVE
 filler_placement $::env(FILL_CELLS)
 global_connect
