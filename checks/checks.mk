@@ -116,3 +116,23 @@ dropin: $(FINAL_RESULTS)/6_final.gds
 	git archive release-1.3 | tar -x -C $(RELEASE_1_3_SOURCE)
 	$(MAKE) --no-print-directory -C $(RELEASE_1_3_SOURCE) metal BUILD_DIR=$(RELEASE_1_3_BUILD)
 	signoff run signoff/dropin.toml --only frozen -v --out $(DROPIN_OUT) -D release_1_3=$(RELEASE_1_3_BUILD)
+
+# ENDPOINT TABLES
+# Failing endpoints by unit, class and stage, worst slack by unit and the
+# accumulate loop's path, at SS with the functional constraints: on the
+# final layout with a sign-off run's extracted parasitics, and on release
+# 1.3's final layout (make dropin builds it) with its own release run's.
+ENDPOINT_TABLES = $(BUILD_DIR)/timing
+RELEASE_1_3_SPEF ?= $(RELEASE_1_3_BUILD)/signoff/woodpecker_tsr/parasitics/SS.spef
+endpoint-table = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS SDC=constraints/func.sdc OUT_DIR=$(1) LABEL="$(2)" \
+  LAYOUT_DEF=$(3) SPEF=$(4) $(LAYOUT_SCRIPT) -threads 4 flow/endpoints.tcl > $(1).log 2>&1 \
+  || { tail -20 $(1).log; exit 1; }; cat $(1)/summary_SS.txt
+
+.PHONY: endpoint-tables endpoint-tables-1-3
+endpoint-tables: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p $(ENDPOINT_TABLES)
+	$(call endpoint-table,$(ENDPOINT_TABLES)/final,final layout,$(FINAL_DEF),$(SIGNOFF_RUN_DIR)/parasitics/SS.spef)
+
+endpoint-tables-1-3:
+	mkdir -p $(ENDPOINT_TABLES)
+	$(call endpoint-table,$(ENDPOINT_TABLES)/release_1_3,release 1.3 at 666.7 ps,$(RELEASE_1_3_BUILD)/metal/results/6_final.def,$(RELEASE_1_3_SPEF))

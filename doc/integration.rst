@@ -299,7 +299,7 @@ Resets
 ``rst_n`` and ``presetn`` are active low and asynchronous. Each runs through
 a four-stage chain in its own clock domain, which also synchronizes its
 assertion. Each must stay asserted for at least 20 ns with both clocks
-running (4 ``pclk`` cycles, 27 ``clk`` cycles). Either can be asserted or
+running (4 ``pclk`` cycles, 30 ``clk`` cycles at 1.5 GHz). Either can be asserted or
 released alone, in either order, and both together. What each clears and
 when the ports close and open again are given in the interface note, section
 Resets. In scan shift ``test_mode`` bypasses the chains, and both reset pins

@@ -96,7 +96,7 @@ the west edge.
    * - ``clk``
      - 1
      - in
-     - core clock, 1.35 GHz
+     - core clock, 1.5 GHz in release 2.0, 1.35 GHz in releases 1.0 to 1.3
    * - ``rst_n``
      - 1
      - in
@@ -277,7 +277,7 @@ ignored.
    * - 0x1C
      - ``ID``
      - RO
-     - [3:0] lanes (2 or 1); [15:8] ``revision``, 0x13 in release 1.3;
+     - [3:0] lanes (2 or 1); [15:8] ``revision``, 0x13 in releases 1.3 and 2.0;
        [31:16] 0x7452
    * - 0x20
      - ``STATS``
@@ -374,8 +374,8 @@ Where requests meet
 Resets
 ------
 
-Each reset must stay asserted for at least 20 ns (4 ``pclk`` cycles, 27
-``clk`` cycles) with both clocks running. That covers the four stages of each
+Each reset must stay asserted for at least 20 ns (4 ``pclk`` cycles, 30
+``clk`` cycles at 1.5 GHz) with both clocks running. That covers the four stages of each
 reset chain, the synchronizers of the other domain, and the abort of any
 handshake between the clocks.
 

@@ -5,8 +5,8 @@ woodpecker_tsr specification
 low-res frame is matched block by block against the previous low-res frame,
 its samples are splatted onto the 2x grid at their block's vector, and the
 splat is fused with the high-res history that the fabric sends back in. The
-block is one flat ASAP7 macro clocked at 1.35 GHz (740.7 ps), with two stripe
-lanes that each own half of the frame width and retire two high-res pixels a
+block is one flat ASAP7 macro clocked at 1.5 GHz (666.7 ps) in release 2.0,
+and at 1.35 GHz (740.7 ps) in releases 1.0 to 1.3, with two stripe lanes that each own half of the frame width and retire two high-res pixels a
 cycle. The ports, beat formats and registers are in the interface note
 (woodpecker_tsr interface); this note gives the function, the schedule and the
 implementation plan.
@@ -500,6 +500,9 @@ behind ``tsr_sync``.
 Timing budget
 -------------
 
+The budget below is that of releases 1.0 to 1.3 at 740.7 ps. Release 2.0's
+budget at 666.7 ps is in Release 2.0 speed grade.
+
 .. list-table::
    :header-rows: 1
 
@@ -582,8 +585,9 @@ some 30,000 endpoints that extraction finds safe.
 Setup margin
 ~~~~~~~~~~~~
 
-Setup must close at SS with 2% of the period (14.8 ps) to spare. The
-repairs before routing aim 12 ps past zero. The sign-off's slack came out
+Releases 1.1 to 1.3 had to close setup at SS with 2% of the period
+(14.8 ps) to spare, and release 2.0 with no negative slack. The repairs
+before routing aim 12 ps past zero. The sign-off's slack came out
 5.5 ps above the flow's last figure on the release 1.0 layout and 5.8 ps
 above it on the first trial with gated pipelines, so a repair that just
 reaches 12 ps leaves some 3 ps over the target at sign-off.
@@ -820,10 +824,11 @@ Two measurements set the plan (runs/release_2_0.rst, trials s1 and s2):
 - Release 1.3's routed layout, timed at 666.7 ps at SS on its sign-off
   parasitics, fails 1,537 endpoints, worst -67.9 ps and -25.8 ns in total.
   The matchers hold 1,008 of them (worst -50.1 ps), the fusion units 397
-  (-60.9 ps), the scatter units 76 (-56.3 ps), and the rest lie in the
-  global vector's sums and quotients (-67.9 ps), the rejection counter
-  (-47.7 ps) and the status holding register of the crossing (-17.7 ps).
-  The accumulate loop misses by 29.0 ps.
+  (-60.9 ps), the scatter units 76 (-56.3 ps). The rest lie in the global
+  vector's sums and quotients (17, -67.9 ps), the rejection counter (11,
+  -47.7 ps), the status holding register of the crossing (20, -17.7 ps),
+  the SRAM writes (4, -14.8 ps) and one stream output (-3.3 ps). The
+  accumulate loop misses by 29.0 ps on 3 endpoints.
 - The same RTL synthesized and placed at 666.7 ps, with wires estimated from
   the placement and the clocks still ideal, fails 358 endpoints, worst
   -62.1 ps. The matcher's absolute-difference stage takes 188 of them, and
