@@ -2,7 +2,8 @@ woodpecker_tsr integration notes
 ================================
 
 ``woodpecker_tsr`` is one flat ASAP7 macro of 329.454 x 164.700 um with 16
-SRAMs inside, clocked by ``clk`` at 1.35 GHz and ``pclk`` at 200 MHz. The
+SRAMs inside, clocked by ``clk`` at 1.5 GHz in release 2.0 (1.35 GHz up to
+release 1.3) and ``pclk`` at 200 MHz. The
 chip has one instance. Its streams enter and leave on the south edge, along
 the memory fabric, and APB, clocks, resets and scan on the west edge. Signal
 routing and the block's power grid end on M7, so the chip's grid runs over
@@ -11,10 +12,13 @@ the block on M8 and M9.
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views/`` and reads each one back. ``make signoff`` builds them
 before the sign-off run. The views are not committed, except the pin-order
-file. Every figure below comes from the release 1.1 record run, the recorded
-sign-off run of the release 1.1 layout (run record of release 1.1). It gave
-SIGNOFF PASS, and the netlist simulations, the checks of the routed layout
-and the equivalence proof that follow it passed too.
+file. Every figure below comes from the release 2.0 record run, the recorded
+sign-off run of the release 2.0 layout (run record of release 2.0), unless
+a release is named. It gave SIGNOFF PASS, and the netlist simulations, the
+checks of the routed layout and the equivalence proof that follow it passed
+too. Release 2.0 is a drop-in for release 1.3: the outline, every pin and
+the pin order are the same, so a chip that placed release 1.3 keeps its
+floorplan, pins and grid and re-times the block at its faster clock.
 
 Views
 -----
@@ -61,7 +65,8 @@ Views
      - the placed database (``checks/box_report.tcl``)
 
 In the release 1.1 record run ``make views`` took about 4 minutes on 4
-threads, most of it in the flat timing of the block at the two corners.
+threads, most of it in the flat timing of the block at the two corners. In
+the release 2.0 record run every read-back passed too.
 Every read-back passed.
 The abstract matched the routed DEF at all 645 pins, the GDS holds the 16
 SRAMs as the DEF places them, and the pin order follows the interface note.
@@ -80,7 +85,7 @@ pins follow the order of the interface note, west to east, each bus in
 ascending bit order, 0.240 um apart (5 M5 tracks). The west pins run south to
 north, each bus in ascending bit order, 0.192 um apart (4 M4 tracks).
 
-.. list-table:: Pin spans (release 1.1)
+.. list-table:: Pin spans (releases 1.1 to 2.0)
    :header-rows: 1
 
    * - pins
@@ -129,15 +134,15 @@ and its own drop down to the M7 pins adds to the block's. Static IR drop is
 limited to 2% per rail at the block. In a hierarchy the drops of the levels
 add, so the block takes its own share, given below, from the chip's limit.
 
-.. list-table:: Power and IR drop (release 1.1)
+.. list-table:: Power and IR drop (release 2.0)
    :header-rows: 1
 
    * - figure
      - value
-   * - power on the workload at 1.35 GHz
-     - 140.9 mW, 2.4 mW of it leakage at TT
+   * - power on the workload at 1.5 GHz
+     - 154.5 mW, 51.1 mW of it in standard cells and 2.5 mW leakage at TT
    * - static IR drop inside the block, fed at its M7 pins
-     - 1.18% on ``VDD`` and 0.94% on ``VSS``, of the 2% limit
+     - 1.44% on ``VDD`` and 1.32% on ``VSS``, of the 2% limit
 
 Clocks
 ------
@@ -152,43 +157,43 @@ that of the register nearest the mean, late for setup and early for hold. It
 includes the 5% derates and the BUFx4 driver that the constraints assume at
 the clock port.
 
-.. list-table:: Clock insertion from the clock pin, in ps (release 1.1)
+.. list-table:: Clock insertion from the clock pin, in ps (release 2.0)
    :header-rows: 1
 
    * - clock, corner
      - registers: least to most, mean (late)
      - port registers: mean, worst offset (5% window)
      - reference arrival, early to late
-     - Liberty clock-tree path, least to most
+     - Liberty clock-tree path: shortest minimum to longest maximum
    * - ``clk``, SS
-     - 274.7 to 313.6, 294.9
-     - 295.3, +15.2 (37.0)
-     - 251.2 to 295.9
-     - 238.9 to 289.8
+     - 276.3 to 332.4, 293.8
+     - 294.0, -7.7 (33.3)
+     - 252.4 to 293.7
+     - 243.1 to 363.1
    * - ``clk``, FF
-     - 177.5 to 220.6, 194.3
-     - 194.2, +15.4 (37.0)
-     - 167.4 to 194.4
-     - 157.3 to 205.7
+     - 180.7 to 214.2, 193.3
+     - 189.3, +4.7 (33.3)
+     - 166.9 to 193.7
+     - 160.9 to 245.0
    * - ``pclk``, SS
-     - 134.4 to 136.1, 135.1
-     - 135.1, +0.9 (250.0)
-     - 117.1 to 135.2
-     - 117.3 to 123.6
+     - 131.3 to 133.2, 132.1
+     - 132.0, +1.2 (250.0)
+     - 114.1 to 132.1
+     - 113.7 to 174.3
    * - ``pclk``, FF
-     - 87.9 to 89.5, 88.7
-     - 88.5, +0.9 (250.0)
-     - 77.3 to 88.7
-     - 78.1 to 82.3
+     - 86.1 to 88.5, 87.4
+     - 87.1, +1.4 (250.0)
+     - 76.0 to 87.3
+     - 76.3 to 121.7
 
 The register columns come from ``checks/clock_report.tcl`` with the block's
 constraints, and the Liberty column from the clock-tree paths of the views,
-which are written without a port driver. At SS and at FF every ``clk``
-sink, the 16 SRAM clock pins included, is within 40 ps of the registers'
-mean. The accumulate loop's registers stay within 18.6 ps of the mean at SS
-and 26.3 ps at FF. The sign-off measured a mean latency of 275.7 ps at SS,
-40.0 ps of skew, and the port registers within 15.3 ps of their mean
-(37.0 ps allowed).
+which are written without a port driver, over the whole range of their
+slew tables. At SS and at FF every ``clk`` sink, the 16 SRAM clock pins
+included, is within 40 ps of the registers' mean. The accumulate loop's
+registers stay within 34.5 ps of the mean at SS and 20.9 ps at FF. The
+sign-off measured a mean latency of 276.4 ps at SS, 54.5 ps of skew, and
+the port registers within 8.7 ps of their mean (33.3 ps allowed).
 
 Timing at the chip
 ------------------
@@ -208,7 +213,7 @@ capacitance. The chip times the block with it as follows:
   be moved that much later.
 - Bound the paths to ``rst_n`` and ``presetn`` as the block does, by one
   period of their own clock without clock latency and with no hold check.
-  Inside the block ``rst_n`` takes 112.4 ps of its 740.7 ps at SS. The
+  Inside the block ``rst_n`` takes 125.4 ps of its 666.7 ps at SS. The
   model's arcs for the reset pins count from the clock pin and are too
   optimistic by the clock latency.
 - Read the parasitics ahead of the constraints in a session that re-times the
@@ -221,7 +226,7 @@ reference arrival, and compares each class of port paths with flat timing of
 the routed block and its parasitics at the same corner. It fails where the
 two differ by more than 3 ps or a slack is negative.
 
-.. list-table:: Worst slack in ps, Liberty against flat timing (release 1.1)
+.. list-table:: Worst slack in ps, Liberty against flat timing (release 2.0)
    :header-rows: 1
 
    * - paths
@@ -230,35 +235,35 @@ two differ by more than 3 ps or a slack is negative.
      - setup FF
      - hold FF
    * - stream inputs
-     - 73.69 / 73.51
-     - 35.29 / 35.50
-     - 204.77 / 204.69
-     - 13.04 / 13.14
+     - 46.13 / 46.05
+     - 31.97 / 32.12
+     - 151.87 / 151.94
+     - 14.09 / 14.10
    * - prior-plane inputs
-     - 204.32 / 204.18
-     - 40.87 / 41.09
-     - 305.41 / 305.36
-     - 13.33 / 13.43
+     - 128.93 / 128.85
+     - 41.38 / 41.55
+     - 227.80 / 227.81
+     - 14.83 / 14.83
    * - stream outputs
-     - 101.40 / 102.26
-     - 104.31 / 104.45
-     - 214.13 / 214.28
-     - 45.26 / 45.24
+     - 66.28 / 66.66
+     - 105.38 / 105.63
+     - 168.56 / 168.89
+     - 49.93 / 50.00
    * - APB inputs
-     - 1790.06 / 1790.03
-     - 86.49 / 86.65
-     - 2039.92 / 2039.87
-     - 46.79 / 46.80
+     - 1666.03 / 1665.91
+     - 88.27 / 88.37
+     - 1965.62 / 1965.57
+     - 47.10 / 47.13
    * - APB outputs
-     - 2079.11 / 2079.21
-     - 162.82 / 163.09
-     - 2175.05 / 2175.04
-     - 99.25 / 99.34
+     - 2095.91 / 2095.55
+     - 148.68 / 148.93
+     - 2189.89 / 2189.84
+     - 89.75 / 89.81
    * - scan outputs
-     - 158.31 / 158.88
-     - 98.49 / 98.33
-     - 257.73 / 258.03
-     - 42.85 / 42.92
+     - 74.31 / 74.85
+     - 98.84 / 99.05
+     - 146.80 / 146.93
+     - 48.39 / 48.30
 
 The views are written with the inputs of a gate taken one by one, as the
 sign-off timer takes them, through a setting of the layout tool's own
@@ -270,10 +275,10 @@ The model puts the whole capacitance of a port's net on the pin and times
 the port's wire from an ideal ramp there, so its error grows with the wire
 between the pin and the first cell. Every input's first buffer therefore
 stands at its pin, and so does the ``pclk`` buffer. In the chip stand-in the
-driver reaches the ``clk`` pin in at most 5.4 ps at SS and the ``pclk`` pin
-in 2.3 ps. Every class of port paths reads within 0.86 ps of flat timing at
-SS and 0.30 ps at FF, and no Liberty slack is better than the flat one by
-more than 0.18 ps.
+driver reaches the ``clk`` pin in at most 4.4 ps at SS and the ``pclk`` pin
+in 2.3 ps. Every class of port paths reads within 0.54 ps of flat timing at
+SS and 0.33 ps at FF, and no Liberty slack is better than the flat one by
+more than 0.36 ps.
 
 Scan shift is not in the Liberty, so the chip times it flat: the block's
 netlist and SPEF read under the instance (``read_spef -path``), with the
@@ -281,17 +286,17 @@ block's shift constraints, in which ``scan_en``, ``test_mode``, ``rst_n`` and
 ``presetn`` are held at 1 and every port has 30% of the 10 ns period each
 way. The record run's figures are in the table below.
 
-.. list-table:: Block timing (release 1.1)
+.. list-table:: Block timing (release 2.0)
    :header-rows: 1
 
    * - figure
      - value
-   * - setup at SS, functional
-     - +18.0 ps
+   * - setup at SS, functional, at 666.7 ps
+     - +20.2 ps
    * - hold at FF, functional and shift
-     - +8.4 ps
+     - +9.4 ps
    * - setup at SS, shift at 100 MHz
-     - +6.29 ns
+     - +6.17 ns
 
 Resets
 ------
@@ -319,29 +324,30 @@ one leaf net follow each other. Shift runs at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1 and both resets inactive. ``scan_en`` is also the test
 enable of every clock gate.
 
-.. list-table:: Scan chains (release 1.1)
+.. list-table:: Scan chains (release 2.0)
    :header-rows: 1
 
    * - chains
      - clock
      - flip-flops each
-   * - 0
+   * - 0 to 2, 4, 5
      - ``clk``
-     - 3,618
-   * - 1 to 6
+     - 3,631
+   * - 3, 6
      - ``clk``
-     - 3,619
+     - 3,632
    * - 7
      - ``pclk``
-     - 226
+     - 278
 
-A full load takes 3,619 shift cycles, 36.2 us at 100 MHz. The shift
+A full load takes 3,632 shift cycles, 36.3 us at 100 MHz. The spare flops
+are on no chain. The shift
 simulation of the record run's netlist, without cell delays, passed every
 chain with no mismatch and no unknown bit.
 
-After the release 1.2 ECO the seven ``clk`` chains hold 3,618 to 3,677 flops
-and the ``pclk`` chain 278: each new flop went into its clock's chain ahead
-of its nearest flop. A full load then takes 3,677 shift cycles. The record
+In releases 1.2 and 1.3 the seven ``clk`` chains held 3,618 to 3,677 flops
+and the ``pclk`` chain 278, since each flop of the release 1.2 ECO went into
+its clock's chain ahead of its nearest flop. The record
 runs of releases 1.2 and 1.3 built the views and read them back (their run
 records); release 1.3's Liberty views read every port class within 0.56 ps
 of flat timing at SS and 0.29 ps at FF.
@@ -382,6 +388,22 @@ Release 1.3 changes
 - The scan chains are those of release 1.2. No port, pin, beat or cycle
   count changed.
 
+Release 2.0 changes
+-------------------
+
+- ``clk`` runs at 1.5 GHz (666.7 ps). The port budgets outside the block
+  are those of the earlier releases in absolute time (333 ps in for samples
+  and windows, 296 ps for prior planes, 370 ps out, 2.5 ns on APB), so the
+  chip's fabric keeps its delays, and the block's inside share shrank by
+  74 ps.
+- The function, the register map (``ID.revision`` 0x13), the pins, their
+  order, the outline and the grid are release 1.3's. The layout is new, so
+  the chip re-times the block with the new views and repeats its
+  verification over it.
+- 54 spare islands and a tie-high and a tie-low cell for each revision bit
+  are built into the layout by the flow, with the same mix and rules as
+  before (specification, section Spare cells).
+
 Keep-outs and halos
 -------------------
 
@@ -404,8 +426,8 @@ Inside the block, hidden by the abstract:
   about 100 um wide (99.8 um in lane 0, 99.5 um in lane 1) and 57.9 um tall,
   58% full, which starts 8 um above the core's bottom edge, so that the rows
   of stream port registers run beneath it. The two regions stand 24 um
-  apart. In the release 1.1 record run the placed cells of each region
-  spanned 99.74 x 57.78 um in lane 0 and 99.47 x 57.78 um in lane 1, from
+  apart. In the release 2.0 record run the placed cells of each region
+  spanned 101.20 x 57.78 um in lane 0 and 101.14 x 57.78 um in lane 1, from
   y = 9.18 um.
 
 Physical verification
@@ -415,13 +437,13 @@ The kit's SRAM models have no layout. In the GDS each SRAM is an empty cell
 with exactly its LEF name: 4 of ``fakeram_256x128``, 4 of ``fakeram7_64x256``
 and 8 of ``fakeram_256x64``. The block's DRC therefore sees nothing inside
 them, and its LVS takes them as black boxes with the pins of their LEF. In
-the release 1.1 record run:
+the release 2.0 record run:
 
 - DRC found no violation in the rules that it judges. It ran on 113 of the
   die's 561 windows, so the rest of the die was not checked, and it left
-  64,629 markers in 13 rules that stock blocks break too.
+  64,659 markers in 13 rules that stock blocks break too.
 - The kit has no LVS deck, so the GDS's metal and vias were traced to the
-  cells' pins and no device was extracted. No net of 111,369 was open, none
+  cells' pins and no device was extracted. No net of 116,495 was open, none
   was shorted, and each of the 645 ports had its label on its pin.
 - The kit has no antenna rules, so antennas were not checked.
 
@@ -438,9 +460,9 @@ registers and pass no SRAM. No port arc of the Liberty passes an SRAM, since
 every port is registered next to its pin, so the Liberty's arcs rest on the
 cells' own corner views.
 
-The SRAMs take 96.8 mW of the block's power, the sum of their typical Liberty
-(60.8 mW) and the specification's SRAM power (2.0 mW for each 256x64 and
-64x256, 3.0 mW for each 256x128). The power and the IR drop are therefore
+The SRAMs take 103.4 mW of the block's power at 1.5 GHz, the sum of their
+typical Liberty (67.4 mW) and the specification's SRAM power (2.0 mW for
+each 256x64 and 64x256, 3.0 mW for each 256x128). The power and the IR drop are therefore
 estimates too. The workload's activity comes from a simulation without cell
 delays, so glitch power is left out.
 

@@ -160,6 +160,56 @@ they are estimates.
      - 102 tracks at the end
      - 0
      - 6,143 hold buffers; 104,034 cells, 66.5%
+   * - release 2.0 trial s1: release 1.3's final layout timed at 666.7 ps
+       (release_2_0.rst)
+     - release 1.3's routed layout, its sign-off parasitics; endpoint table
+     - -67.9 ps
+     - -25,789 ps
+     - not timed
+     - 
+     - 
+     - 
+   * - release 2.0 trial s2: the RTL synthesized and placed at 666.7 ps,
+       commit 988a943 (release_2_0.rst)
+     - placed, ideal clocks, before the repair of timing; endpoint table
+     - -62.1 ps
+     - -5,099 ps
+     - not timed
+     - 
+     - 
+     - 95,008 synthesized cells
+   * - release 2.0 run r1, commit 7969e2a (release_2_0.rst)
+     - routed, GDS; sign-off timing, power and placement checks
+     - +18.9 ps
+     - 0
+     - +8.8 ps
+     - 63 tracks at the end
+     - 0
+     - standard cells 50.34 mW; spare islands too spread
+   * - release 2.0 run r2, commit 8523b53 (release_2_0.rst)
+     - routed, GDS; flow figures, spare check, equivalence
+     - +11.1 ps, flow
+     - 0
+     - +9.1 ps, flow
+     - 67 tracks at the end
+     - 0
+     - spare check failed (41.36 um)
+   * - release 2.0 run r3, commits bb5d57d and da4d183 (release_2_0.rst)
+     - routed, GDS; flow figures and every project check
+     - +15.1 ps, flow
+     - 0
+     - +7.4 ps, flow
+     - 66 tracks at the end
+     - 0
+     - 110,860 placed cells without taps and fill; SLVT 22.29%
+   * - release 2.0 record run, commit 7afa5df (release_2_0.rst)
+     - routed, GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +20.2 ps
+     - 0
+     - +9.4 ps
+     - 66 tracks at the end
+     - 0
+     - 110,844 placed cells, 67.6%; standard cells 51.14 mW
 
 ``power_area_1_0.rst`` breaks release 1.0's power on the workload down by
 unit, class and clock gate, and its cell area by class, from the release
