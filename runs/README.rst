@@ -210,6 +210,14 @@ they are estimates.
      - 66 tracks at the end
      - 0
      - 110,844 placed cells, 67.6%; standard cells 51.14 mW
+   * - release 2.0, commit f0a299c from a clean checkout (release_2_0.rst)
+     - routed, GDS, whole sign-off run with ``--release``: SIGNOFF PASS
+     - +20.2 ps
+     - 0
+     - +9.4 ps
+     - 66 tracks at the end
+     - 0
+     - the record run's layout, byte for byte
 
 ``power_area_1_0.rst`` breaks release 1.0's power on the workload down by
 unit, class and clock gate, and its cell area by class, from the release

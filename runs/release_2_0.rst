@@ -4,7 +4,11 @@ Release 2.0: the 1.5 GHz speed grade
 Release 2.0 runs ``clk`` at 666.7 ps at SS with release 1.3's function,
 register map, outline, pins and SRAMs. It is built again from the RTL, from
 synthesis to GDS, with the new period in every stage. The record run of
-commit ``7afa5df`` gave SIGNOFF PASS with 30 checks passed, in ``func`` and ``shift``, at 666.7 ps.
+commit ``7afa5df`` gave SIGNOFF PASS with 30 checks passed, in ``func``
+and ``shift``, at 666.7 ps. Release 2.0 is commit ``f0a299c``, tagged
+``release-2.0``. Its release run from a clean checkout passed every check
+of the sign-off command under the release bars and rebuilt the record run's
+layout byte for byte.
 
 Trial at the new clock
 ----------------------
@@ -181,6 +185,14 @@ extracted wires: setup to 6 ps and hold to 7 ps past zero, with only the
 touched nets routed again. On every run so far the routed layout already met
 both, so it changed no cell. It stays in the flow for a later layout that
 misses.
+
+Before detailed routing, the record run's global-route report
+(``build/flow/reports/5_global_route.rpt``) reads +15.72 ps at worst and no
+negative slack, with the scan flops, clock gates, 5% OCV and the setup
+uncertainty in, so the layout reached detailed routing within the 33 ps
+that the order of work allowed. The tree stage's own report reads -290.6 ps
+because it is written before the hook reads the constraints again with the
+tree built, and is not a figure of the layout.
 
 Run r1 also served the design review of the plan (rows G1 to G12). No RTL
 change was made for timing. The one RTL change of the release,
@@ -409,6 +421,35 @@ release-run build:
 
 The counts of moved, resized, added and removed cells are not bound here:
 release 2.0 is a new layout.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+``f0a299c`` (tag ``release-2.0``) beside the lock, with an empty build
+folder, in 72 minutes. It gave SIGNOFF PASS with 31 checks passed
+(``frozen``, ``antenna`` and ``levels`` not applicable) and the record
+compared, 17 of 17. The project's own scripts passed on it: the views and
+their read-backs, the scan shift through all 8 chains, the four-state reset
+run, the spare check, the boxes, the SLVT share, the clock report at SS and
+FF, and the two-step equivalence proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, record run and release run alike
+   * - ``build/flow/results/5_route.def``
+     - ``7be315b822fa8aa9af661a4bc78a938c9c064ed63f0388ffc3cbeed9a57bd804``
+   * - ``build/close/results/6_final.def``
+     - ``f252915b56ffc9d51e4854130c2dd2f8535d13979757de506a9e36e55c7cac90``
+   * - ``build/close/results/6_final.v``
+     - ``36dbfcdabaa6ecdc16060dceb73aa0ae88d24d9a197156d5f74d06987b4dd288``
+   * - ``build/synth/woodpecker_tsr.v``
+     - ``75b74951b949d82aed758b336df8ab050d9fa157325d4df07a4b8b7001fc4a41``
+
+The two GDS files have the same size and differ in 1,440 bytes, where the
+writer keeps its times. They were not compared record by record.
 
 What failed or went unchecked
 -----------------------------
