@@ -29,7 +29,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
 
 # DESIGN
-read_rtl -top woodpecker_tsr {*}$sources
+read_rtl -top $::env(DESIGN_TOP) {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
