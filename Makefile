@@ -4,14 +4,21 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 NUM_CORES = 6
 
-BUILD_DIR ?= build
+# DESIGN
+# Two macros are built from the same RTL: the two-lane block (the default)
+# and the one-lane 8K60 derivative (make DESIGN=woodpecker_tsr_8k60). Each
+# has its settings in flow/designs/ and a build folder of its own.
+DESIGN ?= woodpecker_tsr
+include flow/designs/$(DESIGN).mk
+export DESIGN_TOP
+BUILD_DIR ?= $(DESIGN_BUILD_DIR)
 
 # RTL
-# Release 2.0 is built from rtl/ through every stage. Releases 1.0 to 1.3
-# are built from their tags (README).
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
+# Releases 2.0 and 3.0 are built from rtl/ through every stage. Releases 1.0
+# to 1.3 are built from their tags (README).
+RTL_FILES = $(DESIGN_RTL)
 SYNTH_DIR = $(BUILD_DIR)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/woodpecker_tsr.v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT_DIR = $(BUILD_DIR)/flow
 OUTLINE_FILE = flow/outline.mk
 RESULTS = $(LAYOUT_DIR)/results
@@ -21,10 +28,10 @@ REPORTS = $(LAYOUT_DIR)/reports
 # The netlist and the stage databases are passed on by date. The stock flow's
 # scripts and the tool's release count as settings of every layout stage.
 SDC_HELPER = /opt/signoff/sdc.tcl
-SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc $(SDC_HELPER) $(SYNTHESIS_SCRIPTS)
+SYNTH_INPUTS = flow/designs/$(DESIGN).mk $(RTL_FILES) constraints/func.sdc $(SDC_HELPER) $(SYNTHESIS_SCRIPTS)
 STOCK_FLOW_FILES = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk) \
   $(PLATFORM_DIR)/config.mk
-LAYOUT_SETTINGS = flow/config.mk $(OUTLINE_FILE) constraints/func.sdc constraints/flow_free.sdc $(SDC_HELPER) tools/estimates.tcl \
+LAYOUT_SETTINGS = flow/config.mk flow/designs/$(DESIGN).mk $(OUTLINE_FILE) constraints/func.sdc constraints/flow_free.sdc $(SDC_HELPER) tools/estimates.tcl \
   $(STOCK_FLOW_FILES)
 FLOORPLAN_SCRIPTS = flow/revision_keep.tcl flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
   flow/port_registers.tcl flow/stream_pins.tcl flow/free_sites.tcl flow/spares.tcl flow/write_def.tcl

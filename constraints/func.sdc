@@ -1,6 +1,7 @@
 # CLOCKS
-# Release 2.0 is the 1.5 GHz speed grade: 666.7 ps at SS, 0.63 V, 100 C.
-set core_period 666.7
+# The core period at SS, 0.63 V, 100 C is the design's own: 666.7 ps for the
+# two-lane block's 1.5 GHz grade, 740.7 ps for the one-lane 8K60 derivative.
+set core_period $::env(CORE_PERIOD_PS)
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 22 [get_clocks clk]

@@ -28,6 +28,7 @@ max = 70.0
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "666.7" }
 
 [[mode]]
 name = "shift"
