@@ -7,7 +7,8 @@ its samples are splatted onto the 2x grid at their block's vector, and the
 splat is fused with the high-res history that the fabric sends back in. The
 block is one flat ASAP7 macro clocked at 1.5 GHz (666.7 ps) in release 2.0,
 and at 1.35 GHz (740.7 ps) in releases 1.0 to 1.3, with two stripe lanes that each own half of the frame width and retire two high-res pixels a
-cycle. The ports, beat formats and registers are in the interface note
+cycle. Release 3.0 adds the 8K60 derivative, a second macro with one lane at
+1.35 GHz (Release 3.0 8K60 derivative). The ports, beat formats and registers are in the interface note
 (woodpecker_tsr interface); this note gives the function, the schedule and the
 implementation plan.
 
@@ -1012,6 +1013,186 @@ lanes' regions. The clock tree keeps its
 plan, with every ``clk`` sink within 40 ps of the mean at SS. The spare
 islands go in with the floorplan and the revision ties with the clock tree
 (Spare cells), so the repairs and the router see them.
+
+Release 3.0 8K60 derivative
+---------------------------
+
+The 8K60 product takes the same RTL with one stripe lane as a macro of its
+own, ``woodpecker_tsr_8k60``. The wrapper holds ``woodpecker_tsr`` with
+``LANES = 1`` as ``u_tsr``, so every flat instance name starts with
+``u_tsr/``. Function, register map, clocks, modes, ports and their bit order
+are the two-lane block's, and ``ID`` reads one lane with revision 0x13. The
+derivative has eight SRAMs (``u_cur0``, ``u_cur1``, ``u_win0``, ``u_win1``,
+``u_pval0``, ``u_pval1``, ``u_pwgt0``, ``u_pwgt1`` of lane 0) and runs
+``clk`` at 740.7 ps (1.35 GHz) at SS with the uncertainties, derates and
+port budgets of releases 1.0 to 1.3 (Timing budget). Scan shift runs at
+100 MHz with 8 chains.
+
+With one lane the frame is one stripe of up to ``W = 240`` blocks, and
+``1024 N / ((N + W + 2) L)`` pixels retire a cycle. An 8K frame (``W = 240``,
+``R = 135``) at ``L = 520`` gives 1.96, against the 1.475 that 8K60 needs.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis at 740.7 ps gives 47,418 cells, 13,957 of them
+registers, and 7,551.1 um2 of cell area (runs/release_3_0.rst, trial t1).
+The plan was about 47,000 placed cells, 55% of the two-lane block's 85,000.
+The two-lane RTL synthesized at the same period gives 90,933 cells, so the
+derivative has 52.1% of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - two lanes
+     - one lane
+     - ratio
+   * - matcher
+     - 38,817
+     - 18,846
+     - 0.49
+   * - fusion
+     - 16,431
+     - 8,121
+     - 0.49
+   * - scatter
+     - 11,539
+     - 5,782
+     - 0.50
+   * - accumulator
+     - 6,539
+     - 3,216
+     - 0.49
+   * - lane control
+     - 4,582
+     - 2,658
+     - 0.58
+   * - lane top and SRAM wrappers
+     - 3,806
+     - 1,871
+     - 0.49
+   * - stream unit
+     - 5,022
+     - 3,578
+     - 0.71
+   * - crossing, APB, reset, scheduler, statistics, global vector
+     - 3,098
+     - 2,845
+     - 0.92
+   * - top logic and port buffers
+     - 1,099
+     - 501
+     - 0.46
+   * - total
+     - 90,933
+     - 47,418
+     - 0.52
+
+The lane's units halve. Lane control keeps 58%, because one lane walks up
+to 240 blocks and its column and entry counters are a bit wider. The
+stream unit loses its lane interleave but keeps its port registers and skid
+buffers (0.71), and the shared units stay. The two-lane block grew 16% from
+synthesis to the placed layout in release 2.0, so the derivative should
+place some 53,000 cells, 13% over the plan's figure. Nothing is padded or
+cut to meet it.
+
+Outline
+~~~~~~~
+
+The two-lane block's 2:1 outline came from its area, with two rows of
+SRAM columns side by side along the north edge. One lane has one row, and
+its height, not its area, sets the outline:
+
+- The current SRAMs stand upright with their pins on M4 on one vertical
+  edge. The pair stacked is 94.6 um tall with its 1 um gap, the tallest
+  column (a window SRAM is 84 um).
+- Below the SRAMs a logic band holds the stream port registers (the lowest
+  8 um), the accumulate region and the stream unit. The accumulate region
+  holds about 3,400 um2 of cells at 58%, so within the 110 um cap it must
+  be at least 53.3 um tall. With 2 um under the SRAMs and 8 um of port
+  rows, the band is 64 um.
+- The core height is therefore 94.6 + 64 = 158.6 um, 588 rows (158.76 um).
+- The core area at 62% utilization of 7,551.1 um2 of cells and 8,730.1 um2
+  of SRAMs is 26,260 um2, so the core is 165.456 um wide (3,064 sites). The
+  SRAM row needs 154.1 um with its channels, and the 11.3 um left at its
+  east end is the last column's channel.
+
+At 2:1 the same core area would be 229 x 115 um. The current pair would
+leave a band of 18 um under it, too low for the accumulate region, and the
+row would cover two thirds of the north edge. A wider, lower die also puts
+the matcher farther from the window SRAMs' pins. The outline is therefore
+near square with the long edge south:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - width
+     - height
+   * - core
+     - 165.456 um
+     - 158.760 um
+   * - die
+     - 170.100 um
+     - 160.920 um
+
+The core starts 2.322 um from the west and east die edges and 1.080 um from
+the south and north. The die area, 27,372 um2, is a goal of the derivative's
+sign-off configuration, fixed from the trial on.
+
+Floorplan
+~~~~~~~~~
+
+The SRAM row is lane 0's row of the two-lane block: from the west edge of
+the core, the current pair with a 26 um channel, ``u_win0`` with 12 um,
+``u_win1`` with 8 um, the ``u_pval`` pair with 8 um and the ``u_pwgt`` pair
+with the rest, all MY, so every pin edge faces east into its channel. The
+data flows as in each lane of the two-lane block: the streams come in at
+the south edge, the stream unit writes the banks from the band, the matcher
+reads the current and window SRAMs from the channels and the band below
+them, and the accumulator, scatter and fusion read the prior SRAMs from the
+band below those. Their region is 54.2 um tall and about 108 um wide,
+8 um above the core's bottom edge, with its east edge 4 um inside the
+core's. The stream unit and the matcher take the band west of it. Soft
+placement blockages keep global placement out of the channels beside the
+current and window SRAMs, as in the two-lane block.
+
+The pins keep the two-lane block's order and rules at new positions
+(doc/woodpecker_tsr_8k60.pins): the 540 stream pins five M5 tracks apart,
+centred on the south edge, and APB, clocks, resets and scan four M4 tracks
+apart on the west edge, centred at a fifth of its height, inside the band.
+The same scripts place pins, macros, regions, spare islands, revision ties
+and scan chains for both macros, from each design's settings and queries of
+the netlist.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the two-lane block's: M1 and M2 rails, straps on M5, M6 and M7,
+supply pins on the M7 straps, M8 and M9 left to the chip. The eight SRAMs
+take 18 mW (3.0 mW for each 256x128, 2.0 mW for each of the others), and
+the standard cells at most 26.9 mW, release 1.3's 44.38 mW times 0.55 plus
+10%. That is about 45 mW on 27,400 um2, 0.6 times the two-lane block's
+power density (154.5 mW on 54,261 um2), with its straps no farther apart,
+so the static drop should stay under the two-lane's 1.44% and within the
+2% bar per rail.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The tree follows the two-lane plan (Clock tree): the SRAM clock pins are
+taken off the tree and hung on their own buffers, the tree is built to a
+skew of its own of at most 50 ps, and every ``clk`` sink must lie within
+40 ps of the mean at SS. About 14,000 registers and 8 SRAMs hang on
+``clk``, half the two-lane tree. The port registers stay within the sign-off
+clocks check's 5% of their own mean. Scan keeps 8 chains: seven on ``clk``
+of about 1,950 flops each, and the ``pclk`` chain, which cannot balance
+with them (two clocks asynchronous in shift and no lockup latch).
+
+Spare islands are placed with the floorplan on the same 30 um diamond
+lattice, and the tree stage builds a tie pair for each revision bit
+(Spare cells).
 
 RTL freeze
 ----------
