@@ -42,7 +42,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # structure that the crossing check expects, so those units keep their
 # multiplexers. The layout ties each new gate's test enable to scan_en, as
 # the RTL gates have it.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except {u_stream u_apb u_cdc}
+set kept_units [lmap unit {u_stream u_apb u_cdc} {string cat $::env(DESIGN_PREFIX) $unit}]
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except $kept_units
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages

@@ -8,6 +8,11 @@ SYNTHESIS_SCRIPTS = tools/synth.tcl tools/synth_libraries.tcl
 # Synthesis is redone for a new release of gatesyn or a new command line.
 SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(SYNTHESIS)
 
+# A clock-gating exception that names no register is only a warning
+# (SEQ-012), and it would let gates into the units that must keep their
+# multiplexers, so the log is read for it: $(call synthesis-log-check,LOG)
+synthesis-log-check = ! grep 'SEQ-012' $(1)
+
 # RANDOM START
 # One bench run with every register and memory of the design drawn at random
 # in two states from a seed: $(call random-start-sim,SEED,PLUSARGS)
