@@ -66,6 +66,7 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_STAMP))
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) $@ constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(call synthesis-log-check,$(SYNTH_DIR)/synth.log)
 	cat $(SYNTH_DIR)/synth_hier.txt
 
 # FLOORPLAN
