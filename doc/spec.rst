@@ -1030,16 +1030,17 @@ port budgets of releases 1.0 to 1.3 (Timing budget). Scan shift runs at
 
 With one lane the frame is one stripe of up to ``W = 240`` blocks, and
 ``1024 N / ((N + W + 2) L)`` pixels retire a cycle. An 8K frame (``W = 240``,
-``R = 135``) at ``L = 520`` gives 1.96, against the 1.475 that 8K60 needs.
+``R = 135``) at ``L = 548``, the step length of the one-lane workload, gives
+1.85, against the 1.475 that 8K60 needs.
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
-The first synthesis at 740.7 ps gives 47,418 cells, 13,957 of them
-registers, and 7,551.1 um2 of cell area (runs/release_3_0.rst, trial t1).
+The first synthesis at 740.7 ps gives 48,565 cells, 13,957 of them
+registers, and 7,662.9 um2 of cell area (runs/release_3_0.rst, trial t1).
 The plan was about 47,000 placed cells, 55% of the two-lane block's 85,000.
 The two-lane RTL synthesized at the same period gives 90,933 cells, so the
-derivative has 52.1% of it:
+derivative has 53.4% of it:
 
 .. list-table::
    :header-rows: 1
@@ -1050,52 +1051,51 @@ derivative has 52.1% of it:
      - ratio
    * - matcher
      - 38,817
-     - 18,846
+     - 18,879
      - 0.49
    * - fusion
      - 16,431
-     - 8,121
+     - 8,024
      - 0.49
    * - scatter
      - 11,539
-     - 5,782
-     - 0.50
+     - 5,675
+     - 0.49
    * - accumulator
      - 6,539
-     - 3,216
+     - 3,221
      - 0.49
    * - lane control
      - 4,582
-     - 2,658
-     - 0.58
+     - 2,261
+     - 0.49
    * - lane top and SRAM wrappers
      - 3,806
-     - 1,871
+     - 1,852
      - 0.49
    * - stream unit
      - 5,022
-     - 3,578
-     - 0.71
+     - 4,612
+     - 0.92
    * - crossing, APB, reset, scheduler, statistics, global vector
      - 3,098
-     - 2,845
-     - 0.92
+     - 3,090
+     - 1.00
    * - top logic and port buffers
      - 1,099
-     - 501
-     - 0.46
+     - 951
+     - 0.87
    * - total
      - 90,933
-     - 47,418
-     - 0.52
+     - 48,565
+     - 0.53
 
-The lane's units halve. Lane control keeps 58%, because one lane walks up
-to 240 blocks and its column and entry counters are a bit wider. The
-stream unit loses its lane interleave but keeps its port registers and skid
-buffers (0.71), and the shared units stay. The two-lane block grew 16% from
-synthesis to the placed layout in release 2.0, so the derivative should
-place some 53,000 cells, 13% over the plan's figure. Nothing is padded or
-cut to meet it.
+The lane's units halve. The stream unit keeps its port registers and skid
+buffers and loses only its lane interleave (0.92), and the shared units
+stay. The two-lane block grew 16.3% from synthesis to the placed layout in
+release 2.0 and its cell area 22.8%, so the derivative should place some
+56,500 cells, 20% over the plan's figure, and finish near 68.6%
+utilization. Nothing is padded or cut to meet the plan.
 
 Outline
 ~~~~~~~
@@ -1113,12 +1113,12 @@ its height, not its area, sets the outline:
   be at least 53.3 um tall. With 2 um under the SRAMs and 8 um of port
   rows, the band is 64 um.
 - The core height is therefore 94.6 + 64 = 158.6 um, 588 rows (158.76 um).
-- The core area at 62% utilization of 7,551.1 um2 of cells and 8,730.1 um2
-  of SRAMs is 26,260 um2, so the core is 165.456 um wide (3,064 sites). The
-  SRAM row needs 154.1 um with its channels, and the 11.3 um left at its
+- The core area at 62% utilization of 7,662.9 um2 of cells and 8,730.1 um2
+  of SRAMs is 26,440 um2, so the core is 166.590 um wide (3,085 sites). The
+  SRAM row needs 154.1 um with its channels, and the 12.5 um left at its
   east end is the last column's channel.
 
-At 2:1 the same core area would be 229 x 115 um. The current pair would
+At 2:1 the same core area would be 230 x 115 um. The current pair would
 leave a band of 18 um under it, too low for the accumulate region, and the
 row would cover two thirds of the north edge. A wider, lower die also puts
 the matcher farther from the window SRAMs' pins. The outline is therefore
@@ -1131,14 +1131,14 @@ near square with the long edge south:
      - width
      - height
    * - core
-     - 165.456 um
+     - 166.590 um
      - 158.760 um
    * - die
-     - 170.100 um
+     - 171.234 um
      - 160.920 um
 
 The core starts 2.322 um from the west and east die edges and 1.080 um from
-the south and north. The die area, 27,372 um2, is a goal of the derivative's
+the south and north. The die area, 27,555 um2, is a goal of the derivative's
 sign-off configuration, fixed from the trial on.
 
 Floorplan
@@ -1171,12 +1171,14 @@ Power grid
 
 The grid is the two-lane block's: M1 and M2 rails, straps on M5, M6 and M7,
 supply pins on the M7 straps, M8 and M9 left to the chip. The eight SRAMs
-take 18 mW (3.0 mW for each 256x128, 2.0 mW for each of the others), and
-the standard cells at most 26.9 mW, release 1.3's 44.38 mW times 0.55 plus
-10%. That is about 45 mW on 27,400 um2, 0.6 times the two-lane block's
-power density (154.5 mW on 54,261 um2), with its straps no farther apart,
-so the static drop should stay under the two-lane's 1.44% and within the
-2% bar per rail.
+are charged their Liberty power and the limits' 3.0 mW for each 256x128
+and 2.0 mW for each of the others, about 51.7 mW as in the two-lane block's
+sign-off (103.4 mW for 16). The standard cells may take 26.9 mW, release
+1.3's 44.38 mW times 0.55 plus 10%. That is 78.6 mW on 27,555 um2, the
+two-lane block's power density (154.5 mW on 54,261 um2) with straps no
+farther apart, so the static drop should come near the two-lane's 1.44%,
+within the 2% bar per rail. The accumulate region is the densest part of
+the logic and is read in the drop map of the first routed layout.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~

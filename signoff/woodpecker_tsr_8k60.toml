@@ -20,13 +20,13 @@ max = 70.0
 
 # The outline was derived from the first synthesis at 740.7 ps: the current
 # SRAM pair's column (94.6 um) over a 64 um logic band sets the core height,
-# 158.76 um, and 62% utilization of 7,551.1 um2 of cells and 8,730.1 um2 of
-# SRAMs sets the width, 165.456 um. With 2.322 um side and 1.080 um top and
-# bottom margins the die is 170.100 x 160.920 um (specification, Release 3.0
+# 158.76 um, and 62% utilization of 7,662.9 um2 of cells and 8,730.1 um2 of
+# SRAMs sets the width, 166.590 um. With 2.322 um side and 1.080 um top and
+# bottom margins the die is 171.234 x 160.920 um (specification, Release 3.0
 # 8K60 derivative, Outline). It is fixed from the trial on.
 [[goal]]
 figure = "die_area_um2"
-max = 27372.5
+max = 27555.0
 
 # MODES
 [[mode]]
