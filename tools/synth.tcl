@@ -41,8 +41,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # clocked with the tree's mean, and the crossings' receivers keep the
 # structure that the crossing check expects, so those units keep their
 # multiplexers. The layout ties each new gate's test enable to scan_en, as
-# the RTL gates have it.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except {u_stream u_apb u_cdc}
+# the RTL gates have it. The units are named from the design's top, so a
+# wrapper's prefix goes in front.
+set ungated [lmap unit {u_stream u_apb u_cdc} {string cat $::env(DESIGN_PREFIX) $unit}]
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except $ungated
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
