@@ -20,7 +20,6 @@ RTL_FILES = $(DESIGN_RTL)
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT_DIR = $(BUILD_DIR)/flow
-OUTLINE_FILE = flow/outline.mk
 RESULTS = $(LAYOUT_DIR)/results
 REPORTS = $(LAYOUT_DIR)/reports
 
@@ -33,8 +32,8 @@ STOCK_FLOW_FILES = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $
   $(PLATFORM_DIR)/config.mk
 LAYOUT_SETTINGS = flow/config.mk flow/designs/$(DESIGN).mk $(OUTLINE_FILE) constraints/func.sdc constraints/flow_free.sdc $(SDC_HELPER) tools/estimates.tcl \
   $(STOCK_FLOW_FILES)
-FLOORPLAN_SCRIPTS = flow/revision_keep.tcl flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
-  flow/port_registers.tcl flow/stream_pins.tcl flow/free_sites.tcl flow/spares.tcl flow/write_def.tcl
+FLOORPLAN_SCRIPTS = flow/revision_keep.tcl flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/sram_row.tcl flow/macros.tcl \
+  flow/regions.tcl flow/pdn.tcl flow/port_registers.tcl flow/stream_pins.tcl flow/free_sites.tcl flow/spares.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/port_buffer.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl flow/free_sites.tcl \
   flow/revision_ties.tcl
@@ -73,11 +72,11 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # The outline was frozen with the RTL. This writes it afresh from the
 # current netlist, for comparison only.
-outline: $(SYNTH_NETLIST) flow/outline.tcl
+outline: $(SYNTH_NETLIST) flow/outline.tcl flow/sram_row.tcl
 	mkdir -p $(LAYOUT_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$(LAYOUT_DIR)/outline.mk \
 	  $(LAYOUT_SCRIPT) flow/outline.tcl > $(LAYOUT_DIR)/outline.log 2>&1 || (tail -20 $(LAYOUT_DIR)/outline.log; exit 1)
-	diff flow/outline.mk $(LAYOUT_DIR)/outline.mk || true
+	diff $(OUTLINE_FILE) $(LAYOUT_DIR)/outline.mk || true
 
 $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,layout,$(LAYOUT_SETTINGS),$(LAYOUT_STAMP))
 	mkdir -p $(RESULTS)
@@ -134,19 +133,19 @@ SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLAT
 
 congestion-map: $(RESULTS)/5_route.odb flow/congestion_map.py
 	python3 flow/congestion_map.py $(RESULTS)/4_cts.def $(REPORTS)/congestion.rpt $(LAYOUT_DIR)/congestion.ppm $(SRAM_LEFS)
-	magick $(LAYOUT_DIR)/congestion.ppm -resize 800x -colors 16 runs/congestion_final.png
+	magick $(LAYOUT_DIR)/congestion.ppm -resize 800x -colors 16 $(CONGESTION_PICTURE)
 
 # Workload power by unit, class and clock gate, and cell area by class, from
 # a sign-off run's power table, activity and layout, with the synthesized
 # netlist for the cells that the layout resized. That netlist is the one that
 # the sign-off run reads.
-SIGNOFF_RUN_DIR ?= $(BUILD_DIR)/signoff/woodpecker_tsr
+SIGNOFF_RUN_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN_TOP)
 POWER_TABLES ?= $(BUILD_DIR)/power_area.rst
 
 .PHONY: power-tables
 power-tables:
 	openroad -python -no_splash -exit flow/power_area.py $(SIGNOFF_RUN_DIR) $(SYNTH_NETLIST) \
-	  signoff/woodpecker_tsr.limits.toml $(POWER_TABLES)
+	  signoff/$(DESIGN_TOP).limits.toml $(POWER_TABLES)
 
 place-timing: $(RESULTS)/3_place.odb flow/timing.tcl
 	$(call report-timing,$<,0,$(LAYOUT_DIR)/timing/place)

@@ -45,10 +45,10 @@ close-run:
 	$(CLOSE_FLOW) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
 
 # The layout picture: the final layout without its wires.
-picture: runs/placed.png
+picture: $(LAYOUT_PICTURE)
 
-runs/placed.png: $(FINAL_RESULTS)/6_final.gds $(call stamp,picture,flow/picture.tcl)
-	mkdir -p runs
+$(LAYOUT_PICTURE): $(FINAL_RESULTS)/6_final.gds $(call stamp,picture,flow/picture.tcl)
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$(abspath $(CLOSE_DIR)/placed.png) \
 	  openroad -no_init -exit flow/picture.tcl > $(CLOSE_DIR)/picture.log 2>&1 || (tail -20 $(CLOSE_DIR)/picture.log; exit 1)
 	magick $(CLOSE_DIR)/placed.png -resize 1200x -colors 32 $@

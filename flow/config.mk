@@ -2,8 +2,8 @@ FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 # DESIGN
-export DESIGN_NAME = woodpecker_tsr
-export DESIGN_NICKNAME = woodpecker_tsr
+export DESIGN_NAME = $(DESIGN_TOP)
+export DESIGN_NICKNAME = $(DESIGN_TOP)
 export PLATFORM = asap7
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc

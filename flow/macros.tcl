@@ -1,25 +1,9 @@
 # SRAM ROW
-# Each lane has one row of SRAM columns along the north edge of the core,
-# listed from the lane's outer edge inward, each followed by its channel.
-# Lane 0 fills the west half with MY and lane 1 mirrors it with R0, so every
-# macro's pin edge faces the die's vertical centre line.
-
-# Stacked macros stand 1 um apart. The lower one's top pins lie within 1 um
-# of its edge, and wires to them broke M4 spacing to the upper one's supply
-# bar when the two abutted.
-set stack_gap 1.0
-
-# The current SRAMs' 256-bit buses leave their pin edge into the channel
-# beside them. At 18 um its mouth overflowed in global routing. The first
-# window SRAM's read bus to the matcher overflowed M4 and M6 in its 8 um
-# channel, which takes the die's centre gap of 4 um a lane.
-set columns {
-  {u_cur0 u_cur1} 26.0
-  {u_win0}        12.0
-  {u_win1}        8.0
-  {u_pval0 u_pval1} 8.0
-  {u_pwgt0 u_pwgt1} 8.0
-}
+# Lane 0 fills the row from the core's west edge with MY, and lane 1 mirrors
+# it from the east edge with R0, so every macro's pin edge faces the lanes'
+# shared centre line. A one-lane block has lane 0 alone, and the room left
+# east of its last column is that column's channel.
+source [file join [file dirname [info script]] sram_row.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,19 +12,15 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
-# Macros go by their path from the lane down, whatever generate block holds
-# the lane.
-set macros [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    regexp {(?:^|[/.])(u_lane\d+/.*)$} [string map {\\/ /} [$inst getName]] -> path
-    dict set macros $path $inst
-  }
+set macros [sram_paths $block]
+set lanes [lsort -integer -unique [lmap path [dict keys $macros] {regexp -inline {\d+} $path}]]
+if {[lindex $lanes end] > 1} {
+  error "the SRAM row holds two lanes, not lanes $lanes"
 }
 
 set placed 0
-foreach lane {0 1} orientation {MY R0} {
-  if {![dict exists $macros u_lane$lane/u_cur0/u_ram]} continue
+foreach lane $lanes {
+  set orientation [lindex {MY R0} $lane]
   set inward 0.0
   foreach {stack channel} $columns {
     set top $core_top
