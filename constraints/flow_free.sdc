@@ -12,10 +12,12 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # Before routing, the flow's estimate reads hold at the SRAM inputs 11 ps too
 # well at the 90th percentile, 7 ps more than at the registers, so their
 # clock pins carry 7 ps more hold uncertainty in the flow. The repair on
-# extracted wires keeps it, and takes the SRAM inputs to 14 ps.
+# extracted wires keeps it, and takes the SRAM inputs to 14 ps. Each lane
+# has eight SRAMs.
 set sram_clock_pins [get_pins -hierarchical */u_ram/clk]
-if {[llength $sram_clock_pins] != 16} {
-  error "expected 16 SRAM clock pins, found [llength $sram_clock_pins]"
+set sram_count [expr {8 * $::env(DESIGN_LANES)}]
+if {[llength $sram_clock_pins] != $sram_count} {
+  error "expected $sram_count SRAM clock pins, found [llength $sram_clock_pins]"
 }
 set_clock_uncertainty -hold 15 $sram_clock_pins
 
@@ -26,4 +28,5 @@ set_clock_uncertainty -hold 15 $sram_clock_pins
 # hold test_mode by case analysis), and at 666.7 ps it set a reset pin's
 # bound of one period against an output budget of 370 ps on the placed
 # trial (rst_n to m_fus_tvalid, -40.5 ps). The flow leaves it untimed.
-set_false_path -from [get_ports {rst_n presetn}] -through [get_pins {u_reset/u_core_bypass/*/Y u_reset/u_apb_bypass/*/Y}]
+set reset_unit $::env(DESIGN_PREFIX)u_reset
+set_false_path -from [get_ports {rst_n presetn}] -through [get_pins "$reset_unit/u_core_bypass/*/Y $reset_unit/u_apb_bypass/*/Y"]

@@ -17,8 +17,9 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
-if {[llength $::sram_clock_pins] != 16} {
-  error "expected 16 SRAM clock pins, found [llength $::sram_clock_pins]"
+set sram_count [expr {8 * $::env(DESIGN_LANES)}]
+if {[llength $::sram_clock_pins] != $sram_count} {
+  error "expected $sram_count SRAM clock pins, found [llength $::sram_clock_pins]"
 }
 
 

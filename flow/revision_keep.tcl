@@ -4,7 +4,7 @@
 # are. The clock tree stage replaces each with its pair of ties by name.
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match u_apb/u_revision/* [string map {\\ {}} [$inst getName]]]} continue
+  if {![string match $::env(DESIGN_PREFIX)u_apb/u_revision/* [string map {\\ {}} [$inst getName]]]} continue
   $inst setDoNotTouch 1
   incr kept
 }

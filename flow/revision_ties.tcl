@@ -11,8 +11,10 @@ set pair [list [list high [$db findMaster TIEHIx1_ASAP7_75t_L]] [list low [$db f
 
 # SYNTHESIZED TIES
 set drivers [dict create]
+set revision $::env(DESIGN_PREFIX)u_apb/u_revision/
 foreach inst [$block getInsts] {
-  if {[regexp {^u_apb/u_revision/g_bit\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> bit]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string first $revision $name] == 0 && [regexp {^g_bit\[(\d+)\]\.} [string range $name [string length $revision] end] -> bit]} {
     dict lappend drivers $bit $inst
   }
 }

@@ -1,11 +1,13 @@
 # SCAN CHAINS
-# Chains 0 to 6 take the clk flops and chain 7 the pclk flops. The clk flops
-# are cut by height into seven strips of equal count; each chain runs east
-# along the lower half of its strip and back west along the upper half, so
-# that it starts and ends near its scan pins on the west edge. Along the way,
-# the flops of one clock gate follow each other within each 20 um column, so
-# that few links cross from one gate's branch to another's. Once the tree is
-# built, each chain is put in order of clock arrival (scan_reorder.tcl).
+# There is one chain for each scan_in port. The last takes the pclk flops
+# and the others the clk flops (chains 0 to 6 and 7 with eight ports). The
+# clk flops are cut by height into strips of equal count, one a chain; each
+# chain runs east along the lower half of its strip and back west along the
+# upper half, so that it starts and ends near its scan pins on the west
+# edge. Along the way, the flops of one clock gate follow each other within
+# each 20 um column, so that few links cross from one gate's branch to
+# another's. Once the tree is built, each chain is put in order of clock
+# arrival (scan_reorder.tcl).
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -134,7 +136,10 @@ dict for {inst root} $domain {
 
 set chains {}
 set core_flops [lsort -integer -index 2 [dict get $flops clk]]
-set strips 7
+set strips [expr {[llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]] - 1}]
+if {$strips < 1} {
+  error "scan: [expr {$strips + 1}] scan_in ports, at least two are needed"
+}
 for {set strip 0} {$strip < $strips} {incr strip} {
   set first [expr {$strip * [llength $core_flops] / $strips}]
   set last [expr {($strip + 1) * [llength $core_flops] / $strips - 1}]

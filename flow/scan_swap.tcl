@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![regexp {^DFF} $master]} continue
-  if {[string match {u_reset\\/*} $name]} {
+  if {[string match $::env(DESIGN_PREFIX)u_reset/* [string map {\\ {}} $name]]} {
     incr chain_flops
     continue
   }

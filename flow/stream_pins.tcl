@@ -57,7 +57,7 @@ proc stream_pin_registers {block levels} {
     }
     set own 0
     foreach flop [lsort -unique $flops] {
-      if {[string match {u_reset\\/*} [$flop getName]]} continue
+      if {[string match $::env(DESIGN_PREFIX)u_reset/* [string map {\\ {}} [$flop getName]]]} continue
       lappend wanted [list $pin_x $flop $port]
       incr own
     }
