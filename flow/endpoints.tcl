@@ -33,10 +33,19 @@ file mkdir $out_dir
 
 set sram_pattern {*/u_ram}
 
+# Names count from the block's own top, below any wrapper's prefix.
+proc in_block {name} {
+  set prefix $::env(DESIGN_PREFIX)
+  if {$prefix ne "" && [string first $prefix $name] == 0} {
+    return [string range $name [string length $prefix] end]
+  }
+  return $name
+}
+
 # The unit of a pin or port: its first two levels (u_lane0/u_accum), or
 # "ports" for a port.
 proc unit_of {name} {
-  set parts [split $name /]
+  set parts [split [in_block $name] /]
   if {[llength $parts] == 1} { return ports }
   set last [expr {[llength $parts] - 3}]
   if {$last < 0} { return "(top)" }
@@ -46,6 +55,7 @@ proc unit_of {name} {
 # The stage of an endpoint: its cell's name without the unit, the bit
 # indices and the register suffixes that synthesis adds.
 proc stage_of {name} {
+  set name [in_block $name]
   set parts [split $name /]
   if {[llength $parts] == 1} { return [regsub -all {\[\d+\]} $name {}] }
   set first [expr {min(2, [llength $parts] - 2)}]

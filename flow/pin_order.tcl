@@ -132,7 +132,7 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $dbu}]]
 }
 set channel [open $::env(PIN_ORDER) w]
-puts $channel "# woodpecker_tsr pin order, written by flow/pin_order.tcl from the routed layout ([file tail $::env(LAYOUT_DEF)])"
+puts $channel "# $::env(DESIGN_TOP) pin order, written by flow/pin_order.tcl from the routed layout ([file tail $::env(LAYOUT_DEF)])"
 puts $channel "# edge, layer, pin centre x and y in um, pin"
 puts $channel "# south edge from west to east, west edge from south to north"
 foreach pin $south {

@@ -224,8 +224,14 @@ def clock_pin(inst):
     raise Failure(f"{plain(inst.getName())} ({master.getName()}) has no clock pin")
 
 
+# Names count from the block's own top, below any wrapper's prefix.
+def in_block(name):
+    prefix = os.environ.get("DESIGN_PREFIX", "")
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name
+
+
 def unit_of(name):
-    parts = name.split("/")
+    parts = in_block(name).split("/")
     if len(parts) == 1:
         return "top level"
     if LANE.match(parts[0]):
@@ -236,11 +242,11 @@ def unit_of(name):
 
 
 def gate_group(name):
-    return re.sub(r"\[\d+\]", "[*]", re.sub(r"/u_icg$", "", name)).replace("/", ".")
+    return re.sub(r"\[\d+\]", "[*]", re.sub(r"/u_icg$", "", in_block(name))).replace("/", ".")
 
 
 def register_group(name):
-    return re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_\w+_$", "", name)).replace("/", ".")
+    return re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_\w+_$", "", in_block(name))).replace("/", ".")
 
 
 # TABLE OUTPUT

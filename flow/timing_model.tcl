@@ -14,4 +14,5 @@ if {[info exists ::env(MODEL_SETTINGS)] && $::env(MODEL_SETTINGS) ne ""} {
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name woodpecker_tsr_[string tolower $corner] -cell_name woodpecker_tsr $::env(MODEL)
+set top $::env(DESIGN_TOP)
+write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top $::env(MODEL)

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEW_CHECKS = $(VIEWS_DIR)/checks
-VIEW = $(VIEWS_DIR)/woodpecker_tsr
+VIEW = $(VIEWS_DIR)/$(DESIGN_TOP)
 VIEW_CORNERS = ss ff
 VIEW_SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)
 
@@ -13,7 +13,7 @@ LIBERTY_TOLERANCE_PS = 3
 VIEW_THREADS = 4
 
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib) \
-  $(VIEW).v $(VIEW).spef $(VIEWS_DIR)/sdc/woodpecker_tsr_func.sdc $(VIEWS_DIR)/sdc/woodpecker_tsr_shift.sdc \
+  $(VIEW).v $(VIEW).spef $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_shift.sdc \
   $(VIEW).pins $(VIEWS_DIR)/box_report.txt
 VIEW_READBACKS = $(VIEW_CHECKS)/lef_readback.pass $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/liberty_$(corner).pass)
 
@@ -43,7 +43,7 @@ $(VIEW_CHECKS) $(VIEWS_DIR)/sdc:
 # GDS
 # The flow's GDS, whose SRAM cells must carry the LEF's names.
 $(VIEW).gds: $(VIEW_LAYOUT) checks/gds_cells.py
-	python3 checks/gds_cells.py $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.def --top woodpecker_tsr $(addprefix --lef ,$(VIEW_SRAM_LEFS)) \
+	python3 checks/gds_cells.py $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.def --top $(DESIGN_TOP) $(addprefix --lef ,$(VIEW_SRAM_LEFS)) \
 	  > $(VIEW_CHECKS)/gds_cells.log 2>&1 || { cat $(VIEW_CHECKS)/gds_cells.log; exit 1; }
 	cp $(FINAL_RESULTS)/6_final.gds $@
 
@@ -81,10 +81,10 @@ $(VIEW_CHECKS)/block_%.txt: $(VIEW_LAYOUT) constraints/func.sdc checks/block_tim
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1; }
 
 $(VIEW_CHECKS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW_CHECKS)/block_%.txt tests/cases/views_top.v constraints/func.sdc \
-    checks/liberty_readback.tcl checks/port_groups.tcl flow/read_layout.tcl signoff/pending signoff/woodpecker_tsr.toml
+    checks/liberty_readback.tcl checks/port_groups.tcl flow/read_layout.tcl signoff/pending signoff/$(DESIGN_TOP).toml
 	CORNER=$$(echo $* | tr a-z A-Z) MODEL=$< FIGURES=$(VIEW_CHECKS)/block_$*.txt TOP_NETLIST=tests/cases/views_top.v \
 	  SDC=constraints/func.sdc TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) PENDING_FILE=signoff/pending \
-	  SIGNOFF_CONFIG=signoff/woodpecker_tsr.toml \
+	  SIGNOFF_CONFIG=signoff/$(DESIGN_TOP).toml \
 	  sta -no_splash -exit checks/liberty_readback.tcl > $(VIEW_CHECKS)/liberty_$*.log 2>&1 \
 	  || { grep -v 'Warning\|STA-' $(VIEW_CHECKS)/liberty_$*.log; exit 1; }
 	touch $@
@@ -98,7 +98,7 @@ $(VIEW).v: $(VIEW_LAYOUT)
 $(VIEW).spef: $(VIEW_LAYOUT)
 	cp $(FINAL_RESULTS)/6_final.spef $@
 
-$(VIEWS_DIR)/sdc/woodpecker_tsr_%.sdc: constraints/%.sdc | $(VIEWS_DIR)/sdc
+$(VIEWS_DIR)/sdc/$(DESIGN_TOP)_%.sdc: constraints/%.sdc | $(VIEWS_DIR)/sdc
 	cp $< $@
 
 # PIN ORDER
