@@ -8,7 +8,10 @@
  "bench": {"top": "tsr_tb",
            "files": ["tb/tsr_model_pkg.sv", "tb/tsr_fabric_pkg.sv", "tb/tsr_tb.sv"],
            "inc": [], "defines": ["TSR_8K60"], "data": ["tests/cases"], "seconds": 40,
-           "plusargs": ["+test=workload"]},
+           "plusargs": ["+test=workload", "+test=backpressure +seed=3", "+test=divergent,spill",
+                        "+test=fallback", "+test=still", "+test=reset_core,status_core +seed=5", "+test=reset_apb,status_apb +seed=6",
+                        "+test=reset_both,status_both +seed=7", "+test=frames,wide", "+test=tlast", "+test=cases",
+                        "+test=stats,stats_phase,stats_reset,stats_window +seed=8"]},
  "spec": "doc/spec.rst", "model": "model/block.py",
  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"], "platform": "asap7",
  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -75,7 +75,7 @@ def main():
     parser.add_argument("--fused", type=Path, help="fused beats to check in place of the case's fus.hex")
     parser.add_argument("--centre", type=Path, help="centre words to check in place of the case's centre.hex")
     arguments = parser.parse_args()
-    folders = arguments.folders or sorted(path.parent for path in CASES.glob("*/config.txt"))
+    folders = arguments.folders or sorted(path.parent for path in CASES.rglob("config.txt"))
     if not folders:
         print(f"FAIL no cases in {CASES}")
         return 1

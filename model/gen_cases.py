@@ -9,7 +9,6 @@ from block import BlockModel, Config
 from casefile import write_case
 from fabric import Fabric
 
-LANES = 2
 MAX_CASE_BYTES = 1_000_000
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -82,6 +81,12 @@ def uniform_history(frame, seed, weight_low, weight_high, spread):
     return np.clip(value + noise, 0, 1023), weight
 
 
+def empty_history(seed, rows, columns):
+    """Random prior values of weight 0 for a frame of rows x columns blocks."""
+    shape = (32 * rows, 32 * columns)
+    return random_plane(seed, shape, 1023), np.zeros(shape, dtype=np.int64)
+
+
 def random_plane(seed, shape, high):
     generator = random.Random(seed)
     return np.array([[generator.randint(0, high) for _ in range(shape[1])] for _ in range(shape[0])],
@@ -90,7 +95,7 @@ def random_plane(seed, shape, high):
 
 # CASES
 class Case:
-    def __init__(self, name, summary, width, rows, configs, first, history, check_vectors=True):
+    def __init__(self, name, summary, width, rows, configs, first, history, check_vectors=True, lanes=2):
         self.name = name
         self.summary = summary
         self.width = width
@@ -99,6 +104,8 @@ class Case:
         self.first = first
         self.history = history
         self.check_vectors = check_vectors
+        self.lanes = lanes
+        self.columns = lanes * width
 
     def scene(self, frame, previous, centre):
         """Return the current frame and the intended absolute vector of every block, or None."""
@@ -107,36 +114,36 @@ class Case:
 
 class SpillCase(Case):
     def scene(self, frame, previous, centre):
-        vectors = grid(self.rows, 2 * self.width, lambda r, c: (9 if c % 2 else -9, 6 if r % 2 == 0 else -6))
-        noise = grid(self.rows, 2 * self.width, lambda r, c: (r + 2 * c) % 3)
+        vectors = grid(self.rows, self.columns, lambda r, c: (9 if c % 2 else -9, 6 if r % 2 == 0 else -6))
+        noise = grid(self.rows, self.columns, lambda r, c: (r + 2 * c) % 3)
         return add_noise(warp(previous, vectors), 11, noise), vectors
 
 
 class FallbackCase(Case):
     def scene(self, frame, previous, centre):
         pattern = [[(0, 0), (5, -3), (-6, 2), (0, 0)], [(1, 1), (0, 0), (-13, 9), (11, -14)]]
-        vectors = grid(self.rows, 2 * self.width, lambda r, c: pattern[r][c])
-        noise = grid(self.rows, 2 * self.width, lambda r, c: 0 if (r, c) in ((0, 1), (1, 2)) else 6)
+        vectors = grid(self.rows, self.columns, lambda r, c: pattern[r][c])
+        noise = grid(self.rows, self.columns, lambda r, c: 0 if (r, c) in ((0, 1), (1, 2)) else 6)
         return add_noise(warp(previous, vectors), 21, noise), vectors
 
 
 class ExtremeCase(Case):
     def scene(self, frame, previous, centre):
-        vectors = grid(self.rows, 2 * self.width,
+        vectors = grid(self.rows, self.columns,
                        lambda r, c: (-15 if c % 2 == 0 else 15, -15 if r == 0 else 15))
         return warp(previous, vectors), vectors
 
 
 class StillCase(Case):
     def scene(self, frame, previous, centre):
-        vectors = grid(self.rows, 2 * self.width, lambda r, c: (0, 0))
-        noise = grid(self.rows, 2 * self.width, lambda r, c: (r + c + frame) % 2)
+        vectors = grid(self.rows, self.columns, lambda r, c: (0, 0))
+        noise = grid(self.rows, self.columns, lambda r, c: (r + c + frame) % 2)
         return add_noise(self.first, 30 + frame, noise), vectors
 
 
 class DivergentCase(Case):
     def scene(self, frame, previous, centre):
-        vectors = grid(self.rows, 2 * self.width,
+        vectors = grid(self.rows, self.columns,
                        lambda r, c: (15 if c % 2 == 0 else -15, 15 if r % 2 == 0 else -15))
         return warp(previous, vectors), vectors
 
@@ -147,19 +154,19 @@ class MovingCase(Case):
     def scene(self, frame, previous, centre):
         generator = random.Random(90 + frame)
         base = self.motion[frame]
-        vectors = grid(self.rows, 2 * self.width,
+        vectors = grid(self.rows, self.columns,
                        lambda r, c: (base[0] + generator.randint(-2, 2), base[1] + generator.randint(-2, 2)))
         if frame == 3:
-            noise = grid(self.rows, 2 * self.width, lambda r, c: 1 + (r + c) % 2)
+            noise = grid(self.rows, self.columns, lambda r, c: 1 + (r + c) % 2)
         else:
-            noise = grid(self.rows, 2 * self.width, lambda r, c: 3 * ((r + 2 * c + frame) % 3 == 0))
+            noise = grid(self.rows, self.columns, lambda r, c: 3 * ((r + 2 * c + frame) % 3 == 0))
         return add_noise(warp(previous, vectors), 95 + frame, noise), vectors
 
 
 class RandomCase(Case):
     def scene(self, frame, previous, centre):
         generator = random.Random(700 + frame)
-        columns = 2 * self.width
+        columns = self.columns
         vectors = grid(self.rows, columns, lambda r, c: (4 * centre[0] + generator.randint(-15, 15),
                                                          4 * centre[1] + generator.randint(-15, 15)))
         noise = grid(self.rows, columns, lambda r, c: generator.choice((0, 0, 1, 2, 4, 8)))
@@ -174,12 +181,25 @@ class RandomCase(Case):
         return current, vectors
 
 
+def random_case(name, summary, lanes, width, rows, seed):
+    """Two frames of random registers over random prior values, a fifth of their weights 0."""
+    first = texture(seed, 16 * rows, 16 * lanes * width)
+    shape = (32 * rows, 32 * lanes * width)
+    weight = random_plane(seed + 3, shape, 255)
+    weight[random_plane(seed + 4, shape, 4) == 0] = 0
+    history = (random_plane(seed + 2, shape, 1023), weight)
+    generator = random.Random(seed + 5)
+    configs = [Config(width, rows, generator.randint(4, 7), generator.randint(1, 15), generator.randint(0, 7),
+                      generator.randint(0, 1023)) for _ in range(2)]
+    return RandomCase(name, summary, width, rows, configs, first, history, check_vectors=False, lanes=lanes)
+
+
 def build_cases():
     cases = []
 
     width, rows = 2, 3
     first = texture(10, 16 * rows, 32 * width)
-    history = (random_plane(12, (32 * rows, 64 * width), 1023), np.zeros((32 * rows, 64 * width), dtype=np.int64))
+    history = empty_history(12, rows, 2 * width)
     cases.append(SpillCase(
         "r1_spill", "Vectors of -9 or +9 on x by column and +6 or -6 on y by row, so left and right, upper "
         "and lower neighbours are opposite and spill reaches tiles from all eight directions and across "
@@ -189,7 +209,7 @@ def build_cases():
     width, rows = 2, 2
     ramp = np.array([[40 * (x % 16) + 3 * y for x in range(32 * width)] for y in range(16 * rows)], dtype=np.int64)
     first = np.clip(texture(20, 16 * rows, 32 * width, 0, 380) + ramp, 0, 1023)
-    history = (random_plane(22, (32 * rows, 64 * width), 1023), np.zeros((32 * rows, 64 * width), dtype=np.int64))
+    history = empty_history(22, rows, 2 * width)
     cases.append(FallbackCase(
         "r2_fallback", "First frame with zero prior weight; ramps of 40 a sample that jump at block edges; "
         "six of eight blocks have confidence 0, so most cells take the bilinear fallback.",
@@ -197,7 +217,7 @@ def build_cases():
 
     width, rows = 2, 2
     first = texture(25, 16 * rows, 32 * width)
-    history = (random_plane(26, (32 * rows, 64 * width), 1023), np.zeros((32 * rows, 64 * width), dtype=np.int64))
+    history = empty_history(26, rows, 2 * width)
     cases.append(ExtremeCase(
         "r2_extreme", "Own vectors of -15 on x, y or both, with east and south neighbours at +15, so the "
         "east and south cells of the tile are empty and the fallback reads region sample 20.",
@@ -229,19 +249,51 @@ def build_cases():
         "new registers each frame; no block of frame 3 is reliable, so the centre is kept.",
         width, rows, configs, first, history))
 
-    width, rows = 4, 3
-    first = texture(60, 16 * rows, 32 * width)
-    shape = (32 * rows, 64 * width)
-    weight = random_plane(63, shape, 255)
-    weight[random_plane(64, shape, 4) == 0] = 0
-    history = (random_plane(62, shape, 1023), weight)
-    generator = random.Random(65)
-    configs = [Config(width, rows, generator.randint(4, 7), generator.randint(1, 15), generator.randint(0, 7),
-                      generator.randint(0, 1023)) for _ in range(2)]
-    cases.append(RandomCase(
+    cases.append(random_case(
         "mixed_random", "Random vectors, noise and registers, two blocks a frame of unrelated content, "
-        "random prior values and weights.",
-        width, rows, configs, first, history, check_vectors=False))
+        "random prior values and weights.", 2, 4, 3, 60))
+
+    # ONE LANE
+    # The one-lane block takes the whole width as one stripe, so the frame's east edge stands where
+    # the two-lane block has its seam.
+    width, rows = 4, 3
+    first = texture(110, 16 * rows, 16 * width)
+    history = empty_history(112, rows, width)
+    cases.append(SpillCase(
+        "one_lane/spill", "One lane: vectors of -9 or +9 on x by column and +6 or -6 on y by row, so spill "
+        "reaches tiles from all eight directions; zero prior weight.",
+        width, rows, [Config(width, rows, 5, 8, 2, 64)], first, history, lanes=1))
+
+    width, rows = 4, 2
+    ramp = np.array([[40 * (x % 16) + 3 * y for x in range(16 * width)] for y in range(16 * rows)], dtype=np.int64)
+    first = np.clip(texture(120, 16 * rows, 16 * width, 0, 380) + ramp, 0, 1023)
+    history = empty_history(122, rows, width)
+    cases.append(FallbackCase(
+        "one_lane/fallback", "One lane: ramps that jump at block edges and six of eight blocks with "
+        "confidence 0, so most cells take the bilinear fallback, up to the frame's east edge.",
+        width, rows, [Config(width, rows, 4, 8, 2, 64)], first, history, lanes=1))
+
+    width, rows = 4, 2
+    first = texture(125, 16 * rows, 16 * width)
+    history = empty_history(126, rows, width)
+    cases.append(ExtremeCase(
+        "one_lane/extreme", "One lane: own vectors of -15 with east and south neighbours at +15, so the "
+        "fallback reads region sample 20, and the east column has no neighbour beyond it.",
+        width, rows, [Config(width, rows, 8, 8, 2, 64)], first, history, lanes=1))
+
+    width, rows = 6, 2
+    first = texture(150, 16 * rows, 16 * width)
+    history = uniform_history(first, 152, 0, 255, 40)
+    configs = [Config(width, rows, 8, 8, 2, 64), Config(width, rows, 5, 12, 1, 24),
+               Config(width, rows, 6, 15, 0, 200)]
+    cases.append(MovingCase(
+        "one_lane/frames", "One lane: three frames of global motion with new registers each frame; no "
+        "block of frame 3 is reliable, so the centre is kept.",
+        width, rows, configs, first, history, lanes=1))
+
+    cases.append(random_case(
+        "one_lane/mixed_random", "One lane: random vectors, noise and registers, two blocks a frame of "
+        "unrelated content, random prior values and weights.", 1, 8, 2, 160))
     return cases
 
 
@@ -268,8 +320,8 @@ def vector_table(result, centre, intended, rows, columns):
 
 def run_case(case, folder, quiet=False):
     say = (lambda text: None) if quiet else print
-    fabric = Fabric(LANES, case.width, case.rows, *case.history)
-    block = BlockModel(LANES)
+    fabric = Fabric(case.lanes, case.width, case.rows, *case.history)
+    block = BlockModel(case.lanes)
     streams = {"lr": [], "win": [], "pri": [], "fus": []}
     centres = []
     centre = (0, 0)
@@ -280,7 +332,7 @@ def run_case(case, folder, quiet=False):
         current, intended = case.scene(frame, previous, centre)
         packets = fabric.packets(previous, current, centre)
         result = block.run_frame(config, packets.lr, packets.win, packets.pri)
-        table, mismatches = vector_table(result, centre, intended, case.rows, 2 * case.width)
+        table, mismatches = vector_table(result, centre, intended, case.rows, case.columns)
         counts = result.counts
         say(f"  frame {frame}: centre in {centre}, out {result.centre}, reliable {counts['reliable']}, "
               f"fallback {counts['fallback']} (reading sample 20: {counts['fallback_reads_20']}), "
@@ -302,7 +354,7 @@ def run_case(case, folder, quiet=False):
         fabric.write_back(result.fused, centre)
         centre = result.centre
         previous = current
-    write_case(folder, LANES, case.configs, streams, centres)
+    write_case(folder, case.lanes, case.configs, streams, centres)
     size = sum(path.stat().st_size for path in Path(folder).glob("*.hex"))
     say(f"  written {folder} ({size / 1e3:.0f} kB of hex)")
     if size > MAX_CASE_BYTES:

@@ -75,7 +75,7 @@ package tsr_fabric_pkg;
   endfunction
 
   // PICTURES
-  // Low-res pictures hold the whole frame width (both stripes); the prior
+  // Low-res pictures hold the whole frame width (every stripe); the prior
   // plane is the high-res picture of the fused cells.
   int picture_width;
   int picture_height;
@@ -183,9 +183,9 @@ package tsr_fabric_pkg;
 
   // FRAME PICTURES
   function automatic void build_pictures(scene_t scene, frame_cfg_t cfg, centre_t centre);
-    int width = 32 * cfg.width;
+    int width = 16 * LANES * cfg.width;
     int height = 16 * cfg.rows;
-    int columns = 2 * cfg.width;
+    int columns = LANES * cfg.width;
     int target_x[] = new[columns * cfg.rows];
     int target_y[] = new[columns * cfg.rows];
     int noise[] = new[columns * cfg.rows];
@@ -328,7 +328,7 @@ package tsr_fabric_pkg;
     for (int lane = 0; lane < LANES; lane++)
       for (int k = 0; k < block_count(cfg); k++) begin
         int index = block_index(lane, k);
-        int target = (k / cfg.width) * 2 * cfg.width + global_column(cfg, lane, k);
+        int target = (k / cfg.width) * LANES * cfg.width + global_column(cfg, lane, k);
         if (vec_ux[index] == target_ux[target] && vec_uy[index] == target_uy[target])
           matched++;
         low_x = vec_ux[index] < low_x ? vec_ux[index] : low_x;
@@ -343,7 +343,7 @@ package tsr_fabric_pkg;
 
   // Keeps the model's fused planes and the current picture for the next frame.
   function automatic void keep_output(frame_cfg_t cfg);
-    plane_width = 64 * cfg.width;
+    plane_width = 32 * LANES * cfg.width;
     plane_height = 32 * cfg.rows;
     plane_value = new[plane_width * plane_height];
     plane_weight = new[plane_width * plane_height];

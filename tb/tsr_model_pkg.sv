@@ -7,8 +7,12 @@ package tsr_model_pkg;
   typedef logic [160:0] win_beat_t;
   typedef logic [144:0] cell_beat_t;  // prior and fused beats
 
+`ifdef TSR_8K60
+  localparam int LANES = 1;           // the one-lane derivative, whose width counts the whole frame
+`else
   localparam int LANES = 2;
-  localparam int MAX_WIDTH = 120;
+`endif
+  localparam int MAX_WIDTH = LANES == 2 ? 120 : 240;
 
   typedef struct {
     int width;                        // blocks per stripe after clamping
@@ -302,7 +306,7 @@ package tsr_model_pkg;
     int walk = k % w;
     int column = (lane == 0 ? walk : 2 * w - 1 - walk) + gx;
     other_lane = 0;
-    if (row < 0 || row >= cfg_now.rows || column < 0 || column >= 2 * w)
+    if (row < 0 || row >= cfg_now.rows || column < 0 || column >= LANES * w)
       return -1;
     other_lane = column < w ? 0 : 1;
     walk = other_lane == 0 ? column : 2 * w - 1 - column;

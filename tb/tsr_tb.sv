@@ -8,7 +8,7 @@ module tsr_tb;
   localparam real RESET_MIN = 20.0;
   localparam int FUSED_SLACK = 8;     // fused beats that may sit between a lane and the pins
   localparam int INPUT_SLACK = 8;     // input beats that the port buffers may take ahead of a lane
-  localparam real PX_PER_CYCLE_GOAL = 2.95;
+  localparam real PX_PER_CYCLE_GOAL = LANES == 2 ? 2.95 : 1.475;   // 8K120, or 8K60 with one lane
 
 
   // CLOCKS
@@ -76,7 +76,11 @@ module tsr_tb;
   logic [7:0] scan_out;
   logic test_mode = 1'b0;
 
+`ifdef TSR_8K60
+  woodpecker_tsr_8k60 dut (
+`else
   woodpecker_tsr dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .s_lr_tdata   (s_lr_tdata),
@@ -410,9 +414,9 @@ module tsr_tb;
     int frame = frame_of(frame_fus_end, index);
     frame_cfg_t cfg = frame_cfg[frame];
     int offset = index - frame_fus_start[frame];
-    int tile = offset / 256;
-    int lane = offset % 2;
-    int beat = (offset % 256) / 2;
+    int tile = offset / (128 * LANES);
+    int lane = offset % LANES;
+    int beat = (offset % (128 * LANES)) / LANES;
     string text;
     text = $sformatf("fused beat %0d: frame %0d, step %0d, lane %0d, tile %0d, beat %0d", index,
                      frame + 1, tile + cfg.width + 2, lane, tile, beat);
@@ -1407,6 +1411,32 @@ module tsr_tb;
       fail("the global vector did not move between frames");
   endtask
 
+  // A frame wide enough that the vector line buffer reaches entry 200, in its
+  // twelfth word, which only the one-lane block has (entries run to W + 1).
+  // Block 400 is the first to take that entry, in the second row. Priors at
+  // 1023 make the rejection count large, so that its upper bits are read.
+  localparam int WIDE_WIDTH = LANES == 2 ? 120 : 201;
+
+  task automatic test_wide();
+    scene_t scene = base_scene(WIDE_WIDTH, 2);
+    scene.target_x = 5;
+    scene.target_y = -3;
+    scene.jitter = 3;
+    scene.noise = 1;
+    scene.prior = PRIOR_FAR;
+    scene.fuse = 32'h0030_0002;
+    scenes.delete();
+    scenes.push_back(scene);
+    prepare_segment();
+    fresh_start(30.0);
+    check_register_file();
+    stats_follow = 1'b1;
+    stats_cleared_through = 0;
+    run_segment();
+    check_stats_idle(1);
+    stats_follow = 1'b0;
+  endtask
+
   // The core reset falls in mid-traffic for exactly the minimum length. The
   // next segment runs on the APB registers kept through it.
   task automatic test_reset_core();
@@ -1492,7 +1522,7 @@ module tsr_tb;
     expect_traffic = 1'b1;
     last_progress = clk_cycle;
     set_run(1'b1, 1);
-    wait_fused(256 + random_range(0, 300));
+    wait_fused(128 * LANES + random_range(0, 300));
     @(posedge pclk);
     #(random_range(100, 4900) / 1000.0);
     pulse_resets(1'b0, 1'b1, RESET_MIN);
@@ -1655,9 +1685,11 @@ module tsr_tb;
   endtask
 
   // Misplaced tlast on one beat of each input in frame 1, missing tlast on
-  // each input in frame 2; the data are taken by count throughout.
+  // each input in frame 2; the data are taken by count throughout. With one
+  // lane the beat is lane 0's.
   function automatic void flip_tlast(string stream, int frame, int step, int lane, int beat);
     frame_cfg_t cfg = frame_cfg[frame];
+    int slot = LANES * beat + lane % LANES;
     int base_lr = frame == 0 ? 0 : frame_lr_end[frame - 1];
     int base_win = frame == 0 ? 0 : frame_win_end[frame - 1];
     int base_pri = frame == 0 ? 0 : frame_pri_end[frame - 1];
@@ -1667,17 +1699,17 @@ module tsr_tb;
       base_pri += LANES * tile_length(cfg, j);
     end
     if (stream == "lr") begin
-      lr_beat_t beat_value = lr_q[base_lr + LANES * beat + lane];
+      lr_beat_t beat_value = lr_q[base_lr + slot];
       beat_value[80] = !beat_value[80];
-      lr_q[base_lr + LANES * beat + lane] = beat_value;
+      lr_q[base_lr + slot] = beat_value;
     end else if (stream == "win") begin
-      win_beat_t beat_value = win_q[base_win + LANES * beat + lane];
+      win_beat_t beat_value = win_q[base_win + slot];
       beat_value[160] = !beat_value[160];
-      win_q[base_win + LANES * beat + lane] = beat_value;
+      win_q[base_win + slot] = beat_value;
     end else begin
-      cell_beat_t beat_value = pri_q[base_pri + LANES * beat + lane];
+      cell_beat_t beat_value = pri_q[base_pri + slot];
       beat_value[144] = !beat_value[144];
-      pri_q[base_pri + LANES * beat + lane] = beat_value;
+      pri_q[base_pri + slot] = beat_value;
     end
   endfunction
 
@@ -1685,7 +1717,7 @@ module tsr_tb;
     logic [31:0] data;
     bit err;
     logic [31:0] seen = 32'h0;
-    while (fus_taken < frame_fus_end[frame] - 256) begin
+    while (fus_taken < frame_fus_end[frame] - 128 * LANES) begin
       apb_read(ERROR, data, err);
       if (err || (data & ~32'h7) !== 32'h0 || (data & seen) !== seen)
         fail($sformatf("ERROR read 0x%08h (pslverr %0d) while waiting for 0x%08h", data, err, bits));
@@ -1900,6 +1932,12 @@ module tsr_tb;
       fail($sformatf("STATUS 0x%08h %s, expected 0x%08h", data, when, status));
   endtask
 
+  // Fused beats into a frame, given for two lanes, so that a reset falls at
+  // the same point of a frame of either lane count.
+  function automatic int lane_share(int beats);
+    return beats * LANES / 2;
+  endfunction
+
   function automatic void new_segment_state();
     stats_cleared_through = 0;
     status_frames_seen = 0;
@@ -1967,7 +2005,7 @@ module tsr_tb;
 
     // APB reset in mid-frame: the frame ends after it and is counted whole
     run_frame_alone(2, 1'b0);
-    wait_fused(frame_fus_start[2] + 256 + random_range(0, 400));
+    wait_fused(frame_fus_start[2] + lane_share(256 + random_range(0, 400)));
     @(posedge pclk);
     #(random_range(100, 4900) / 1000.0);
     pulse_resets(1'b0, 1'b1, RESET_MIN);
@@ -1980,7 +2018,7 @@ module tsr_tb;
 
     // APB reset held across the end of a frame, which is not counted
     run_frame_alone(3, 1'b0);
-    wait_fused(frame_fus_start[3] + 256);
+    wait_fused(frame_fus_start[3] + 128 * LANES);
     wait_clear_of_edges();
     presetn = 1'b0;
     wait_fused(frame_fus_end[3]);
@@ -2015,7 +2053,7 @@ module tsr_tb;
 
     // Core reset in mid-frame, with rejected priors already counted in it
     run_frame_alone(1, 1'b0);
-    wait_fused(frame_fus_start[1] + 300 + random_range(0, 300));
+    wait_fused(frame_fus_start[1] + lane_share(300 + random_range(0, 300)));
     restart_core_in_frame(1'b0, 1, 7);
     expect_stats_zero("from the first access after rst_n in frame 2", 12);
     expect_ready_status(32'h0000_0001, "after rst_n in frame 2");
@@ -2039,7 +2077,7 @@ module tsr_tb;
 
     // Both resets in mid-frame
     run_frame_alone(1, 1'b0);
-    wait_fused(frame_fus_start[1] + 200 + random_range(0, 300));
+    wait_fused(frame_fus_start[1] + lane_share(200 + random_range(0, 300)));
     restart_core_in_frame(1'b1, 1, 10);
     expect_stats_zero("from the first access after both resets in frame 2", 12);
     expect_ready_status(32'h0000_0001, "after both resets in frame 2");
@@ -2441,6 +2479,11 @@ module tsr_tb;
   // CASES
   // Each case holds the model's packets and fused planes. The bench's own
   // model must agree with them before the design runs them.
+  localparam string CASE_FOLDER = LANES == 2 ? "tests/cases/" : "tests/cases/one_lane/";
+  localparam string CASE_LIST = LANES == 2 ?
+    "r1_spill,r2_fallback,r2_extreme,r3_still,r4_divergent,r9_frames,mixed_random" :
+    "spill,fallback,extreme,frames,mixed_random";
+
   function automatic bit parse_int(string word, output int value);
     int count = $sscanf(word, "%d", value);
     return count == 1;
@@ -2449,7 +2492,7 @@ module tsr_tb;
   task automatic read_case_config(input string name, output int beats[string], output int frames);
     int file;
     string line;
-    string path = {"tests/cases/", name, "/config.txt"};
+    string path = {CASE_FOLDER, name, "/config.txt"};
     scene_t scene;
     frames = -1;
     beats.delete();
@@ -2521,7 +2564,7 @@ module tsr_tb;
   task automatic replay_case(input string name);
     int beats[string];
     int frames;
-    string base = {"tests/cases/", name, "/"};
+    string base = {CASE_FOLDER, name, "/"};
     lr_beat_t lr_file[int];
     win_beat_t win_file[int];
     cell_beat_t pri_file[int];
@@ -2590,7 +2633,7 @@ module tsr_tb;
     string list;
     string name = "";
     if (!$value$plusargs("cases=%s", list))
-      list = "r1_spill,r2_fallback,r2_extreme,r3_still,r4_divergent,r9_frames,mixed_random";
+      list = CASE_LIST;
     list = {list, ","};
     for (int i = 0; i < list.len(); i++)
       if (list[i] == ",") begin
@@ -2654,6 +2697,7 @@ module tsr_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "frames": test_frames();
+      "wide": test_wide();
       "tlast": test_tlast();
       "cases": test_cases();
       "stats": test_stats();
