@@ -542,13 +542,13 @@ module tsr_tb;
   end
 
   // RESET STATE SEEN FROM PCLK
-  // The bench's own copy of both reset chains, of each domain's reset state
-  // synchronized into the other, and of the first status transfer after a
-  // reset, driven from the pins in functional mode. It gives, for each pclk
-  // edge, whether the APB side sees the core out of reset (core_up) and
-  // whether a status has arrived since the core reset (copy_ready). Its cycle
-  // counts are those of the release 1.3 RTL, so a change of the chains or of
-  // the status handshake needs them changed here.
+  // The bench's own copy of each domain's reset state, of that state as the
+  // other domain sees it, and of the first status transfer after a reset,
+  // driven from the pins in functional mode. It gives, for each pclk edge,
+  // whether the APB side sees the core out of reset (core_up) and whether a
+  // status has arrived since the core reset (copy_ready). The reset edges
+  // are the interface note's figures. The status transfer follows the
+  // release 1.3 RTL, since the note gives no latency for it.
   typedef struct {
     bit core_up;
     bit copy_ready;
@@ -556,14 +556,22 @@ module tsr_tb;
     int ready_edges;                  // pclk edges since copy_ready rose, up to 99
   } core_seen_t;
 
-  bit [1:0] core_pin_model = 2'b11;
-  bit core_port_model = 1'b1;
+  // The logic behind a reset pin is reset at the fourth edge of its own
+  // clock after the pin falls and leaves reset at the third after it rises,
+  // and the other domain sees that state through two synchronizer stages.
+  // Resets here last at least the minimum length, many edges past both.
+  localparam int LOGIC_RESET_EDGE = 4;
+  localparam int LOGIC_RELEASE_EDGE = 3;
+  localparam int SEEN_STAGES = 2;
+
+  int core_pin_edges = 99;            // clk edges since rst_n last changed, up to 99
+  bit core_pin_low = 1'b0;
   bit core_logic_model = 1'b1;
-  bit [1:0] apb_pin_model = 2'b11;
-  bit apb_port_model = 1'b1;
+  int apb_pin_edges = 99;             // pclk edges since presetn last changed
+  bit apb_pin_low = 1'b0;
   bit apb_logic_model = 1'b1;
-  bit [1:0] apb_up_model = 2'b11;
-  bit [1:0] core_up_model = 2'b11;
+  bit [SEEN_STAGES-1:0] apb_up_model = '1;    // the APB logic as clk sees it
+  bit [SEEN_STAGES-1:0] core_up_model = '1;   // the core logic as pclk sees it
   bit resend_model = 1'b0;
   bit request_model = 1'b0;
   bit [1:0] request_apb_model = 2'b00;
@@ -575,11 +583,14 @@ module tsr_tb;
   int ready_edges_model = 99;
 
   always @(posedge clk) begin
-    core_pin_model <= {core_pin_model[0], rst_n !== 1'b0};
-    core_port_model <= core_pin_model[1] & core_logic_model;
-    core_logic_model <= core_pin_model[1] | core_port_model;
-    apb_up_model <= {apb_up_model[0], apb_logic_model};
-    if (!core_logic_model || !apb_up_model[1]) begin
+    core_pin_edges = (rst_n === 1'b0) != core_pin_low ? 1 : core_pin_edges < 99 ? core_pin_edges + 1 : 99;
+    core_pin_low = rst_n === 1'b0;
+    if (core_pin_low && core_pin_edges == LOGIC_RESET_EDGE)
+      core_logic_model <= 1'b0;
+    if (!core_pin_low && core_pin_edges == LOGIC_RELEASE_EDGE)
+      core_logic_model <= 1'b1;
+    apb_up_model <= {apb_up_model, apb_logic_model};
+    if (!core_logic_model || !apb_up_model[SEEN_STAGES-1]) begin
       resend_model <= 1'b1;
       request_model <= 1'b0;
     end else if (resend_model) begin
@@ -589,10 +600,13 @@ module tsr_tb;
   end
 
   always @(posedge pclk) begin
-    apb_pin_model <= {apb_pin_model[0], presetn !== 1'b0};
-    apb_port_model <= apb_pin_model[1] & apb_logic_model;
-    apb_logic_model <= apb_pin_model[1] | apb_port_model;
-    core_up_model <= {core_up_model[0], core_logic_model};
+    apb_pin_edges = (presetn === 1'b0) != apb_pin_low ? 1 : apb_pin_edges < 99 ? apb_pin_edges + 1 : 99;
+    apb_pin_low = presetn === 1'b0;
+    if (apb_pin_low && apb_pin_edges == LOGIC_RESET_EDGE)
+      apb_logic_model <= 1'b0;
+    if (!apb_pin_low && apb_pin_edges == LOGIC_RELEASE_EDGE)
+      apb_logic_model <= 1'b1;
+    core_up_model <= {core_up_model, core_logic_model};
     request_apb_model <= {request_apb_model[0], request_model};
     ready_edges_model <= !copy_ready_model ? 0 : ready_edges_model < 99 ? ready_edges_model + 1 : 99;
     if (!apb_logic_model) begin
@@ -600,14 +614,14 @@ module tsr_tb;
       watch_model <= 0;
       copy_ready_model <= 1'b0;
     end else begin
-      if (request_apb_model[1] && !captured_model && core_up_model[1]) begin
+      if (request_apb_model[1] && !captured_model && core_up_model[SEEN_STAGES-1]) begin
         captured_model <= 1'b1;
         stayed_model <= 1'b1;
         watch_model <= 3;
       end else if (watch_model != 0) begin
         watch_model <= watch_model - 1;
-        stayed_model <= stayed_model & core_up_model[1];
-        if (watch_model == 1 && stayed_model && core_up_model[1]) begin
+        stayed_model <= stayed_model & core_up_model[SEEN_STAGES-1];
+        if (watch_model == 1 && stayed_model && core_up_model[SEEN_STAGES-1]) begin
           copy_ready_model <= 1'b1;
           if (!copy_ready_model)
             arrivals_model <= arrivals_model + 1;
@@ -615,7 +629,7 @@ module tsr_tb;
       end else if (!request_apb_model[1]) begin
         captured_model <= 1'b0;
       end
-      if (!core_up_model[1])
+      if (!core_up_model[SEEN_STAGES-1])
         copy_ready_model <= 1'b0;
     end
   end
@@ -623,7 +637,7 @@ module tsr_tb;
   // Read at a pclk edge, before its updates, this is the state that the
   // edge samples.
   function automatic core_seen_t core_seen();
-    return '{core_up: core_up_model[1], copy_ready: copy_ready_model, arrivals: arrivals_model,
+    return '{core_up: core_up_model[SEEN_STAGES-1], copy_ready: copy_ready_model, arrivals: arrivals_model,
              ready_edges: ready_edges_model};
   endfunction
 
@@ -979,6 +993,7 @@ module tsr_tb;
   int stats_gap_max = 0;              // random pclk cycles around each STATS read
   int stats_cleared_through = 0;
   bit stats_exact[int];               // frames whose figure was read between agreeing reads
+  logic [25:0] stats_ones = '0;       // bits read as 1 in such figures
   int stats_straddles = 0;            // reads between the two sides of a frame end
   int stats_straddles_new = 0;
 
@@ -1005,8 +1020,10 @@ module tsr_tb;
     if (stats !== stats_figure(first) && stats !== stats_figure(last))
       fail($sformatf("STATS %0d between STATUS 0x%08h and 0x%08h, expected %0d (frame %0d) or %0d (frame %0d)",
                      stats, status_first, status_last, stats_figure(first), first, stats_figure(last), last));
-    if (first == last)
+    if (first == last) begin
       stats_exact[first] = 1'b1;
+      stats_ones |= stats[25:0];
+    end
     else if (last == first + 1) begin
       stats_straddles++;
       if (stats == stats_figure(last) && stats != stats_figure(first))
@@ -1432,8 +1449,10 @@ module tsr_tb;
     check_register_file();
     stats_follow = 1'b1;
     stats_cleared_through = 0;
+    stats_ones = '0;
     run_segment();
     check_stats_idle(1);
+    check_stats_ones(LANES == 2 ? 26'h003_0000 : 26'h002_8000);
     stats_follow = 1'b0;
   endtask
 
@@ -1786,11 +1805,21 @@ module tsr_tb;
     expect_read(ERROR, 32'h0);
   endtask
 
+  // Fails unless every wanted bit was 1 in some figure read so far, so that
+  // such a bit stuck at 0 shows.
+  task automatic check_stats_ones(input logic [25:0] wanted);
+    $display("%s: STATS bits read as 1 in figures of one frame: %026b", test_name, stats_ones);
+    for (int b = 0; b < 26; b++)
+      if (wanted[b] && !stats_ones[b])
+        fail($sformatf("no STATS figure was read with bit %0d at 1", b));
+  endtask
+
   // STATS
   // Frames that each test one side of the count: a plain one, a moving
   // vector on the first one's output, a scene cut, one that rejects
-  // nothing, one whose failing priors all have Wd = 0, and one that rejects
-  // every prior with Wd > 0 and W > 0.
+  // nothing, one whose failing priors all have Wd = 0, one that rejects
+  // every prior with Wd > 0 and W > 0, and a larger one with threshold 0
+  // whose count sets bits 13 and 14.
   task automatic test_stats();
     scene_t plain = base_scene(3, 2);
     scene_t moving;
@@ -1798,6 +1827,7 @@ module tsr_tb;
     scene_t none;
     scene_t faded;
     scene_t every;
+    scene_t heavy = base_scene(16 / LANES, LANES == 2 ? 5 : 6);
     plain.target_x = 4;
     plain.target_y = -2;
     plain.jitter = 2;
@@ -1827,6 +1857,11 @@ module tsr_tb;
     every.target_y = -6;
     every.jitter = 2;
     every.fuse = 32'h0014_0002;
+    heavy.target_x = 5;
+    heavy.target_y = -3;
+    heavy.jitter = 3;
+    heavy.noise = 1;
+    heavy.fuse = 32'h0000_0002;
     scenes.delete();
     scenes.push_back(plain);
     scenes.push_back(moving);
@@ -1834,6 +1869,7 @@ module tsr_tb;
     scenes.push_back(none);
     scenes.push_back(faded);
     scenes.push_back(every);
+    scenes.push_back(heavy);
     prepare_segment();
     for (int f = 0; f < 3; f++)
       if (frame_rejected[f] == 0 || frame_rejected[f] == frame_tested[f])
@@ -1854,11 +1890,13 @@ module tsr_tb;
     stats_follow = 1'b1;
     stats_cleared_through = 0;
     stats_exact.delete();
+    stats_ones = '0;
     run_segment();
     check_stats_idle(scenes.size());
     for (int f = 1; f <= scenes.size(); f++)
       if (!stats_exact.exists(f))
         fail($sformatf("STATS of frame %0d was never read between agreeing STATUS reads", f));
+    check_stats_ones(26'h000_6000);
 
     // Register access
     apb_write(STATS, 32'hffff_ffff, 1'b1);
