@@ -8,7 +8,7 @@ module tsr_tb;
   localparam real RESET_MIN = 20.0;
   localparam int FUSED_SLACK = 8;     // fused beats that may sit between a lane and the pins
   localparam int INPUT_SLACK = 8;     // input beats that the port buffers may take ahead of a lane
-  localparam real PX_PER_CYCLE_GOAL = 2.95;
+  localparam real PX_PER_CYCLE_GOAL = LANES == 2 ? 2.95 : 1.475;   // 8K120, or 8K60 with one lane
 
 
   // CLOCKS
@@ -76,7 +76,11 @@ module tsr_tb;
   logic [7:0] scan_out;
   logic test_mode = 1'b0;
 
+`ifdef TSR_8K60
+  woodpecker_tsr_8k60 dut (
+`else
   woodpecker_tsr dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .s_lr_tdata   (s_lr_tdata),
@@ -410,9 +414,9 @@ module tsr_tb;
     int frame = frame_of(frame_fus_end, index);
     frame_cfg_t cfg = frame_cfg[frame];
     int offset = index - frame_fus_start[frame];
-    int tile = offset / 256;
-    int lane = offset % 2;
-    int beat = (offset % 256) / 2;
+    int tile = offset / (128 * LANES);
+    int lane = offset % LANES;
+    int beat = (offset % (128 * LANES)) / LANES;
     string text;
     text = $sformatf("fused beat %0d: frame %0d, step %0d, lane %0d, tile %0d, beat %0d", index,
                      frame + 1, tile + cfg.width + 2, lane, tile, beat);
@@ -538,13 +542,13 @@ module tsr_tb;
   end
 
   // RESET STATE SEEN FROM PCLK
-  // The bench's own copy of both reset chains, of each domain's reset state
-  // synchronized into the other, and of the first status transfer after a
-  // reset, driven from the pins in functional mode. It gives, for each pclk
-  // edge, whether the APB side sees the core out of reset (core_up) and
-  // whether a status has arrived since the core reset (copy_ready). Its cycle
-  // counts are those of the release 1.3 RTL, so a change of the chains or of
-  // the status handshake needs them changed here.
+  // The bench's own copy of each domain's reset state, of that state as the
+  // other domain sees it, and of the first status transfer after a reset,
+  // driven from the pins in functional mode. It gives, for each pclk edge,
+  // whether the APB side sees the core out of reset (core_up) and whether a
+  // status has arrived since the core reset (copy_ready). The reset edges
+  // are the interface note's figures. The status transfer follows the
+  // release 1.3 RTL, since the note gives no latency for it.
   typedef struct {
     bit core_up;
     bit copy_ready;
@@ -552,14 +556,22 @@ module tsr_tb;
     int ready_edges;                  // pclk edges since copy_ready rose, up to 99
   } core_seen_t;
 
-  bit [1:0] core_pin_model = 2'b11;
-  bit core_port_model = 1'b1;
+  // The logic behind a reset pin is reset at the fourth edge of its own
+  // clock after the pin falls and leaves reset at the third after it rises,
+  // and the other domain sees that state through two synchronizer stages.
+  // Resets here last at least the minimum length, many edges past both.
+  localparam int LOGIC_RESET_EDGE = 4;
+  localparam int LOGIC_RELEASE_EDGE = 3;
+  localparam int SEEN_STAGES = 2;
+
+  int core_pin_edges = 99;            // clk edges since rst_n last changed, up to 99
+  bit core_pin_low = 1'b0;
   bit core_logic_model = 1'b1;
-  bit [1:0] apb_pin_model = 2'b11;
-  bit apb_port_model = 1'b1;
+  int apb_pin_edges = 99;             // pclk edges since presetn last changed
+  bit apb_pin_low = 1'b0;
   bit apb_logic_model = 1'b1;
-  bit [1:0] apb_up_model = 2'b11;
-  bit [1:0] core_up_model = 2'b11;
+  bit [SEEN_STAGES-1:0] apb_up_model = '1;    // the APB logic as clk sees it
+  bit [SEEN_STAGES-1:0] core_up_model = '1;   // the core logic as pclk sees it
   bit resend_model = 1'b0;
   bit request_model = 1'b0;
   bit [1:0] request_apb_model = 2'b00;
@@ -571,11 +583,14 @@ module tsr_tb;
   int ready_edges_model = 99;
 
   always @(posedge clk) begin
-    core_pin_model <= {core_pin_model[0], rst_n !== 1'b0};
-    core_port_model <= core_pin_model[1] & core_logic_model;
-    core_logic_model <= core_pin_model[1] | core_port_model;
-    apb_up_model <= {apb_up_model[0], apb_logic_model};
-    if (!core_logic_model || !apb_up_model[1]) begin
+    core_pin_edges = (rst_n === 1'b0) != core_pin_low ? 1 : core_pin_edges < 99 ? core_pin_edges + 1 : 99;
+    core_pin_low = rst_n === 1'b0;
+    if (core_pin_low && core_pin_edges == LOGIC_RESET_EDGE)
+      core_logic_model <= 1'b0;
+    if (!core_pin_low && core_pin_edges == LOGIC_RELEASE_EDGE)
+      core_logic_model <= 1'b1;
+    apb_up_model <= {apb_up_model, apb_logic_model};
+    if (!core_logic_model || !apb_up_model[SEEN_STAGES-1]) begin
       resend_model <= 1'b1;
       request_model <= 1'b0;
     end else if (resend_model) begin
@@ -585,10 +600,13 @@ module tsr_tb;
   end
 
   always @(posedge pclk) begin
-    apb_pin_model <= {apb_pin_model[0], presetn !== 1'b0};
-    apb_port_model <= apb_pin_model[1] & apb_logic_model;
-    apb_logic_model <= apb_pin_model[1] | apb_port_model;
-    core_up_model <= {core_up_model[0], core_logic_model};
+    apb_pin_edges = (presetn === 1'b0) != apb_pin_low ? 1 : apb_pin_edges < 99 ? apb_pin_edges + 1 : 99;
+    apb_pin_low = presetn === 1'b0;
+    if (apb_pin_low && apb_pin_edges == LOGIC_RESET_EDGE)
+      apb_logic_model <= 1'b0;
+    if (!apb_pin_low && apb_pin_edges == LOGIC_RELEASE_EDGE)
+      apb_logic_model <= 1'b1;
+    core_up_model <= {core_up_model, core_logic_model};
     request_apb_model <= {request_apb_model[0], request_model};
     ready_edges_model <= !copy_ready_model ? 0 : ready_edges_model < 99 ? ready_edges_model + 1 : 99;
     if (!apb_logic_model) begin
@@ -596,14 +614,14 @@ module tsr_tb;
       watch_model <= 0;
       copy_ready_model <= 1'b0;
     end else begin
-      if (request_apb_model[1] && !captured_model && core_up_model[1]) begin
+      if (request_apb_model[1] && !captured_model && core_up_model[SEEN_STAGES-1]) begin
         captured_model <= 1'b1;
         stayed_model <= 1'b1;
         watch_model <= 3;
       end else if (watch_model != 0) begin
         watch_model <= watch_model - 1;
-        stayed_model <= stayed_model & core_up_model[1];
-        if (watch_model == 1 && stayed_model && core_up_model[1]) begin
+        stayed_model <= stayed_model & core_up_model[SEEN_STAGES-1];
+        if (watch_model == 1 && stayed_model && core_up_model[SEEN_STAGES-1]) begin
           copy_ready_model <= 1'b1;
           if (!copy_ready_model)
             arrivals_model <= arrivals_model + 1;
@@ -611,7 +629,7 @@ module tsr_tb;
       end else if (!request_apb_model[1]) begin
         captured_model <= 1'b0;
       end
-      if (!core_up_model[1])
+      if (!core_up_model[SEEN_STAGES-1])
         copy_ready_model <= 1'b0;
     end
   end
@@ -619,7 +637,7 @@ module tsr_tb;
   // Read at a pclk edge, before its updates, this is the state that the
   // edge samples.
   function automatic core_seen_t core_seen();
-    return '{core_up: core_up_model[1], copy_ready: copy_ready_model, arrivals: arrivals_model,
+    return '{core_up: core_up_model[SEEN_STAGES-1], copy_ready: copy_ready_model, arrivals: arrivals_model,
              ready_edges: ready_edges_model};
   endfunction
 
@@ -975,6 +993,7 @@ module tsr_tb;
   int stats_gap_max = 0;              // random pclk cycles around each STATS read
   int stats_cleared_through = 0;
   bit stats_exact[int];               // frames whose figure was read between agreeing reads
+  logic [25:0] stats_ones = '0;       // bits read as 1 in such figures
   int stats_straddles = 0;            // reads between the two sides of a frame end
   int stats_straddles_new = 0;
 
@@ -1001,8 +1020,10 @@ module tsr_tb;
     if (stats !== stats_figure(first) && stats !== stats_figure(last))
       fail($sformatf("STATS %0d between STATUS 0x%08h and 0x%08h, expected %0d (frame %0d) or %0d (frame %0d)",
                      stats, status_first, status_last, stats_figure(first), first, stats_figure(last), last));
-    if (first == last)
+    if (first == last) begin
       stats_exact[first] = 1'b1;
+      stats_ones |= stats[25:0];
+    end
     else if (last == first + 1) begin
       stats_straddles++;
       if (stats == stats_figure(last) && stats != stats_figure(first))
@@ -1407,6 +1428,34 @@ module tsr_tb;
       fail("the global vector did not move between frames");
   endtask
 
+  // A frame wide enough that the vector line buffer reaches entry 200, in its
+  // twelfth word, which only the one-lane block has (entries run to W + 1).
+  // Block 400 is the first to take that entry, in the second row. Priors at
+  // 1023 make the rejection count large, so that its upper bits are read.
+  localparam int WIDE_WIDTH = LANES == 2 ? 120 : 201;
+
+  task automatic test_wide();
+    scene_t scene = base_scene(WIDE_WIDTH, 2);
+    scene.target_x = 5;
+    scene.target_y = -3;
+    scene.jitter = 3;
+    scene.noise = 1;
+    scene.prior = PRIOR_FAR;
+    scene.fuse = 32'h0030_0002;
+    scenes.delete();
+    scenes.push_back(scene);
+    prepare_segment();
+    fresh_start(30.0);
+    check_register_file();
+    stats_follow = 1'b1;
+    stats_cleared_through = 0;
+    stats_ones = '0;
+    run_segment();
+    check_stats_idle(1);
+    check_stats_ones(LANES == 2 ? 26'h003_0000 : 26'h002_8000);
+    stats_follow = 1'b0;
+  endtask
+
   // The core reset falls in mid-traffic for exactly the minimum length. The
   // next segment runs on the APB registers kept through it.
   task automatic test_reset_core();
@@ -1492,7 +1541,7 @@ module tsr_tb;
     expect_traffic = 1'b1;
     last_progress = clk_cycle;
     set_run(1'b1, 1);
-    wait_fused(256 + random_range(0, 300));
+    wait_fused(128 * LANES + random_range(0, 300));
     @(posedge pclk);
     #(random_range(100, 4900) / 1000.0);
     pulse_resets(1'b0, 1'b1, RESET_MIN);
@@ -1655,9 +1704,11 @@ module tsr_tb;
   endtask
 
   // Misplaced tlast on one beat of each input in frame 1, missing tlast on
-  // each input in frame 2; the data are taken by count throughout.
+  // each input in frame 2; the data are taken by count throughout. With one
+  // lane the beat is lane 0's.
   function automatic void flip_tlast(string stream, int frame, int step, int lane, int beat);
     frame_cfg_t cfg = frame_cfg[frame];
+    int slot = LANES * beat + lane % LANES;
     int base_lr = frame == 0 ? 0 : frame_lr_end[frame - 1];
     int base_win = frame == 0 ? 0 : frame_win_end[frame - 1];
     int base_pri = frame == 0 ? 0 : frame_pri_end[frame - 1];
@@ -1667,17 +1718,17 @@ module tsr_tb;
       base_pri += LANES * tile_length(cfg, j);
     end
     if (stream == "lr") begin
-      lr_beat_t beat_value = lr_q[base_lr + LANES * beat + lane];
+      lr_beat_t beat_value = lr_q[base_lr + slot];
       beat_value[80] = !beat_value[80];
-      lr_q[base_lr + LANES * beat + lane] = beat_value;
+      lr_q[base_lr + slot] = beat_value;
     end else if (stream == "win") begin
-      win_beat_t beat_value = win_q[base_win + LANES * beat + lane];
+      win_beat_t beat_value = win_q[base_win + slot];
       beat_value[160] = !beat_value[160];
-      win_q[base_win + LANES * beat + lane] = beat_value;
+      win_q[base_win + slot] = beat_value;
     end else begin
-      cell_beat_t beat_value = pri_q[base_pri + LANES * beat + lane];
+      cell_beat_t beat_value = pri_q[base_pri + slot];
       beat_value[144] = !beat_value[144];
-      pri_q[base_pri + LANES * beat + lane] = beat_value;
+      pri_q[base_pri + slot] = beat_value;
     end
   endfunction
 
@@ -1685,7 +1736,7 @@ module tsr_tb;
     logic [31:0] data;
     bit err;
     logic [31:0] seen = 32'h0;
-    while (fus_taken < frame_fus_end[frame] - 256) begin
+    while (fus_taken < frame_fus_end[frame] - 128 * LANES) begin
       apb_read(ERROR, data, err);
       if (err || (data & ~32'h7) !== 32'h0 || (data & seen) !== seen)
         fail($sformatf("ERROR read 0x%08h (pslverr %0d) while waiting for 0x%08h", data, err, bits));
@@ -1754,11 +1805,21 @@ module tsr_tb;
     expect_read(ERROR, 32'h0);
   endtask
 
+  // Fails unless every wanted bit was 1 in some figure read so far, so that
+  // such a bit stuck at 0 shows.
+  task automatic check_stats_ones(input logic [25:0] wanted);
+    $display("%s: STATS bits read as 1 in figures of one frame: %026b", test_name, stats_ones);
+    for (int b = 0; b < 26; b++)
+      if (wanted[b] && !stats_ones[b])
+        fail($sformatf("no STATS figure was read with bit %0d at 1", b));
+  endtask
+
   // STATS
   // Frames that each test one side of the count: a plain one, a moving
   // vector on the first one's output, a scene cut, one that rejects
-  // nothing, one whose failing priors all have Wd = 0, and one that rejects
-  // every prior with Wd > 0 and W > 0.
+  // nothing, one whose failing priors all have Wd = 0, one that rejects
+  // every prior with Wd > 0 and W > 0, and a larger one with threshold 0
+  // whose count sets bits 13 and 14.
   task automatic test_stats();
     scene_t plain = base_scene(3, 2);
     scene_t moving;
@@ -1766,6 +1827,7 @@ module tsr_tb;
     scene_t none;
     scene_t faded;
     scene_t every;
+    scene_t heavy = base_scene(16 / LANES, LANES == 2 ? 5 : 6);
     plain.target_x = 4;
     plain.target_y = -2;
     plain.jitter = 2;
@@ -1795,6 +1857,11 @@ module tsr_tb;
     every.target_y = -6;
     every.jitter = 2;
     every.fuse = 32'h0014_0002;
+    heavy.target_x = 5;
+    heavy.target_y = -3;
+    heavy.jitter = 3;
+    heavy.noise = 1;
+    heavy.fuse = 32'h0000_0002;
     scenes.delete();
     scenes.push_back(plain);
     scenes.push_back(moving);
@@ -1802,6 +1869,7 @@ module tsr_tb;
     scenes.push_back(none);
     scenes.push_back(faded);
     scenes.push_back(every);
+    scenes.push_back(heavy);
     prepare_segment();
     for (int f = 0; f < 3; f++)
       if (frame_rejected[f] == 0 || frame_rejected[f] == frame_tested[f])
@@ -1822,11 +1890,13 @@ module tsr_tb;
     stats_follow = 1'b1;
     stats_cleared_through = 0;
     stats_exact.delete();
+    stats_ones = '0;
     run_segment();
     check_stats_idle(scenes.size());
     for (int f = 1; f <= scenes.size(); f++)
       if (!stats_exact.exists(f))
         fail($sformatf("STATS of frame %0d was never read between agreeing STATUS reads", f));
+    check_stats_ones(26'h000_6000);
 
     // Register access
     apb_write(STATS, 32'hffff_ffff, 1'b1);
@@ -1900,6 +1970,12 @@ module tsr_tb;
       fail($sformatf("STATUS 0x%08h %s, expected 0x%08h", data, when, status));
   endtask
 
+  // Fused beats into a frame, given for two lanes, so that a reset falls at
+  // the same point of a frame of either lane count.
+  function automatic int lane_share(int beats);
+    return beats * LANES / 2;
+  endfunction
+
   function automatic void new_segment_state();
     stats_cleared_through = 0;
     status_frames_seen = 0;
@@ -1967,7 +2043,7 @@ module tsr_tb;
 
     // APB reset in mid-frame: the frame ends after it and is counted whole
     run_frame_alone(2, 1'b0);
-    wait_fused(frame_fus_start[2] + 256 + random_range(0, 400));
+    wait_fused(frame_fus_start[2] + lane_share(256 + random_range(0, 400)));
     @(posedge pclk);
     #(random_range(100, 4900) / 1000.0);
     pulse_resets(1'b0, 1'b1, RESET_MIN);
@@ -1980,7 +2056,7 @@ module tsr_tb;
 
     // APB reset held across the end of a frame, which is not counted
     run_frame_alone(3, 1'b0);
-    wait_fused(frame_fus_start[3] + 256);
+    wait_fused(frame_fus_start[3] + 128 * LANES);
     wait_clear_of_edges();
     presetn = 1'b0;
     wait_fused(frame_fus_end[3]);
@@ -2015,7 +2091,7 @@ module tsr_tb;
 
     // Core reset in mid-frame, with rejected priors already counted in it
     run_frame_alone(1, 1'b0);
-    wait_fused(frame_fus_start[1] + 300 + random_range(0, 300));
+    wait_fused(frame_fus_start[1] + lane_share(300 + random_range(0, 300)));
     restart_core_in_frame(1'b0, 1, 7);
     expect_stats_zero("from the first access after rst_n in frame 2", 12);
     expect_ready_status(32'h0000_0001, "after rst_n in frame 2");
@@ -2039,7 +2115,7 @@ module tsr_tb;
 
     // Both resets in mid-frame
     run_frame_alone(1, 1'b0);
-    wait_fused(frame_fus_start[1] + 200 + random_range(0, 300));
+    wait_fused(frame_fus_start[1] + lane_share(200 + random_range(0, 300)));
     restart_core_in_frame(1'b1, 1, 10);
     expect_stats_zero("from the first access after both resets in frame 2", 12);
     expect_ready_status(32'h0000_0001, "after both resets in frame 2");
@@ -2441,6 +2517,11 @@ module tsr_tb;
   // CASES
   // Each case holds the model's packets and fused planes. The bench's own
   // model must agree with them before the design runs them.
+  localparam string CASE_FOLDER = LANES == 2 ? "tests/cases/" : "tests/cases/one_lane/";
+  localparam string CASE_LIST = LANES == 2 ?
+    "r1_spill,r2_fallback,r2_extreme,r3_still,r4_divergent,r9_frames,mixed_random" :
+    "spill,fallback,extreme,frames,mixed_random";
+
   function automatic bit parse_int(string word, output int value);
     int count = $sscanf(word, "%d", value);
     return count == 1;
@@ -2449,7 +2530,7 @@ module tsr_tb;
   task automatic read_case_config(input string name, output int beats[string], output int frames);
     int file;
     string line;
-    string path = {"tests/cases/", name, "/config.txt"};
+    string path = {CASE_FOLDER, name, "/config.txt"};
     scene_t scene;
     frames = -1;
     beats.delete();
@@ -2521,7 +2602,7 @@ module tsr_tb;
   task automatic replay_case(input string name);
     int beats[string];
     int frames;
-    string base = {"tests/cases/", name, "/"};
+    string base = {CASE_FOLDER, name, "/"};
     lr_beat_t lr_file[int];
     win_beat_t win_file[int];
     cell_beat_t pri_file[int];
@@ -2590,7 +2671,7 @@ module tsr_tb;
     string list;
     string name = "";
     if (!$value$plusargs("cases=%s", list))
-      list = "r1_spill,r2_fallback,r2_extreme,r3_still,r4_divergent,r9_frames,mixed_random";
+      list = CASE_LIST;
     list = {list, ","};
     for (int i = 0; i < list.len(); i++)
       if (list[i] == ",") begin
@@ -2654,6 +2735,7 @@ module tsr_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "frames": test_frames();
+      "wide": test_wide();
       "tlast": test_tlast();
       "cases": test_cases();
       "stats": test_stats();
