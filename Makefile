@@ -34,7 +34,7 @@ LAYOUT_SETTINGS = flow/config.mk flow/designs/$(DESIGN).mk $(OUTLINE_FILE) const
   $(STOCK_FLOW_FILES)
 FLOORPLAN_SCRIPTS = flow/revision_keep.tcl flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/sram_row.tcl flow/macros.tcl \
   flow/regions.tcl flow/pdn.tcl flow/port_registers.tcl flow/stream_pins.tcl flow/free_sites.tcl flow/spares.tcl flow/write_def.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
+PLACE_SCRIPTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/port_buffer.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl flow/free_sites.tcl \
   flow/revision_ties.tcl
 ROUTE_SCRIPTS = flow/hold_cells.tcl tools/route_repair.tcl

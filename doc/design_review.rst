@@ -574,6 +574,79 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The fallback was not needed. The crossings' bounds take the core
        period from the constraints' own clock definition.
      - sign-off slack and constrained checks
+   * - D1
+     - The bench and the netlist benches still ran the two-lane block: the
+       bench instantiated ``woodpecker_tsr`` with two lanes, its model fixed
+       ``LANES = 2`` and a width limit of 120, and the workload's bar was
+       2.95. Ported as it was, ``stats_reset`` stalled in 3 of 4 seeds,
+       because its waits counted the fused beats of a two-lane frame.
+     - high
+     - The bench define ``TSR_8K60`` picks the derivative as ``dut`` and sets
+       the bench's and model's lane count, width limit and bar (1.475). Waits
+       that count a frame's beats scale with the lanes. One-lane cases are
+       written by the model, and the netlist benches take the top from the
+       design.
+     - the derivative's bench, mutants and coverage (12 runs); scan shift
+       and four-state runs on its netlists
+   * - D2
+     - The band outside the accumulate region was too dense: after the scan
+       swap some 5,220 um2 of cells had 6,750 um2 of free rows outside the
+       region, the halos and the soft-blocked channels, 77% against release
+       2.0's 70%, which ended with 66 tracks of overflow.
+     - high
+     - The channels beside the current and window SRAMs take cells at a
+       reduced density during global placement (partial blockages, made
+       soft for legalization), and the accumulate region is filled to 62%.
+       Run records of the trial list the overflow of each change.
+     - global-route overflow at the end of the final run; router DRC
+   * - D3
+     - The shared layout scripts could not build the derivative: the
+       revision ties, the SRAM clock-pin count, the reset-bypass false path,
+       the region's place, the outline file and the reset-chain patterns of
+       the scan swap and stream pins all named the two-lane block.
+     - high
+     - Every script takes the instance prefix, the lane count and the
+       floorplan rules from the design's settings, and queries the
+       database for the rest.
+     - the derivative's full flow in CI; the two-lane flow rebuilt byte for
+       byte
+   * - D4
+     - Synthesis clock-gated registers that must keep their multiplexers:
+       the exception named ``u_stream``, ``u_apb`` and ``u_cdc``, which match
+       nothing under ``u_tsr``, and the trial netlist had 187 gates on the
+       stream port registers, the crossing's held words and ``prdata``.
+     - high
+     - The exception takes the design's prefix, and the build stops on an
+       exception that names no register. The outline was derived again from
+       the corrected synthesis (48,565 cells).
+     - synthesis log check; sign-off crossings check
+   * - D5
+     - The project's own checks still checked the two-lane block: the
+       floorplan check held a 2:1 aspect, 16 SRAMs and two lanes, the box
+       and route checks two lanes and 16 SRAMs, and the make targets named
+       the two-lane configuration. The derivative's pin file was missing.
+     - medium
+     - The checks take the aspect, SRAM count, lanes, top and configuration
+       from the design's settings, and the pin file is written from the
+       routed layout.
+     - the derivative's checks in CI and their self-tests
+   * - D6
+     - The plan's drop estimate compared 45 mW with the two-lane block's
+       154.5 mW, which charges each SRAM its Liberty power too (103.4 mW for
+       16). On one basis the derivative has the same power density.
+     - low
+     - The plan now states 78.6 mW on 27,555 um2 and expects a drop near the
+       two-lane's, and reads the drop map at the accumulate region.
+     - sign-off drop check of the derivative
+   * - D7
+     - Figures that did not follow from their inputs: 47,418 cells times the
+       two-lane growth of 1.163 is 55,160, not 53,000; the one-lane workload
+       steps take 546 to 549 cycles, not 520; the finish utilization was not
+       given.
+     - low
+     - The plan gives 56,500 placed cells and 68.6% at the finish from the
+       corrected synthesis, and the 8K figure at the measured step.
+     - run table of the derivative; the bench's workload figure
 
 The reviewers found sound: the per-tile stream beats against the interleaved
 streams, the single-port bank schedule, the matcher's cycle count, the pin
@@ -643,3 +716,13 @@ checks that had not yet run on the new layout. It confirmed the trial's
 counts, the loop's sum, the ports' inside budgets, the repair's figures,
 and that the loop stays one cycle with no change of latency. It did not read
 the RTL, the scripts or the sign-off's reports.
+
+Rows D1 to D7 come from a review of the 8K60 derivative's plan, by a
+reviewer with the requirements, the plan, the RTL, the trial synthesis and
+release 2.0's build. It ran the two-lane bench adapted by hand to one lane:
+10 of its 11 run groups passed, the workload gave 1.645 pixels a cycle, and
+a 240 x 8 frame passed at 1.658. It found no functional fault at
+``LANES = 1``. Its findings were the bench, scripts, checks and synthesis
+settings that still served only the two-lane block, the band's density, and
+figures of the plan.
+

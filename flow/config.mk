@@ -35,7 +35,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/port_registers.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PLACE_DENSITY = 0.62
 # Slew is repaired 20% inside the Liberty limit at every stage. The scan
 # enable's buffer tree came out up to 7% over it at SS once extracted.

@@ -36,9 +36,9 @@ foreach row [$block getRows] {
 # OCCUPIED SPANS
 # Placed cells and the macros with their halos and hard blockages. Cells
 # that are not placed yet (the functional patch) are left to the legaliser
-# that runs after this script. The soft blockages keep global placement out
-# of the channels beside the SRAM columns, so islands go there only where no
-# other room lies within reach of a point.
+# that runs after this script. The soft and partial blockages keep global
+# placement out of the channels beside the SRAM columns, or thin it there,
+# so islands go there only where no other room lies within reach of a point.
 proc mark_occupied {kind xlo ylo xhi yhi} {
   global row_bottom row_height row_count occupied
   set first [expr {max(0, ($ylo - $row_bottom) / $row_height)}]
@@ -60,7 +60,8 @@ foreach inst [$block getInsts] {
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  mark_occupied [expr {[$blockage isSoft] ? "soft" : "hard"}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set kind [expr {[$blockage isSoft] || [$blockage getMaxDensity] > 0 ? "soft" : "hard"}]
+  mark_occupied $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # FREE SEGMENTS

@@ -47,18 +47,27 @@ foreach lane $lanes {
 
     # The current and window SRAMs' pins take the routing at their edge, and
     # matcher logic placed in the channel beside them overflowed global
-    # routing there. A soft blockage keeps global placement out of those
-    # channels; legalization and the repairs may still use them.
+    # routing there. A blockage keeps global placement out of those channels
+    # or thins it there (CHANNEL_BLOCKAGE in the design's settings: soft, or
+    # a partial blockage's maximum density in percent); legalization and the
+    # repairs may still use them.
     if {$name in {u_cur1 u_win0 u_win1}} {
-      set column_bottom [expr {$top + $stack_gap}]
+      # The blockage reaches CHANNEL_MOUTH um below the column into the band,
+      # where the channel's buses turn down to the logic.
+      set column_bottom [expr {$top + $stack_gap - $::env(CHANNEL_MOUTH)}]
       if {$lane == 0} {
         set left [expr {$core_left + $inward + $column_width}]
       } else {
         set left [expr {$core_right - $inward - $column_width - $channel}]
       }
+      set right [expr {$left + $channel}]
       set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($column_bottom * $dbu)}] \
-        [expr {round(($left + $channel) * $dbu)}] [expr {round($core_top * $dbu)}]]
-      $blockage setSoft
+        [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]]
+      if {$::env(CHANNEL_BLOCKAGE) eq "soft"} {
+        $blockage setSoft
+      } else {
+        $blockage setMaxDensity $::env(CHANNEL_BLOCKAGE)
+      }
     }
     set inward [expr {$inward + $column_width + $channel}]
   }

@@ -4,8 +4,8 @@
 # region keeps a gap from a line on the lane's inner side (ACCUMULATE_LINE
 # and ACCUMULATE_GAP in the design's settings): the die's centre line in the
 # two-lane block, the core's east edge with one lane. It is as tall as the
-# band and as wide as the units need at 58% density, and never over 110 um
-# either way. At 60% the cells piled up against the region's edges and
+# band and as wide as the units need at ACCUMULATE_DENSITY (58% in the
+# two-lane block), and never over 110 um either way. At 60% the cells piled up against the region's edges and
 # global routing overflowed along them. At 53% the matcher outside the
 # regions was packed to 74% and global routing overflowed below the window
 # SRAMs. The regions start 8 um above the core's bottom edge: the stream port
@@ -50,7 +50,7 @@ if {![dict size $members]} {
 
 foreach lane [lsort -integer [dict keys $members]] {
   set area [dict get $areas $lane]
-  set width [expr {min(round($area / 0.58 / $height), $limit)}]
+  set width [expr {min(round($area / $::env(ACCUMULATE_DENSITY) / $height), $limit)}]
   if {$lane == 0} {
     set right [expr {$line - $gap}]
     set left [expr {$right - $width}]

@@ -22,6 +22,12 @@ export OUTLINE_RULE = aspect
 export ACCUMULATE_LINE = centre
 export ACCUMULATE_GAP = 12
 
+# The regions are filled to 58%, and soft blockages keep global placement
+# out of the channels beside the current and window SRAMs.
+export ACCUMULATE_DENSITY = 0.58
+export CHANNEL_MOUTH = 0
+export CHANNEL_BLOCKAGE = soft
+
 # PICTURES
 LAYOUT_PICTURE = runs/placed.png
 CONGESTION_PICTURE = runs/congestion_final.png

@@ -26,6 +26,17 @@ export OUTLINE_SIDE_SITES = 43
 export ACCUMULATE_LINE = east
 export ACCUMULATE_GAP = 4
 
+# The band outside the region holds the matcher and the stream unit, some
+# 77% of its free rows with the two-lane settings, and global routing then
+# overflowed at the current SRAMs' pin edge and the mouth of their channel
+# (runs/release_3_0.rst, trials p1 to p3). The channels beside the current
+# and window SRAMs therefore get partial blockages with a maximum density
+# of 30% for global placement, reaching 8 um into the band below them, and
+# the region is filled to 62%, which gives the band 7 um more width.
+export ACCUMULATE_DENSITY = 0.62
+export CHANNEL_MOUTH = 8
+export CHANNEL_BLOCKAGE = 30
+
 # PICTURES
 LAYOUT_PICTURE = runs/placed_8k60.png
 CONGESTION_PICTURE = runs/congestion_8k60.png
