@@ -34,7 +34,7 @@ LAYOUT_SETTINGS = flow/config.mk flow/designs/$(DESIGN).mk $(OUTLINE_FILE) const
   $(STOCK_FLOW_FILES)
 FLOORPLAN_SCRIPTS = flow/revision_keep.tcl flow/pins.txt flow/pins.tcl flow/scan_swap.tcl flow/sram_row.tcl flow/macros.tcl \
   flow/regions.tcl flow/pdn.tcl flow/port_registers.tcl flow/stream_pins.tcl flow/free_sites.tcl flow/spares.tcl flow/write_def.tcl
-PLACE_SCRIPTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_link.tcl flow/place_report.tcl
+PLACE_SCRIPTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_link.tcl flow/detail_place_post.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts.tcl flow/port_buffer.tcl flow/scan_reorder.tcl flow/scan_link.tcl flow/hold_cells.tcl flow/free_sites.tcl \
   flow/revision_ties.tcl
 ROUTE_SCRIPTS = flow/hold_cells.tcl tools/route_repair.tcl
@@ -129,11 +129,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # REPORTS
 # The layout picture is drawn from the final layout (flow/close.mk).
 
-# Global routing's overflow over the die, drawn from its congestion report.
+# Global routing's overflow over the die at the end of the stage, after its
+# repairs, drawn from its last congestion report.
 SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)
 
 congestion-map: $(RESULTS)/5_route.odb flow/congestion_map.py
-	python3 flow/congestion_map.py $(RESULTS)/4_cts.def $(REPORTS)/congestion.rpt $(LAYOUT_DIR)/congestion.ppm $(SRAM_LEFS)
+	python3 flow/congestion_map.py $(RESULTS)/4_cts.def $(REPORTS)/congestion_post_recover_power.rpt $(LAYOUT_DIR)/congestion.ppm $(SRAM_LEFS)
 	magick $(LAYOUT_DIR)/congestion.ppm -resize 800x -colors 16 $(CONGESTION_PICTURE)
 
 # Workload power by unit, class and clock gate, and cell area by class, from

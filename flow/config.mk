@@ -40,7 +40,7 @@ export PLACE_DENSITY = 0.62
 # Slew is repaired 20% inside the Liberty limit at every stage. The scan
 # enable's buffer tree came out up to 7% over it at SS once extracted.
 export SLEW_MARGIN = 20
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 
 # CLOCK TREE
 # The stock repair after the tree is skipped: the hook repairs once the SDC

@@ -31,3 +31,7 @@ export CHANNEL_BLOCKAGE = soft
 # PICTURES
 LAYOUT_PICTURE = runs/placed.png
 CONGESTION_PICTURE = runs/congestion_final.png
+
+# PLACEMENT
+# No repair of timing before the tree.
+export PLACE_REPAIR_MARGIN =

@@ -37,6 +37,12 @@ export ACCUMULATE_DENSITY = 0.62
 export CHANNEL_MOUTH = 8
 export CHANNEL_BLOCKAGE = 30
 
+# PLACEMENT
+# Synthesis leaves the matcher's interpolation and sums unsized for the scan
+# flops that the floorplan swaps in, and they read -78.5 ps at SS once
+# placed. Setup is repaired to zero on the placed wires, ahead of the tree.
+export PLACE_REPAIR_MARGIN = 0
+
 # PICTURES
 LAYOUT_PICTURE = runs/placed_8k60.png
 CONGESTION_PICTURE = runs/congestion_8k60.png
