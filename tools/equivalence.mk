@@ -3,7 +3,7 @@ EQUIVALENCE_NETLIST = $(FINAL_RESULTS)/6_final.v
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/inputs
 
-SYNTHESIS_REFERENCE = gatesyn ref --top woodpecker_tsr
+SYNTHESIS_REFERENCE = gatesyn ref --top $(DESIGN_TOP)
 EQUIVALENCE = eqcheck --config
 
 # LIBRARIES
@@ -36,8 +36,8 @@ define equivalence-job
 input_paths:
   - ['inputs/$(1)', 'inputs/reference.v.boxes']
   - ['inputs/$(2)', 'inputs/reference.v.boxes']
-verilog_design1_top: 'woodpecker_tsr'
-verilog_design2_top: 'woodpecker_tsr'
+verilog_design1_top: '$(DESIGN_TOP)'
+verilog_design2_top: '$(DESIGN_TOP)'
 liberty_files: [$(EQUIVALENCE_LIBERTY_LIST)]
 mode: replace
 golden_x: free

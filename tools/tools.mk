@@ -9,10 +9,11 @@ SYNTHESIS_SCRIPTS = tools/synth.tcl tools/synth_libraries.tcl
 SYNTHESIS_STAMP = $(shell gatesyn --version 2>&1) $(SYNTHESIS)
 
 # RANDOM START
-# One bench run with every register and memory of the design drawn at random
-# in two states from a seed: $(call random-start-sim,SEED,PLUSARGS)
-random-start-sim = poppy sim -f tb/files.f --top tsr_tb --threads 4 --build-threads 4 --seed $(1) \
-  --two-state=random:$(1) --two-state-module woodpecker_tsr $(2)
+# One bench run with every register and memory of the design's top drawn at
+# random in two states from a seed, with the bench's defines and any design
+# source outside rtl/: $(call random-start-sim,SEED,PLUSARGS,DEFINES,SOURCES)
+random-start-sim = poppy sim -f tb/files.f $(addprefix -D ,$(3)) $(4) --top tsr_tb --threads 4 --build-threads 4 --seed $(1) \
+  --two-state=random:$(1) --two-state-module $(DESIGN_TOP) $(2)
 
 # LAYOUT
 # laypnr runs the stock flow's stages and the flow's own scripts. It takes
@@ -68,8 +69,9 @@ CLOSE_REPAIR_SCRIPT = tools/close_repair.tcl
 TIMING_MODEL_SETTINGS = $(abspath tools/timing_model.tcl)
 
 # FOUR-STATE RUN
-# One bench run in the four-state simulator: make sim-fourstate TEST=spill
-FOURSTATE_SIM = poppy sim -f tb/files.f --top tsr_tb --seed 1
+# One bench run in the four-state simulator (make sim-fourstate TEST=spill):
+# $(call fourstate-sim,PLUSARGS,DEFINES,SOURCES)
+fourstate-sim = poppy sim -f tb/files.f $(addprefix -D ,$(2)) $(3) --top tsr_tb --seed 1 $(1)
 
 # TOOL CHECK
 # The four tools that the project names, checked before the landing test.
