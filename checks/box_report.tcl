@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] load_layout.tcl]
 set limit_um 110.0
 set lanes {}
 foreach inst [$block getInsts] {
-  set name [string map {\\/ /} [$inst getName]]
-  if {![regexp {(?:^|[/.])u_lane([01])/u_(accum|scatter|fuse)/} $name -> lane unit]} {
+  if {![regexp {^(?:g_lane\d+\.)?u_lane(\d+)/u_(accum|scatter|fuse)/} [block_path $inst] -> lane unit]} {
     continue
   }
   set box [$inst getBBox]
@@ -26,9 +25,8 @@ foreach inst [$block getInsts] {
   incr units($key,$unit)
 }
 
-set expected_lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
-if {[llength $lanes] != $expected_lanes} {
-  fail "found cells of [llength $lanes] lanes, expected $expected_lanes"
+if {[llength $lanes] != $design_lanes} {
+  fail "found cells of [llength $lanes] lanes, expected $design_lanes"
 }
 foreach lane [lsort $lanes] {
   foreach unit {accum scatter fuse} {

@@ -1,3 +1,16 @@
+# DESIGN
+# Every check takes the design's top, lanes and instance prefix from its
+# settings (flow/designs/), and the sign-off configuration of its top.
+export DESIGN_LANES
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+
+# The bench's defines, as the design description lists them for the
+# sign-off's bench runs, and the design's sources outside rtl/, where the
+# simulator's search for modules does not look.
+DESIGN_JSON := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG))
+BENCH_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' $(DESIGN_JSON))
+BENCH_EXTRA_RTL = $(filter-out $(wildcard rtl/*.sv),$(DESIGN_RTL))
+
 # OWN CHECKS ON THE PLACED LAYOUT
 PLACED_DEF = $(RESULTS)/3_place.def
 CHECK_ENV = LAYOUT_DEF=$(PLACED_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
@@ -10,22 +23,23 @@ checks: $(PLACED_DEF)
 	$(CHECK_ENV) openroad -no_splash -exit checks/vt_share.tcl
 
 checks-selftest: $(PLACED_DEF)
-	$(CHECK_ENV) tclsh checks/selftest.tcl
+	$(CHECK_ENV) SELFTEST_DIR=$(LAYOUT_DIR)/checks/selftest tclsh checks/selftest.tcl
 
 # SIGN-OFF
 early: $(PLACED_DEF)
-	signoff run signoff/woodpecker_tsr.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out $(BUILD_DIR)/signoff_early
 
 bench-signoff:
-	signoff run signoff/woodpecker_tsr.toml --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD_DIR)/signoff_bench
 
-# The bench's core clock, which the sign-off takes from design.json.
-BENCH_PERIOD = +period_ns=0.6667
+# The bench's core clock, which the sign-off takes from the design
+# description.
+BENCH_PERIOD = +period_ns=$(shell awk 'BEGIN {printf "%.4f", $(CORE_PERIOD_PS) / 1000}')
 
 # One bench run in the four-state simulator, with the tests' data.
 TEST ?= workload
 sim-fourstate:
-	$(FOURSTATE_SIM) +test=$(TEST) $(BENCH_PERIOD)
+	$(call fourstate-sim,+test=$(TEST) $(BENCH_PERIOD),$(BENCH_DEFINES),$(BENCH_EXTRA_RTL))
 
 # The reset runs, each from several random start states of the design. The
 # seed also moves the bench's own draws, such as the phase of each reset.
@@ -39,7 +53,7 @@ reset-random:
 	for seed in $(RESET_SEEDS); do \
 	  for run in $(RESET_RUNS); do \
 	    log=$(RESET_DIR)/$$run.$$seed.log; \
-	    if $(call random-start-sim,$$seed,+test=$$run +seed=$$seed $(BENCH_PERIOD)) > $$log 2>&1 \
+	    if $(call random-start-sim,$$seed,+test=$$run +seed=$$seed $(BENCH_PERIOD),$(BENCH_DEFINES),$(BENCH_EXTRA_RTL)) > $$log 2>&1 \
 	        && tail -n 1 $$log | grep -q '^BENCH PASS'; then \
 	      echo "$$run from random start $$seed: pass"; \
 	    else \
@@ -78,6 +92,14 @@ final-checks: $(FINAL_RESULTS)/6_final.gds spare-check
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# Hold buffers by endpoint class at FF, on the final layout's parasitics.
+.PHONY: hold-buffers
+hold-buffers: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT_DIR)/checks
+	$(FINAL_ENV) SPEF=$(FINAL_RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=FF \
+	  openroad -no_splash -threads 4 -exit checks/hold_buffers.tcl > $(LAYOUT_DIR)/checks/hold_buffers.log 2>&1; \
+	  status=$$?; sed -n '/^HOLD/,$$p' $(LAYOUT_DIR)/checks/hold_buffers.log; exit $$status
+
 # SIGN-OFF RUN
 # Rebuilds to the GDS, builds the hand-off views, whose committed pin order
 # the sign-off command compares, runs the sign-off command, then the own
@@ -88,18 +110,36 @@ final-checks: $(FINAL_RESULTS)/6_final.gds spare-check
 signoff: $(FINAL_RESULTS)/6_final.gds $(SYNTH_NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/woodpecker_tsr.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_RUN_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	exit $$status
 
-# The landing test: bench and mutants, the reset runs from random starts,
-# the model, the layout built through placement with the constraints checked
-# before routing and the own checks of the floorplan, then routed at full
-# size and closed, with the checks of the routed layout and its spares, and
-# the proof that the final netlist equals the RTL.
-ci: bench-signoff reset-random model-test place early checks checks-selftest route-checks spare-check equivalence
+# LANDING TEST
+# Each design in a make of its own: bench, mutants and coverage on its own
+# configuration, the layout built through placement with the constraints
+# checked before routing and the own checks of the floorplan, then routed at
+# full size and closed, with the checks of the routed layout and its spares,
+# and the proof that the final netlist equals the RTL. The two-lane block
+# also runs the reset runs from random starts, the model's tests and the
+# layout checks' self-test.
+CI_DESIGNS = woodpecker_tsr woodpecker_tsr_8k60
+CI_STEPS_woodpecker_tsr = bench-signoff reset-random model-test place early checks checks-selftest route-checks spare-check \
+  equivalence
+CI_STEPS_woodpecker_tsr_8k60 = bench-signoff place early checks route-checks spare-check equivalence
+
+.PHONY: ci-design
+ci:
+	status=0; \
+	for design in $(CI_DESIGNS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory DESIGN=$$design ci-design || status=1; \
+	  echo "landing test of $$design: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+ci-design: $(CI_STEPS_$(DESIGN))
 
 # DROP-IN CHECK
 # Release 1.3's final layout is rebuilt from its tag in a folder of its own,
@@ -111,6 +151,7 @@ DROPIN_OUT = $(BUILD_DIR)/signoff_dropin
 
 .PHONY: dropin
 dropin: $(FINAL_RESULTS)/6_final.gds
+	test "$(DESIGN_TOP)" = woodpecker_tsr || { echo "release 1.3 is a drop-in for the two-lane block only"; exit 1; }
 	rm -rf $(RELEASE_1_3_SOURCE)
 	mkdir -p $(RELEASE_1_3_SOURCE)
 	git archive release-1.3 | tar -x -C $(RELEASE_1_3_SOURCE)

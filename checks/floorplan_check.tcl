@@ -1,7 +1,18 @@
 source [file join [file dirname [info script]] load_layout.tcl]
 
 # TARGETS
-set aspect 2.0
+# The design's outline rule (OUTLINE_RULE) says how its core was sized: to
+# the specification's 2:1 (aspect), or from the SRAM column and a logic band
+# (band), which sets no ratio. Either way the long edge lies south.
+set outline_rule [expr {[info exists ::env(OUTLINE_RULE)] ? $::env(OUTLINE_RULE) : ""}]
+switch -- $outline_rule {
+  aspect { set aspect 2.0 }
+  band { set aspect "" }
+  default {
+    fail "outline rule '$outline_rule' is neither aspect nor band"
+    set aspect ""
+  }
+}
 set utilization 0.62
 set utilization_tolerance 0.01
 set stream_span_um 140.0
@@ -28,8 +39,11 @@ set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
   [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
-if {abs($die_width / $die_height - $aspect) > 0.01 * $aspect} {
+if {$aspect ne "" && abs($die_width / $die_height - $aspect) > 0.01 * $aspect} {
   fail [format "die aspect %.3f, not %.1f with the long edge south" [expr {$die_width / $die_height}] $aspect]
+}
+if {$die_width <= $die_height} {
+  fail [format "die is %.3f um wide and %.3f um high, so its long edge is not south" $die_width $die_height]
 }
 
 # UTILIZATION
@@ -53,17 +67,19 @@ if {![regexp {cells ([0-9.]+) um2, SRAMs ([0-9.]+) um2} $outline_text -> cell_ar
 set macros [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    if {[regexp {(?:^|[/.])u_lane(\d+)/(u_\w+)/u_ram$} [plain_name $inst] -> lane name]} {
+    if {[regexp {^(?:g_lane\d+\.)?u_lane(\d+)/(u_\w+)/u_ram$} [block_path $inst] -> lane name]} {
       dict set macros $lane,$name $inst
     } else {
       fail "macro [plain_name $inst] is not a lane SRAM"
     }
   }
 }
-if {[dict size $macros] != 16} {
-  fail "[dict size $macros] SRAMs, expected 16"
+set sram_count [expr {8 * $design_lanes}]
+if {[dict size $macros] != $sram_count} {
+  fail "[dict size $macros] SRAMs, expected $sram_count"
 }
 foreach {lane orientation} $lane_orientation {
+  if {$lane >= $design_lanes} continue
   set previous_edge ""
   foreach {stack channel} $columns {
     set column_inner ""
@@ -77,13 +93,13 @@ foreach {lane orientation} $lane_orientation {
       set inst [dict get $macros $lane,$name]
       lassign [box_um [$inst getBBox]] left bottom right top
       if {[$inst getOrient] ne $orientation} {
-        fail "u_lane$lane/$name is [$inst getOrient], expected $orientation"
+        fail "${design_prefix}u_lane$lane/$name is [$inst getOrient], expected $orientation"
       }
       if {![$inst isFixed]} {
-        fail "u_lane$lane/$name is not fixed"
+        fail "${design_prefix}u_lane$lane/$name is not fixed"
       }
       if {$top > $stack_top + 0.001 || $stack_top - $top > 1.5} {
-        fail [format "u_lane%d/%s top at %.3f um, expected within 1.5 um below %.3f" $lane $name $top $stack_top]
+        fail [format "%su_lane%d/%s top at %.3f um, expected within 1.5 um below %.3f" $design_prefix $lane $name $top $stack_top]
       }
       set stack_top $bottom
       set outer [expr {$lane == 0 ? $left : $right}]
@@ -112,16 +128,22 @@ foreach {lane orientation} $lane_orientation {
 
 # KEEP-OUTS
 # No standard cell may sit in a channel's keep-out beside an SRAM: the halo
-# of MACRO_ROWS_HALO_X and _Y around every macro.
-set config [open [file join [file dirname [info script]] .. flow config.mk]]
-set config_text [read $config]
-close $config
+# of MACRO_ROWS_HALO_X and _Y around every macro. The design's settings
+# file may set a value of its own, which then comes first.
+set settings_files [list [file join flow designs $design_top.mk] [file join flow config.mk]]
 foreach key {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER} {
-  if {![regexp "export $key = (\\S+)" $config_text -> value]} {
-    fail "flow/config.mk does not set $key"
-    set setting($key) ""
-  } else {
-    set setting($key) $value
+  set setting($key) ""
+  foreach path $settings_files {
+    set channel [open [file join [file dirname [info script]] .. $path]]
+    set settings_text [read $channel]
+    close $channel
+    if {[regexp -line "^\\s*export $key\\s*\\??=\\s*(\\S+)" $settings_text -> value]} {
+      set setting($key) $value
+      break
+    }
+  }
+  if {$setting($key) eq ""} {
+    fail "neither [join $settings_files { nor }] sets $key"
   }
 }
 if {$setting(MAX_ROUTING_LAYER) ne $top_layer} {
@@ -218,6 +240,63 @@ set centre [expr {($die_left + $die_right) / 2}]
 puts [format "stream pins from %.3f to %.3f um, centre line %.3f um" $south_min $south_max $centre]
 if {$south_min < $centre - $stream_span_um / 2 || $south_max > $centre + $stream_span_um / 2} {
   fail "stream pins leave the central $stream_span_um um of the south edge"
+}
+
+# COMMITTED PIN ORDER
+# The hand-off's pin order file of the design (doc/<top>.pins) gives every
+# signal pin's edge, layer and centre. The placed pins must match it to
+# the file's last digit, since chip integration builds from it.
+set pins_path [file join [file dirname [info script]] .. doc $design_top.pins]
+if {![file readable $pins_path]} {
+  fail "no committed pin order doc/$design_top.pins"
+} else {
+  set channel [open $pins_path]
+  set committed {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(south|west)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\S+)$} $line -> side layer x y name]} {
+      fail "unparsed line in doc/$design_top.pins: $line"
+      continue
+    }
+    lappend committed [list $side $layer $x $y $name]
+  }
+  close $channel
+  set matched 0
+  set moved 0
+  foreach entry $committed {
+    lassign $entry side layer x y name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "pin $name of doc/$design_top.pins is not in the layout"
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set placed_x [format %.3f [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+    set placed_y [format %.3f [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set placed_side [expr {[$box yMin] == [$die yMin] ? "south" : ([$box xMin] == [$die xMin] ? "west" : "other")}]
+    if {$placed_side ne $side || $pin_layer ne $layer || $placed_x != $x || $placed_y != $y} {
+      if {$moved < 5} {
+        puts "  pin $name at $placed_side $pin_layer ($placed_x, $placed_y), doc/$design_top.pins gives $side $layer ($x, $y)"
+      }
+      incr moved
+      continue
+    }
+    incr matched
+  }
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  puts "committed pin order: $matched of $signal_pins signal pins at the places of doc/$design_top.pins"
+  if {$moved > 0} {
+    fail "$moved pins differ from doc/$design_top.pins"
+  }
+  if {[llength $committed] != $signal_pins} {
+    fail "doc/$design_top.pins lists [llength $committed] pins, the layout has $signal_pins signal pins"
+  }
 }
 
 # SUPPLIES

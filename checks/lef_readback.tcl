@@ -1,5 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set top_layer $::env(TOP_LAYER)
+set design_top $::env(DESIGN_TOP)
 
 set failures 0
 proc fail {message} {
@@ -27,13 +28,13 @@ set tech [ord::get_db_tech]
 set lef_dbu [$tech getDbUnitsPerMicron]
 set master ""
 foreach library [[ord::get_db] getLibs] {
-  set found [$library findMaster woodpecker_tsr]
+  set found [$library findMaster $design_top]
   if {$found ne "NULL"} {
     set master $found
   }
 }
 if {$master eq ""} {
-  puts "CHECK FAIL lef_readback: no macro woodpecker_tsr in $::env(LEF)"
+  puts "CHECK FAIL lef_readback: no macro $design_top in $::env(LEF)"
   exit 1
 }
 

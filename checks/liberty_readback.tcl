@@ -32,9 +32,10 @@ if {![regexp {what = "unread_input"\s*\nnames = \[([^\n]*)\]\s*\n} $config -> na
 foreach {match name} [regexp -all -inline {"([^"]+)"} $names] {
   lappend unread $name
 }
-set model_cell [get_lib_cells */woodpecker_tsr]
+set design_top $::env(DESIGN_TOP)
+set model_cell [get_lib_cells */$design_top]
 if {[llength $model_cell] != 1} {
-  puts "CHECK FAIL liberty_readback_$corner: [llength $model_cell] models of woodpecker_tsr read"
+  puts "CHECK FAIL liberty_readback_$corner: [llength $model_cell] models of $design_top read"
   exit 1
 }
 set with_arc [dict create]

@@ -28,7 +28,7 @@ $(NETLIST_CELLS): $(wildcard $(CELL_MODELS)/*.v)
 # SCAN SHIFT
 scan-sim: $(NETLIST_FILES) tb/tsr_scan_tb.sv tb/tsr_netlist_dut.svh
 	mkdir -p $(NETSIM_DIR)
-	$(call netlist-sim,tsr_scan_tb,$(NETLIST_FILES) tb/tsr_scan_tb.sv) \
+	$(call netlist-sim,tsr_scan_tb,$(NETLIST_FILES) tb/tsr_scan_tb.sv,$(BENCH_DEFINES)) \
 	  +chain_summary=$(SCAN_SUMMARY) +chain_order=$(SCAN_ORDER) > $(NETSIM_DIR)/scan.log 2>&1; \
 	  status=$$?; \
 	  sed -n '/^chain \(clock\|[0-9]\)/p; /^ *[0-9]* *p\?clk /p; /^fault/p; /^SCAN/p' $(NETSIM_DIR)/scan.log; \
@@ -38,7 +38,7 @@ scan-sim: $(NETLIST_FILES) tb/tsr_scan_tb.sv tb/tsr_netlist_dut.svh
 # FOUR-STATE RESET
 xreset-sim: $(NETLIST_FILES) tb/tsr_xreset_tb.sv tb/tsr_netlist_dut.svh
 	mkdir -p $(NETSIM_DIR)
-	$(call netlist-sim,tsr_xreset_tb,$(NETLIST_FILES) tb/tsr_xreset_tb.sv) > $(NETSIM_DIR)/xreset.log 2>&1; \
+	$(call netlist-sim,tsr_xreset_tb,$(NETLIST_FILES) tb/tsr_xreset_tb.sv,$(BENCH_DEFINES)) $(BENCH_PERIOD) > $(NETSIM_DIR)/xreset.log 2>&1; \
 	  status=$$?; \
 	  sed -n '/^STATUS/p; /^output/,/^XRESET/p' $(NETSIM_DIR)/xreset.log; \
 	  test $$status -eq 0 && tail -n 1 $(NETSIM_DIR)/xreset.log | grep -q '^XRESET PASS' \

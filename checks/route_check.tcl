@@ -164,8 +164,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 puts [format "macros: %d SRAMs, %d placement faults, %d overlaps, grid %.3f um" [llength $macros] $macro_faults $overlaps [um $grid]]
-if {[llength $macros] != 16} {
-  fail "[llength $macros] SRAMs in the layout, 16 expected"
+set sram_count [expr {8 * $design_lanes}]
+if {[llength $macros] != $sram_count} {
+  fail "[llength $macros] SRAMs in the layout, $sram_count expected"
 }
 
 # SUPPLIES
@@ -242,7 +243,7 @@ if {![file readable $::env(ROUTE_DRC_REPORT)]} {
     }
   }
 }
-set drc_pending [expr {"woodpecker_tsr:drc" in $pending}]
+set drc_pending [expr {"$design_top:drc" in $pending}]
 puts "router DRC: $violations violations $violation_types[expr {$drc_pending ? " (pending)" : ""}]"
 if {$violations > 0 && !$drc_pending} {
   fail "$violations router DRC violations"
@@ -265,7 +266,7 @@ if {![file readable $::env(LAYOUT_SPEF)]} {
   } sta_error]} {
   fail "timing stopped: $sta_error"
 } else {
-  set slack_pending [expr {"woodpecker_tsr:slack" in $pending}]
+  set slack_pending [expr {"$design_top:slack" in $pending}]
   puts [format "slack: setup at SS WNS %.1f ps TNS %.1f ps, hold at FF WNS %.1f ps TNS %.1f ps%s" \
     $setup_wns $setup_tns $hold_wns $hold_tns [expr {$slack_pending ? " (pending)" : ""}]]
   if {($setup_wns < 0 || $hold_wns < 0) && !$slack_pending} {

@@ -1,12 +1,16 @@
 # Each layout check must fail on a copy of the placed layout that breaks its
 # own target. Run with tclsh from the project root.
 set good $::env(LAYOUT_DEF)
-set work [file join build checks]
+set work $::env(SELFTEST_DIR)
 file mkdir $work
 
 set source [open $good]
 set text [read $source]
 close $source
+
+# Instance names in the DEF carry the design's prefix, with each slash
+# escaped.
+set prefix [string map {/ {\\/}} $::env(DESIGN_PREFIX)]
 
 proc broken_copy {name pattern replacement {every 1}} {
   global text work
@@ -38,12 +42,25 @@ proc expect_failure {check def says} {
 }
 
 # lane 0's first window SRAM turned to R0, its pins away from the centre
-set def [broken_copy macro_orientation {^(\s*- u_lane0\\/u_win0\\/u_ram fakeram_256x128 \+ FIXED \( \d+ \d+ \)) FN ;} {\1 N ;}]
+set def [broken_copy macro_orientation "^(\\s*- ${prefix}u_lane0\\\\/u_win0\\\\/u_ram fakeram_256x128 \\+ FIXED \\( \\d+ \\d+ \\)) FN ;" {\1 N ;}]
 expect_failure floorplan_check $def "u_lane0/u_win0 is R0, expected MY"
 
 # one fusion cell of lane 0 moved to the die's west edge
-set def [broken_copy region_box {^(\s*- u_lane0\\/u_fuse\\/\S+ \S+ \+ PLACED) \( \d+ \d+ \)} {\1 ( 1080 1080 )} 0]
+set def [broken_copy region_box "^(\\s*- ${prefix}u_lane0\\\\/u_fuse\\\\/\\S+ \\S+ \\+ PLACED) \\( \\d+ \\d+ \\)" {\1 ( 1080 1080 )} 0]
 expect_failure box_report $def "exceeds 110 x 110 um"
+
+# the first stream pin moved one M5 track east, which keeps the order of
+# the pins but leaves the place that the committed pin order gives it
+set start [string first "\n    - s_lr_tdata\[0\] + NET" $text]
+if {$start < 0 || ![regexp -start $start -indices {\+ FIXED \( (\d+) } $text -> place]} {
+  puts "SELFTEST FAIL moved_pin: no place of s_lr_tdata\[0\]"
+  exit 1
+}
+set def [file join $work moved_pin.def]
+set out [open $def w]
+puts -nonewline $out [string replace $text {*}$place [expr {[string range $text {*}$place] + 48}]]
+close $out
+expect_failure floorplan_check $def "pins differ from doc/$::env(DESIGN_TOP).pins"
 
 # one scan input taken off its chain
 set def [broken_copy broken_chain {\( \S+ SI \)} {} 0]

@@ -246,7 +246,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match u_apb/u_revision/* [string map {\\ {}} [$inst getName]]]} {
+  if {[string match ${design_prefix}u_apb/u_revision/* [string map {\\ {}} [$inst getName]]]} {
     fail "synthesized revision tie [$inst getName] is still in the layout"
   }
 }

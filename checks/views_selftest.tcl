@@ -33,6 +33,37 @@ proc write_file {path text} {
   close $channel
 }
 
+# GDS
+# The routed DEF cut down to its units and SRAMs, once as it is and once
+# with the first SRAM moved by one um to the east.
+set source [open $::env(LAYOUT_DEF)]
+set units ""
+set srams {}
+while {[gets $source line] >= 0} {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} continue
+  if {[regexp {^\s*- \S+ fakeram\S* \+ (FIXED|PLACED)} $line]} {
+    lappend srams $line
+  }
+}
+close $source
+if {$units eq "" || ![llength $srams]} {
+  puts "SELFTEST FAIL gds_cells: no units or no SRAMs in the routed DEF"
+  exit 1
+}
+set header "VERSION 5.8 ;\nUNITS DISTANCE MICRONS $units ;\nCOMPONENTS [llength $srams] ;\n"
+write_file [file join $work srams.def] "$header[join $srams \n]\nEND COMPONENTS\n"
+if {![regexp {^(.*\+ (?:FIXED|PLACED) \( )(-?\d+)( .*)$} [lindex $srams 0] -> before x after]} {
+  puts "SELFTEST FAIL gds_cells: no place in '[lindex $srams 0]'"
+  exit 1
+}
+set moved_sram "$before[expr {$x + $units}]$after"
+write_file [file join $work sram_moved.def] "$header[join [lreplace $srams 0 0 $moved_sram] \n]\nEND COMPONENTS\n"
+set gds_cells [list python3 checks/gds_cells.py $::env(GDS)]
+set lefs [concat {*}[lmap lef $::env(SRAM_LEFS) {list --lef $lef}]]
+expect_pass gds_cells_unchanged [list {*}$gds_cells [file join $work srams.def] --top $::env(DESIGN_TOP) {*}$lefs]
+expect_failure gds_cells_moved_sram [list {*}$gds_cells [file join $work sram_moved.def] --top $::env(DESIGN_TOP) {*}$lefs] \
+  "has no GDS instance there"
+
 # PIN ORDER
 # The routed DEF cut down to its header and pins, without the sections that
 # name cells, once as it is and once with
@@ -130,10 +161,8 @@ if {$groups == 0} {
 write_file [file join $work short_setup.lib] $shortened
 set ::env(MODEL) [file join $work short_setup.lib]
 set ::env(CORNER) SS
-set ::env(TOP_NETLIST) tests/cases/views_top.v
 set ::env(SDC) constraints/func.sdc
 set ::env(PENDING_FILE) signoff/pending
-set ::env(SIGNOFF_CONFIG) signoff/woodpecker_tsr.toml
 expect_failure liberty_readback_short_setup {sta -no_splash -exit checks/liberty_readback.tcl} "FAIL stream inputs setup"
 
 puts "SELFTEST PASS views"

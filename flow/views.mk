@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEW_CHECKS = $(VIEWS_DIR)/checks
-VIEW = $(VIEWS_DIR)/woodpecker_tsr
+VIEW = $(VIEWS_DIR)/$(DESIGN_TOP)
 VIEW_CORNERS = ss ff
 VIEW_SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)
 
@@ -13,7 +13,7 @@ LIBERTY_TOLERANCE_PS = 3
 VIEW_THREADS = 4
 
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib) \
-  $(VIEW).v $(VIEW).spef $(VIEWS_DIR)/sdc/woodpecker_tsr_func.sdc $(VIEWS_DIR)/sdc/woodpecker_tsr_shift.sdc \
+  $(VIEW).v $(VIEW).spef $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_shift.sdc \
   $(VIEW).pins $(VIEWS_DIR)/box_report.txt
 VIEW_READBACKS = $(VIEW_CHECKS)/lef_readback.pass $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/liberty_$(corner).pass)
 
@@ -43,7 +43,7 @@ $(VIEW_CHECKS) $(VIEWS_DIR)/sdc:
 # GDS
 # The flow's GDS, whose SRAM cells must carry the LEF's names.
 $(VIEW).gds: $(VIEW_LAYOUT) checks/gds_cells.py
-	python3 checks/gds_cells.py $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.def --top woodpecker_tsr $(addprefix --lef ,$(VIEW_SRAM_LEFS)) \
+	python3 checks/gds_cells.py $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.def --top $(DESIGN_TOP) $(addprefix --lef ,$(VIEW_SRAM_LEFS)) \
 	  > $(VIEW_CHECKS)/gds_cells.log 2>&1 || { cat $(VIEW_CHECKS)/gds_cells.log; exit 1; }
 	cp $(FINAL_RESULTS)/6_final.gds $@
 
@@ -54,7 +54,7 @@ $(VIEW).lef: $(VIEW_LAYOUT) flow/abstract.tcl flow/read_layout.tcl
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/abstract.log; exit 1; }
 
 $(VIEW_CHECKS)/lef_readback.pass: $(VIEW).lef $(VIEW_LAYOUT) checks/lef_readback.tcl flow/read_layout.tcl
-	LEF=$< LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def TOP_LAYER=$(VIEW_TOP_LAYER) \
+	LEF=$< LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def TOP_LAYER=$(VIEW_TOP_LAYER) DESIGN_TOP=$(DESIGN_TOP) \
 	  openroad -no_splash -exit checks/lef_readback.tcl > $(VIEW_CHECKS)/lef_readback.log 2>&1 \
 	  || { grep -E '^(FAIL|CHECK)|rror' $(VIEW_CHECKS)/lef_readback.log; exit 1; }
 	touch $@
@@ -80,11 +80,18 @@ $(VIEW_CHECKS)/block_%.txt: $(VIEW_LAYOUT) constraints/func.sdc checks/block_tim
 	  openroad -no_splash -threads $(VIEW_THREADS) -exit checks/block_timing.tcl > $(VIEW_CHECKS)/block_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1; }
 
-$(VIEW_CHECKS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW_CHECKS)/block_%.txt tests/cases/views_top.v constraints/func.sdc \
-    checks/liberty_readback.tcl checks/port_groups.tcl flow/read_layout.tcl signoff/pending signoff/woodpecker_tsr.toml
-	CORNER=$$(echo $* | tr a-z A-Z) MODEL=$< FIGURES=$(VIEW_CHECKS)/block_$*.txt TOP_NETLIST=tests/cases/views_top.v \
+# The chip stand-in holds the design's own top.
+VIEW_STAND_IN = $(VIEW_CHECKS)/views_top.v
+
+$(VIEW_STAND_IN): tests/cases/views_top.v | $(VIEW_CHECKS)
+	sed 's/^  woodpecker_tsr u_tsr (/  $(DESIGN_TOP) u_tsr (/' $< > $@
+	grep -q '^  $(DESIGN_TOP) u_tsr ($$' $@
+
+$(VIEW_CHECKS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW_CHECKS)/block_%.txt $(VIEW_STAND_IN) constraints/func.sdc \
+    checks/liberty_readback.tcl checks/port_groups.tcl flow/read_layout.tcl signoff/pending $(SIGNOFF_CONFIG)
+	CORNER=$$(echo $* | tr a-z A-Z) MODEL=$< FIGURES=$(VIEW_CHECKS)/block_$*.txt TOP_NETLIST=$(VIEW_STAND_IN) \
 	  SDC=constraints/func.sdc TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) PENDING_FILE=signoff/pending \
-	  SIGNOFF_CONFIG=signoff/woodpecker_tsr.toml \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) DESIGN_TOP=$(DESIGN_TOP) \
 	  sta -no_splash -exit checks/liberty_readback.tcl > $(VIEW_CHECKS)/liberty_$*.log 2>&1 \
 	  || { grep -v 'Warning\|STA-' $(VIEW_CHECKS)/liberty_$*.log; exit 1; }
 	touch $@
@@ -98,7 +105,7 @@ $(VIEW).v: $(VIEW_LAYOUT)
 $(VIEW).spef: $(VIEW_LAYOUT)
 	cp $(FINAL_RESULTS)/6_final.spef $@
 
-$(VIEWS_DIR)/sdc/woodpecker_tsr_%.sdc: constraints/%.sdc | $(VIEWS_DIR)/sdc
+$(VIEWS_DIR)/sdc/$(DESIGN_TOP)_%.sdc: constraints/%.sdc | $(VIEWS_DIR)/sdc
 	cp $< $@
 
 # PIN ORDER
@@ -115,11 +122,13 @@ $(VIEWS_DIR)/box_report.txt: $(VIEW_LAYOUT) checks/box_report.tcl checks/load_la
 	  test $$status -eq 0 || { rm -f $@; exit 1; }
 
 # SELF-TEST
-# The pin order, LEF and Liberty read-backs each fail on a view with one
-# fault: a swapped pair of stream pins, a moved pin and a setup arc 20 ps
-# too short.
-views-selftest: $(VIEW).lef $(VIEW)_ss.lib $(VIEW_CHECKS)/block_ss.txt
+# The GDS check and the pin order, LEF and Liberty read-backs each fail on
+# a view with one fault: an SRAM moved in the DEF, a swapped pair of stream
+# pins, a moved pin and a setup arc 20 ps too short.
+views-selftest: $(VIEW).gds $(VIEW).lef $(VIEW)_ss.lib $(VIEW_CHECKS)/block_ss.txt $(VIEW_STAND_IN)
 	LAYOUT_SCRIPT="$(LAYOUT_SCRIPT) -threads $(VIEW_THREADS)" PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def \
+	  GDS=$(VIEW).gds SRAM_LEFS="$(VIEW_SRAM_LEFS)" DESIGN_TOP=$(DESIGN_TOP) \
 	  LEF=$(VIEW).lef TOP_LAYER=$(VIEW_TOP_LAYER) MODEL=$(VIEW)_ss.lib FIGURES=$(VIEW_CHECKS)/block_ss.txt \
+	  TOP_NETLIST=$(VIEW_STAND_IN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	  TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) SELFTEST_DIR=$(VIEW_CHECKS)/selftest \
 	  tclsh checks/views_selftest.tcl

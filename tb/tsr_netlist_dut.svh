@@ -26,7 +26,12 @@
   logic pready;
   logic pslverr;
 
+  // The one-lane derivative has its own top, with the same ports.
+`ifdef TSR_8K60
+  woodpecker_tsr_8k60 dut (
+`else
   woodpecker_tsr dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .pclk         (pclk),

@@ -3,8 +3,12 @@
 
 module tsr_xreset_tb;
 
-  localparam real CLK_PERIOD = 0.7407;
   localparam real PCLK_PERIOD = 5.0;
+`ifdef TSR_8K60
+  localparam int LANES = 1;
+`else
+  localparam int LANES = 2;
+`endif
   localparam int CHECK_CYCLES = 500;    // clk cycles after the release
   localparam int ACCESS_TIMEOUT = 32;   // pclk cycles
 
@@ -16,8 +20,13 @@ module tsr_xreset_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
+  // The design's core period, as the sign-off passes it to the bench.
+  real clk_period = 0.0;
+
   initial begin : clock_core
-    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0)
+      $fatal(1, "XRESET FAIL no core period given (+period_ns)");
+    forever #(clk_period / 2.0) clk = ~clk;
   end
 
   initial begin : clock_apb
@@ -139,8 +148,8 @@ module tsr_xreset_tb;
     for (int offset = 0; offset <= 'h1c; offset += 4)
       apb_read(12'(offset), value);
     apb_read(ID, value);
-    if (value[31:16] !== 16'h7452 || (value[3:0] !== 4'd1 && value[3:0] !== 4'd2))
-      faults.push_back($sformatf("ID reads %h", value));
+    if (value[31:16] !== 16'h7452 || value[3:0] !== 4'(LANES))
+      faults.push_back($sformatf("ID reads %h, expected %0d lanes", value, LANES));
 
     // Start a frame once the core status has arrived
     value = '0;
