@@ -1,7 +1,6 @@
 # DESIGN
 # Every check takes the design's top, lanes and instance prefix from its
 # settings (flow/designs/), and the sign-off configuration of its top.
-export DESIGN_LANES
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
 # The bench's defines, as the design description lists them for the
