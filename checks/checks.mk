@@ -16,6 +16,9 @@ CHECK_ENV = LAYOUT_DEF=$(PLACED_DEF) OUTLINE_FILE=$(OUTLINE_FILE)
 
 .PHONY: checks checks-selftest early model-test bench-signoff sim-fourstate reset-random ci
 
+# The placed DEF is written with the placed database.
+$(PLACED_DEF): $(RESULTS)/3_place.odb ;
+
 checks: $(PLACED_DEF)
 	$(CHECK_ENV) openroad -no_splash -exit checks/floorplan_check.tcl
 	$(CHECK_ENV) openroad -no_splash -exit checks/box_report.tcl
@@ -120,25 +123,31 @@ signoff: $(FINAL_RESULTS)/6_final.gds $(SYNTH_NETLIST)
 # configuration, the layout built through placement with the constraints
 # checked before routing and the own checks of the floorplan, then routed at
 # full size and closed, with the checks of the routed layout and its spares,
-# and the proof that the final netlist equals the RTL. The two-lane block
-# also runs the reset runs from random starts, the model's tests and the
-# layout checks' self-test.
+# and the proof that the final netlist equals the RTL, with the layout
+# checks' self-test. The two-lane block also runs the reset runs from random
+# starts and the model's tests, and the derivative the route check's
+# self-test. Each step is timed, and a design stops at its first failing
+# step. With make -j 2 the two designs run side by side.
 CI_DESIGNS = woodpecker_tsr woodpecker_tsr_8k60
 CI_STEPS_woodpecker_tsr = bench-signoff reset-random model-test place early checks checks-selftest route-checks spare-check \
   equivalence
-CI_STEPS_woodpecker_tsr_8k60 = bench-signoff place early checks route-checks spare-check equivalence
+CI_STEPS_woodpecker_tsr_8k60 = bench-signoff place early checks checks-selftest route-checks route-checks-selftest spare-check \
+  equivalence
 
-.PHONY: ci-design
-ci:
-	status=0; \
-	for design in $(CI_DESIGNS); do \
+.PHONY: ci-design $(addprefix ci-,$(CI_DESIGNS))
+ci: $(addprefix ci-,$(CI_DESIGNS))
+
+$(addprefix ci-,$(CI_DESIGNS)): ci-%:
+	$(MAKE) --no-print-directory DESIGN=$* ci-design
+
+ci-design:
+	design_start=$$(date +%s); \
+	for step in $(CI_STEPS_$(DESIGN)); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory DESIGN=$$design ci-design || status=1; \
-	  echo "landing test of $$design: $$(( $$(date +%s) - start )) s"; \
+	  $(MAKE) --no-print-directory $$step || { echo "landing test of $(DESIGN): $$step FAILED"; exit 1; }; \
+	  echo "landing test of $(DESIGN): $$step passed in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	exit $$status
-
-ci-design: $(CI_STEPS_$(DESIGN))
+	echo "landing test of $(DESIGN): passed in $$(( $$(date +%s) - design_start )) s"
 
 # DROP-IN CHECK
 # Release 1.3's final layout is rebuilt from its tag in a folder of its own,

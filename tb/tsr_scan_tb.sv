@@ -3,7 +3,6 @@
 
 module tsr_scan_tb;
 
-  localparam int CHAINS = 8;
   localparam int EXTRA_BITS = 64;
   localparam real SHIFT_PERIOD = 10.0;
 
@@ -27,6 +26,9 @@ module tsr_scan_tb;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
   `include "tsr_netlist_dut.svh"
+
+  // One chain a scan input, each as long as the chain reports give it.
+  localparam int CHAINS = $bits(scan_in);
 
   // CHAIN REPORTS
   int chain_flops [CHAINS];             // from the order file
