@@ -54,7 +54,7 @@ $(VIEW).lef: $(VIEW_LAYOUT) flow/abstract.tcl flow/read_layout.tcl
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/abstract.log; exit 1; }
 
 $(VIEW_CHECKS)/lef_readback.pass: $(VIEW).lef $(VIEW_LAYOUT) checks/lef_readback.tcl flow/read_layout.tcl
-	LEF=$< LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def TOP_LAYER=$(VIEW_TOP_LAYER) \
+	LEF=$< LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def TOP_LAYER=$(VIEW_TOP_LAYER) DESIGN_TOP=$(DESIGN_TOP) \
 	  openroad -no_splash -exit checks/lef_readback.tcl > $(VIEW_CHECKS)/lef_readback.log 2>&1 \
 	  || { grep -E '^(FAIL|CHECK)|rror' $(VIEW_CHECKS)/lef_readback.log; exit 1; }
 	touch $@
@@ -80,11 +80,18 @@ $(VIEW_CHECKS)/block_%.txt: $(VIEW_LAYOUT) constraints/func.sdc checks/block_tim
 	  openroad -no_splash -threads $(VIEW_THREADS) -exit checks/block_timing.tcl > $(VIEW_CHECKS)/block_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1; }
 
-$(VIEW_CHECKS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW_CHECKS)/block_%.txt tests/cases/views_top.v constraints/func.sdc \
-    checks/liberty_readback.tcl checks/port_groups.tcl flow/read_layout.tcl signoff/pending signoff/$(DESIGN_TOP).toml
-	CORNER=$$(echo $* | tr a-z A-Z) MODEL=$< FIGURES=$(VIEW_CHECKS)/block_$*.txt TOP_NETLIST=tests/cases/views_top.v \
+# The chip stand-in holds the design's own top.
+VIEW_STAND_IN = $(VIEW_CHECKS)/views_top.v
+
+$(VIEW_STAND_IN): tests/cases/views_top.v | $(VIEW_CHECKS)
+	sed 's/^  woodpecker_tsr u_tsr (/  $(DESIGN_TOP) u_tsr (/' $< > $@
+	grep -q '^  $(DESIGN_TOP) u_tsr ($$' $@
+
+$(VIEW_CHECKS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW_CHECKS)/block_%.txt $(VIEW_STAND_IN) constraints/func.sdc \
+    checks/liberty_readback.tcl checks/port_groups.tcl flow/read_layout.tcl signoff/pending $(SIGNOFF_CONFIG)
+	CORNER=$$(echo $* | tr a-z A-Z) MODEL=$< FIGURES=$(VIEW_CHECKS)/block_$*.txt TOP_NETLIST=$(VIEW_STAND_IN) \
 	  SDC=constraints/func.sdc TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) PENDING_FILE=signoff/pending \
-	  SIGNOFF_CONFIG=signoff/$(DESIGN_TOP).toml \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) DESIGN_TOP=$(DESIGN_TOP) \
 	  sta -no_splash -exit checks/liberty_readback.tcl > $(VIEW_CHECKS)/liberty_$*.log 2>&1 \
 	  || { grep -v 'Warning\|STA-' $(VIEW_CHECKS)/liberty_$*.log; exit 1; }
 	touch $@
@@ -115,11 +122,13 @@ $(VIEWS_DIR)/box_report.txt: $(VIEW_LAYOUT) checks/box_report.tcl checks/load_la
 	  test $$status -eq 0 || { rm -f $@; exit 1; }
 
 # SELF-TEST
-# The pin order, LEF and Liberty read-backs each fail on a view with one
-# fault: a swapped pair of stream pins, a moved pin and a setup arc 20 ps
-# too short.
-views-selftest: $(VIEW).lef $(VIEW)_ss.lib $(VIEW_CHECKS)/block_ss.txt
+# The GDS check and the pin order, LEF and Liberty read-backs each fail on
+# a view with one fault: an SRAM moved in the DEF, a swapped pair of stream
+# pins, a moved pin and a setup arc 20 ps too short.
+views-selftest: $(VIEW).gds $(VIEW).lef $(VIEW)_ss.lib $(VIEW_CHECKS)/block_ss.txt $(VIEW_STAND_IN)
 	LAYOUT_SCRIPT="$(LAYOUT_SCRIPT) -threads $(VIEW_THREADS)" PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def \
+	  GDS=$(VIEW).gds SRAM_LEFS="$(VIEW_SRAM_LEFS)" DESIGN_TOP=$(DESIGN_TOP) \
 	  LEF=$(VIEW).lef TOP_LAYER=$(VIEW_TOP_LAYER) MODEL=$(VIEW)_ss.lib FIGURES=$(VIEW_CHECKS)/block_ss.txt \
+	  TOP_NETLIST=$(VIEW_STAND_IN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	  TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) SELFTEST_DIR=$(VIEW_CHECKS)/selftest \
 	  tclsh checks/views_selftest.tcl
