@@ -121,10 +121,27 @@ module tsr_tb;
   int compared = 0;
   int fused_compared = 0;
 
+  string failure = "";
+  bit passed = 1'b0;
+
+  // The simulation ends only after the current time step, so the caller is
+  // held here, and the verdict is printed by the final block, after every
+  // process has stopped. Only the first failure is kept.
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", reason, test_name, clk_cycle, $realtime);
+    if (failure.len() == 0)
+      failure = $sformatf("%s (test %s, cycle %0d, %0t)", reason, test_name, clk_cycle, $realtime);
     $finish;
+    wait (1'b0);
   endtask
+
+  final begin
+    if (failure.len() > 0)
+      $display("BENCH FAIL %s", failure);
+    else if (passed)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL the run ended without a verdict (test %s, cycle %0d)", test_name, clk_cycle);
+  end
 
   // SEGMENT
   // A segment is the run of frames between two core resets. Its packets are
@@ -2719,7 +2736,7 @@ module tsr_tb;
     if (fused_compared == 0)
       fail("no fused beat was compared");
     $display("%0d comparisons, %0d of them fused beats, %0d cycles", compared, fused_compared, clk_cycle);
-    $display("BENCH PASS");
+    passed = 1'b1;
     $finish;
   end
 
