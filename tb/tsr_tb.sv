@@ -9,6 +9,8 @@ module tsr_tb;
   localparam int FUSED_SLACK = 8;     // fused beats that may sit between a lane and the pins
   localparam int INPUT_SLACK = 8;     // input beats that the port buffers may take ahead of a lane
   localparam real PX_PER_CYCLE_GOAL = LANES == 2 ? 2.95 : 1.475;   // 8K120, or 8K60 with one lane
+  localparam int TILE_BEATS = 128 * LANES;                          // fused beats of a step
+  localparam int FUSION_SPAN = (TILE_BEATS - 1) * 4 / LANES;       // first to last beat at two cells a cycle a lane
 
 
   // CLOCKS
@@ -180,6 +182,8 @@ module tsr_tb;
   int ready_pct = 100;
   longint first_lr_cycle = -1;
   longint last_fus_cycle = -1;
+  longint tile_first_cycle = -1;
+  int tile_spans[$];                  // clk cycles from the first to the last beat of each fused tile
   realtime last_fus_time = 0.0;
   longint last_progress = 0;
   bit expect_traffic = 1'b0;
@@ -316,6 +320,8 @@ module tsr_tb;
     source_epoch++;
     first_lr_cycle = -1;
     last_fus_cycle = -1;
+    tile_first_cycle = -1;
+    tile_spans.delete();
   endfunction
 
   function automatic int frame_of(const ref int ends[$], input int index);
@@ -463,6 +469,10 @@ module tsr_tb;
     end
     if (actual !== fus_q[fus_taken])
       fail({"wrong ", describe_fused(fus_taken, fus_q[fus_taken], actual)});
+    if (fus_need_lr.exists(fus_taken))
+      tile_first_cycle = clk_cycle;
+    else if (fus_need_lr.exists(fus_taken + 1 - TILE_BEATS) && tile_first_cycle >= 0)
+      tile_spans.push_back(int'(clk_cycle - tile_first_cycle));
     compared++;
     fused_compared++;
     fus_taken++;
@@ -1325,6 +1335,25 @@ module tsr_tb;
     $display("FIGURE px_per_cycle %0.3f", px_per_cycle());
     if (px_per_cycle() < PX_PER_CYCLE_GOAL)
       fail($sformatf("sustained %0.3f pixels per cycle, below %0.2f", px_per_cycle(), PX_PER_CYCLE_GOAL));
+    check_fusion_rate();
+  endtask
+
+  // With every stream at full rate and m_fus_tready held at 1, the steady
+  // state is set by the fusion at two cells a cycle a lane, so most tiles
+  // must leave at that rate, and the median tile's last beat may follow its
+  // first by no more than FUSION_SPAN cycles.
+  task automatic check_fusion_rate();
+    int spans[$] = tile_spans;
+    int median;
+    if (spans.size() != fus_q.size() / TILE_BEATS)
+      fail($sformatf("%0d fused tiles were timed, of %0d", spans.size(), fus_q.size() / TILE_BEATS));
+    spans.sort();
+    median = spans[spans.size() / 2];
+    $display("%s: %0d fused tiles from first to last beat, %0d to %0d cycles, median %0d, %0d at the fusion's rate",
+             test_name, spans.size(), spans[0], spans[$], median, FUSION_SPAN);
+    if (median > FUSION_SPAN)
+      fail($sformatf("the median fused tile took %0d cycles from first to last beat, more than the %0d of the fusion's rate",
+                     median, FUSION_SPAN));
   endtask
 
   task automatic test_backpressure();
