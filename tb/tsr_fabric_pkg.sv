@@ -8,14 +8,16 @@ package tsr_fabric_pkg;
     MOTION_GLOBAL,                    // one target vector with per-block jitter
     MOTION_SPILL,                     // every direct neighbour opposite in x and y
     MOTION_DIVERGENT,                 // +15 and -15 in alternate columns
-    MOTION_EXTREME                    // +-15 on both axes in a checkerboard
+    MOTION_EXTREME,                   // +-15 on both axes in a checkerboard
+    MOTION_PARITY                     // jitter in steps of 2, which keeps the target's parity
   } motion_t;
 
   typedef enum int {
     PRIOR_LOOP,                       // the previous frame's fused planes
     PRIOR_RANDOM,
     PRIOR_ZERO,                       // random values of weight 0
-    PRIOR_FAR                         // random weights at value 1023, above every sample
+    PRIOR_FAR,                        // random weights at value 1023, above every sample
+    PRIOR_FAR_WEIGHTED                // value 1023 with every weight from 1 to 255
   } prior_t;
 
   typedef enum int {
@@ -169,6 +171,10 @@ package tsr_fabric_pkg;
         ux = parity == 0 ? -15 : 15;
         uy = row % 2 == 0 ? -15 : 15;
       end
+      MOTION_PARITY: begin
+        ux = clamp(scene.target_x + 2 * random_range(-scene.jitter, scene.jitter), -15, 15);
+        uy = clamp(scene.target_y + 2 * random_range(-scene.jitter, scene.jitter), -15, 15);
+      end
       default: begin
         ux = clamp(scene.target_x + random_range(-scene.jitter, scene.jitter), -15, 15);
         uy = clamp(scene.target_y + random_range(-scene.jitter, scene.jitter), -15, 15);
@@ -232,9 +238,10 @@ package tsr_fabric_pkg;
     plane_weight = new[plane_width * plane_height];
     for (int y = 0; y < plane_height; y++)
       for (int x = 0; x < plane_width; x++) begin
-        plane_value[y * plane_width + x] = scene.prior == PRIOR_FAR ? 1023 :
+        plane_value[y * plane_width + x] = scene.prior inside {PRIOR_FAR, PRIOR_FAR_WEIGHTED} ? 1023 :
           clamp(picture_bilinear(previous, width, height, 2 * x, 2 * y) + random_range(-40, 40), 0, 1023);
         plane_weight[y * plane_width + x] = scene.prior == PRIOR_ZERO ? 0 :
+          scene.prior == PRIOR_FAR_WEIGHTED ? random_range(1, 255) :
           (random_range(0, 7) == 0 ? 0 : random_range(1, 255));
       end
   endfunction

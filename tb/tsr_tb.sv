@@ -1474,23 +1474,29 @@ module tsr_tb;
       fail("the global vector did not move between frames");
   endtask
 
-  // A frame wide enough that the vector line buffer reaches entry 200, in its
-  // twelfth word, which only the one-lane block has (entries run to W + 1).
-  // Block 400 is the first to take that entry, in the second row. Priors at
-  // 1023 make the rejection count large, so that its upper bits are read.
-  localparam int WIDE_WIDTH = LANES == 2 ? 120 : 201;
+  // The widest frame, so that the vector line buffer reaches its last word,
+  // and entry 200 in the twelfth word, which only the one-lane block has
+  // (entries run to W + 1). Three rows of priors at 1023 with every weight
+  // above 0, threshold 0 and vectors with odd quarter-sample parts, whose
+  // taps cover every cell, give a rejection count above 2^19. The model's
+  // count must have the bits that the run then reads from STATS.
+  localparam logic [25:0] WIDE_BITS = 26'h0a_8000;       // bits 19, 17 and 15
 
   task automatic test_wide();
-    scene_t scene = base_scene(WIDE_WIDTH, 2);
+    scene_t scene = base_scene(MAX_WIDTH, 3);
+    scene.motion = MOTION_PARITY;
     scene.target_x = 5;
     scene.target_y = -3;
-    scene.jitter = 3;
+    scene.jitter = 1;
     scene.noise = 1;
-    scene.prior = PRIOR_FAR;
-    scene.fuse = 32'h0030_0002;
+    scene.prior = PRIOR_FAR_WEIGHTED;
+    scene.fuse = 32'h0000_0002;
     scenes.delete();
     scenes.push_back(scene);
     prepare_segment();
+    if ((26'(frame_rejected[0]) & WIDE_BITS) != WIDE_BITS)
+      fail($sformatf("the wide frame counts %0d rejected priors, which lacks the wanted bits %026b", frame_rejected[0],
+                     WIDE_BITS & ~26'(frame_rejected[0])));
     fresh_start(30.0);
     check_register_file();
     stats_follow = 1'b1;
@@ -1498,7 +1504,7 @@ module tsr_tb;
     stats_ones = '0;
     run_segment();
     check_stats_idle(1);
-    check_stats_ones(LANES == 2 ? 26'h003_0000 : 26'h002_8000);
+    check_stats_ones(WIDE_BITS);
     stats_follow = 1'b0;
   endtask
 
