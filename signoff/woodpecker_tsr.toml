@@ -125,3 +125,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/revision_0x12.patch"
 fails = "bench"
+
+# STATS read data with bit 13 stuck at 0, which stats reads as 1
+[[fault]]
+patch = "tests/faults/stats_bit13_low.patch"
+fails = "bench"
+
+# core_up one pclk edge late, which the STATUS polls of a core reset see
+[[fault]]
+patch = "tests/faults/core_up_late.patch"
+fails = "bench"
