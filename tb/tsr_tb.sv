@@ -1478,7 +1478,7 @@ module tsr_tb;
   // and entry 200 in the twelfth word, which only the one-lane block has
   // (entries run to W + 1). Three rows of priors at 1023 with every weight
   // above 0, threshold 0 and vectors with odd quarter-sample parts, whose
-  // taps cover every cell, give a rejection count above 2^19. The model's
+  // taps reach almost every cell, give a rejection count above 2^19. The model's
   // count must have the bits that the run then reads from STATS.
   localparam logic [25:0] WIDE_BITS = 26'h0a_8000;       // bits 19, 17 and 15
 
