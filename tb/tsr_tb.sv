@@ -9,6 +9,8 @@ module tsr_tb;
   localparam int FUSED_SLACK = 8;     // fused beats that may sit between a lane and the pins
   localparam int INPUT_SLACK = 8;     // input beats that the port buffers may take ahead of a lane
   localparam real PX_PER_CYCLE_GOAL = LANES == 2 ? 2.95 : 1.475;   // 8K120, or 8K60 with one lane
+  localparam int TILE_BEATS = 128 * LANES;                          // fused beats of a step
+  localparam int FUSION_SPAN = (TILE_BEATS - 1) * 4 / LANES;       // first to last beat at two cells a cycle a lane
 
 
   // CLOCKS
@@ -121,10 +123,27 @@ module tsr_tb;
   int compared = 0;
   int fused_compared = 0;
 
+  string failure = "";
+  bit passed = 1'b0;
+
+  // The simulation ends only after the current time step, so the caller is
+  // held here, and the verdict is printed by the final block, after every
+  // process has stopped. Only the first failure is kept.
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", reason, test_name, clk_cycle, $realtime);
+    if (failure.len() == 0)
+      failure = $sformatf("%s (test %s, cycle %0d, %0t)", reason, test_name, clk_cycle, $realtime);
     $finish;
+    wait (1'b0);
   endtask
+
+  final begin
+    if (failure.len() > 0)
+      $display("BENCH FAIL %s", failure);
+    else if (passed)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL the run ended without a verdict (test %s, cycle %0d)", test_name, clk_cycle);
+  end
 
   // SEGMENT
   // A segment is the run of frames between two core resets. Its packets are
@@ -163,6 +182,8 @@ module tsr_tb;
   int ready_pct = 100;
   longint first_lr_cycle = -1;
   longint last_fus_cycle = -1;
+  longint tile_first_cycle = -1;
+  int tile_spans[$];                  // clk cycles from the first to the last beat of each fused tile
   realtime last_fus_time = 0.0;
   longint last_progress = 0;
   bit expect_traffic = 1'b0;
@@ -299,6 +320,8 @@ module tsr_tb;
     source_epoch++;
     first_lr_cycle = -1;
     last_fus_cycle = -1;
+    tile_first_cycle = -1;
+    tile_spans.delete();
   endfunction
 
   function automatic int frame_of(const ref int ends[$], input int index);
@@ -446,6 +469,10 @@ module tsr_tb;
     end
     if (actual !== fus_q[fus_taken])
       fail({"wrong ", describe_fused(fus_taken, fus_q[fus_taken], actual)});
+    if (fus_need_lr.exists(fus_taken))
+      tile_first_cycle = clk_cycle;
+    else if (fus_need_lr.exists(fus_taken + 1 - TILE_BEATS) && tile_first_cycle >= 0)
+      tile_spans.push_back(int'(clk_cycle - tile_first_cycle));
     compared++;
     fused_compared++;
     fus_taken++;
@@ -1308,6 +1335,25 @@ module tsr_tb;
     $display("FIGURE px_per_cycle %0.3f", px_per_cycle());
     if (px_per_cycle() < PX_PER_CYCLE_GOAL)
       fail($sformatf("sustained %0.3f pixels per cycle, below %0.2f", px_per_cycle(), PX_PER_CYCLE_GOAL));
+    check_fusion_rate();
+  endtask
+
+  // With every stream at full rate and m_fus_tready held at 1, the steady
+  // state is set by the fusion at two cells a cycle a lane, so most tiles
+  // must leave at that rate, and the median tile's last beat may follow its
+  // first by no more than FUSION_SPAN cycles.
+  task automatic check_fusion_rate();
+    int spans[$] = tile_spans;
+    int median;
+    if (spans.size() != fus_q.size() / TILE_BEATS)
+      fail($sformatf("%0d fused tiles were timed, of %0d", spans.size(), fus_q.size() / TILE_BEATS));
+    spans.sort();
+    median = spans[spans.size() / 2];
+    $display("%s: %0d fused tiles from first to last beat, %0d to %0d cycles, median %0d, %0d at the fusion's rate",
+             test_name, spans.size(), spans[0], spans[$], median, FUSION_SPAN);
+    if (median > FUSION_SPAN)
+      fail($sformatf("the median fused tile took %0d cycles from first to last beat, more than the %0d of the fusion's rate",
+                     median, FUSION_SPAN));
   endtask
 
   task automatic test_backpressure();
@@ -1428,23 +1474,29 @@ module tsr_tb;
       fail("the global vector did not move between frames");
   endtask
 
-  // A frame wide enough that the vector line buffer reaches entry 200, in its
-  // twelfth word, which only the one-lane block has (entries run to W + 1).
-  // Block 400 is the first to take that entry, in the second row. Priors at
-  // 1023 make the rejection count large, so that its upper bits are read.
-  localparam int WIDE_WIDTH = LANES == 2 ? 120 : 201;
+  // The widest frame, so that the vector line buffer reaches its last word,
+  // and entry 200 in the twelfth word, which only the one-lane block has
+  // (entries run to W + 1). Three rows of priors at 1023 with every weight
+  // above 0, threshold 0 and vectors with odd quarter-sample parts, whose
+  // taps reach almost every cell, give a rejection count above 2^19. The model's
+  // count must have the bits that the run then reads from STATS.
+  localparam logic [25:0] WIDE_BITS = 26'h0a_8000;       // bits 19, 17 and 15
 
   task automatic test_wide();
-    scene_t scene = base_scene(WIDE_WIDTH, 2);
+    scene_t scene = base_scene(MAX_WIDTH, 3);
+    scene.motion = MOTION_PARITY;
     scene.target_x = 5;
     scene.target_y = -3;
-    scene.jitter = 3;
+    scene.jitter = 1;
     scene.noise = 1;
-    scene.prior = PRIOR_FAR;
-    scene.fuse = 32'h0030_0002;
+    scene.prior = PRIOR_FAR_WEIGHTED;
+    scene.fuse = 32'h0000_0002;
     scenes.delete();
     scenes.push_back(scene);
     prepare_segment();
+    if ((26'(frame_rejected[0]) & WIDE_BITS) != WIDE_BITS)
+      fail($sformatf("the wide frame counts %0d rejected priors, which lacks the wanted bits %026b", frame_rejected[0],
+                     WIDE_BITS & ~26'(frame_rejected[0])));
     fresh_start(30.0);
     check_register_file();
     stats_follow = 1'b1;
@@ -1452,7 +1504,7 @@ module tsr_tb;
     stats_ones = '0;
     run_segment();
     check_stats_idle(1);
-    check_stats_ones(LANES == 2 ? 26'h003_0000 : 26'h002_8000);
+    check_stats_ones(WIDE_BITS);
     stats_follow = 1'b0;
   endtask
 
@@ -2719,7 +2771,7 @@ module tsr_tb;
     if (fused_compared == 0)
       fail("no fused beat was compared");
     $display("%0d comparisons, %0d of them fused beats, %0d cycles", compared, fused_compared, clk_cycle);
-    $display("BENCH PASS");
+    passed = 1'b1;
     $finish;
   end
 
