@@ -2347,6 +2347,8 @@ module tsr_tb;
   bit poll_on = 1'b0;
   bit poll_mixed = 1'b0;
   bit poll_aim = 1'b0;
+  bit poll_aim_first = 1'b0;
+  bit poll_hold = 1'b0;               // no new access until the aimed read
   bit poll_idle = 1'b1;
   int poll_pause = 0;                 // idle pclk cycles before the next access, once
   int poll_start_arrivals;
@@ -2357,6 +2359,7 @@ module tsr_tb;
   int poll_masked = 0;                // STATUS reads sampled after core_up fell but before copy_ready did
   int poll_busy_masked = 0;           // the same, with busy set in the copies
   int poll_first = 0;                 // STATUS reads sampled at the first edge after the status arrived
+  int poll_first_aimed = 0;           // the same, of the reads aimed at that edge
 
   function automatic logic [31:0] copy_of(copies_t copies, int addr);
     if (addr == STATUS)
@@ -2374,11 +2377,14 @@ module tsr_tb;
     logic [31:0] copy;
     logic [31:0] expected;
     core_seen_t seen;
+    bit aimed_first;
+    bit first;
     forever begin
       wait (poll_on);
       poll_idle = 1'b0;
       while (poll_on) begin
         kind = 0;
+        aimed_first = 1'b0;
         if (poll_aim && poll_accesses >= 2) begin
           // The third edge after the core logic is reset is a single pclk
           // edge, which random polls often miss. This STATUS read is
@@ -2392,9 +2398,27 @@ module tsr_tb;
           repeat (random_range(0, 3))
             @(posedge pclk);
         end
-        repeat (poll_pause)
-          @(posedge pclk);
-        poll_pause = 0;
+        if (poll_aim_first && poll_hold) begin
+          // The first status after a core reset can be read at a single
+          // pclk edge, which random polls often miss. The polls hold shortly
+          // before rst_n rises, and this STATUS read is requested as the
+          // copy's watch has two edges left, so that the master's setup and
+          // access edges are the next two and it is sampled at the edge at
+          // which copy_ready is first seen. The pause after the release
+          // waits for the next access.
+          wait (rst_n === 1'b1);
+          if (captured_model)
+            fail("the polls held too late for the STATUS read aimed at the first status");
+          wait (watch_model == 2);
+          kind = 0;
+          poll_aim_first = 1'b0;
+          poll_hold = 1'b0;
+          aimed_first = 1'b1;
+        end else begin
+          repeat (poll_pause)
+            @(posedge pclk);
+          poll_pause = 0;
+        end
         addr = POLL_ADDRS[kind];
         write = kind >= 3;
         apb_request(write ? ACCESS_PROBE_WRITE : ACCESS_READ, addr, 32'h0, 1'b0);
@@ -2419,9 +2443,12 @@ module tsr_tb;
           poll_masked++;
         if (kind == 0 && !seen.core_up && seen.copy_ready && copy[1])
           poll_busy_masked++;
-        if (kind == 0 && seen.core_up && seen.copy_ready && seen.ready_edges == 0 &&
-            seen.arrivals != poll_start_arrivals)
+        first = kind == 0 && seen.core_up && seen.copy_ready && seen.ready_edges == 0 &&
+                seen.arrivals != poll_start_arrivals;
+        if (first)
           poll_first++;
+        if (first && aimed_first)
+          poll_first_aimed++;
         poll_accesses++;
         if (seen.core_up && seen.copy_ready && seen.arrivals != poll_start_arrivals)
           poll_settled++;
@@ -2445,13 +2472,18 @@ module tsr_tb;
   // after it, so the polls also pause once after the release for the given
   // number of pclk cycles. An aimed round stops the polls after the second
   // until the core logic is reset, and then reads STATUS at the third edge.
+  // A round aimed at the first status holds the polls 15 ns before the
+  // release and reads STATUS at the first edge after that status arrives.
   task automatic poll_across_reset(input bit core, input bit apb, input bit mixed, input bit aim,
-                                   input real longer, input int phase, input copies_t old_copies,
-                                   input copies_t new_copies);
+                                   input bit aim_first, input real longer, input int phase,
+                                   input copies_t old_copies, input copies_t new_copies);
+    real length;
     poll_before = old_copies;
     poll_after = new_copies;
     poll_mixed = mixed;
     poll_aim = aim;
+    poll_aim_first = aim_first;
+    poll_hold = 1'b0;
     poll_start_arrivals = arrivals_model;
     poll_accesses = 0;
     poll_settled = 0;
@@ -2463,7 +2495,14 @@ module tsr_tb;
       rst_n = 1'b0;
     if (apb)
       presetn = 1'b0;
-    #(RESET_MIN + random_range(0, int'(1000.0 * longer)) / 1000.0);
+    length = RESET_MIN + random_range(0, int'(1000.0 * longer)) / 1000.0;
+
+    // An access requested before the hold ends by the first pclk edge after
+    // the release, and the capture comes at the third edge at the earliest,
+    // so the master is free when the aimed read is requested.
+    #(length - 3 * PCLK_PERIOD);
+    poll_hold = aim_first;
+    #(3 * PCLK_PERIOD);
     step_clear_of_edges();
     if (core)
       rst_n = 1'b1;
@@ -2493,11 +2532,14 @@ module tsr_tb;
   // that the core resets with busy set and no status transfer in flight. With
   // the core reset alone, each of those rounds reads STATUS at the third edge,
   // the one edge at which busy is still set in the copies and only core_up
-  // masks it.
+  // masks it, and every fourth round from the third, which has no mixed
+  // accesses, reads STATUS at the first edge after the first status arrives.
   task automatic test_status_poll(input bit core, input bit apb);
     scene_t scene = base_scene(1, 1);
     int rounds = core && !apb ? 24 : 16;
     int busy_rounds = 0;
+    int first_rounds = 0;
+    bit aim_first;
     copies_t frame_copies;
     copies_t old_copies;
     copies_t new_copies;
@@ -2517,6 +2559,7 @@ module tsr_tb;
     poll_masked = 0;
     poll_busy_masked = 0;
     poll_first = 0;
+    poll_first_aimed = 0;
     for (int k = 0; k < POLL_KINDS; k++) begin
       poll_core_down[k] = 0;
       poll_empty[k] = 0;
@@ -2542,13 +2585,17 @@ module tsr_tb;
         hold_sources();
         old_copies = frame_copies;
       end
-      poll_across_reset(core, apb, round % 2 == 1, core && !apb && round % 4 == 3,
+      aim_first = core && !apb && round % 4 == 2;
+      if (aim_first)
+        first_rounds++;
+      poll_across_reset(core, apb, round % 2 == 1, core && !apb && round % 4 == 3, aim_first,
                         round % 2 == 1 ? 80.0 : 40.0, (round / 2) % 4, old_copies, new_copies);
       old_copies = new_copies;
     end
 
-    $display("%s: %0d rounds; STATUS reads with the core in reset %0d, after core_up fell with copy_ready high %0d (%0d of them with busy set), out of reset before the first status %0d, at the first edge after it %0d",
-             test_name, rounds, poll_core_down[0], poll_masked, poll_busy_masked, poll_empty[0], poll_first);
+    $display("%s: %0d rounds; STATUS reads with the core in reset %0d, after core_up fell with copy_ready high %0d (%0d of them with busy set), out of reset before the first status %0d, at the first edge after it %0d (%0d of them aimed)",
+             test_name, rounds, poll_core_down[0], poll_masked, poll_busy_masked, poll_empty[0], poll_first,
+             poll_first_aimed);
     for (int k = 1; k < POLL_KINDS; k++)
       $display("%s: %s with the core in reset %0d, before the first status %0d", test_name, POLL_NAMES[k],
                poll_core_down[k], poll_empty[k]);
@@ -2560,6 +2607,9 @@ module tsr_tb;
       if (busy_rounds == 0 || poll_busy_masked < busy_rounds)
         fail($sformatf("%0d STATUS reads were sampled between the fall of core_up and that of copy_ready with busy set, fewer than the %0d rounds that reset a busy core",
                        poll_busy_masked, busy_rounds));
+      if (first_rounds == 0 || poll_first_aimed < first_rounds)
+        fail($sformatf("%0d aimed STATUS reads were sampled at the first edge after the first status arrived, fewer than the %0d rounds that aim at it",
+                       poll_first_aimed, first_rounds));
       for (int k = 0; k < POLL_KINDS; k++)
         if (poll_core_down[k] == 0)
           fail($sformatf("no %s was sampled with the core in reset", POLL_NAMES[k]));
