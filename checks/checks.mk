@@ -124,15 +124,15 @@ signoff: $(FINAL_RESULTS)/6_final.gds $(SYNTH_NETLIST)
 # checked before routing and the own checks of the floorplan, then routed at
 # full size and closed, with the checks of the routed layout and its spares,
 # and the proof that the final netlist equals the RTL, with the layout
-# checks' self-test. The two-lane block also runs the reset runs from random
-# starts and the model's tests, and the derivative the route check's
-# self-test. Each step is timed, and a design stops at its first failing
-# step. With make -j 2 the two designs run side by side.
+# checks' self-test. Both designs run the reset runs from random starts. The
+# two-lane block also runs the model's tests, and the derivative the route
+# check's self-test. Each step is timed, and a design stops at its first
+# failing step. With make -j 2 the two designs run side by side.
 CI_DESIGNS = woodpecker_tsr woodpecker_tsr_8k60
 CI_STEPS_woodpecker_tsr = bench-signoff reset-random model-test place early checks checks-selftest route-checks spare-check \
   equivalence
-CI_STEPS_woodpecker_tsr_8k60 = bench-signoff place early checks checks-selftest route-checks route-checks-selftest spare-check \
-  equivalence
+CI_STEPS_woodpecker_tsr_8k60 = bench-signoff reset-random place early checks checks-selftest route-checks \
+  route-checks-selftest spare-check equivalence
 
 .PHONY: ci-design $(addprefix ci-,$(CI_DESIGNS))
 ci: $(addprefix ci-,$(CI_DESIGNS))
