@@ -118,7 +118,12 @@ estimate_parasitics -placement
 # skew to make up for, and the read paths keep the same share of the period.
 # The delay from the feeding net to the clock pin is measured on the current
 # feed, so a second round corrects what the move changed in it.
-set reach [expr {40 * $units}]
+# Tree nets are sought within 40 um of the buffer, and within 80 um where no
+# net in 40 um lands within 30 ps of the mean. In the one-lane outline the
+# tree's root stood beside the first window SRAM's buffer, and the leaves
+# nearest it were 49 um off, so the SRAM's clock pin came 67 ps early.
+set reaches [list [expr {40 * $units}] [expr {80 * $units}]]
+set reach_error 30.0
 proc pin_arrival {name} {
   set arrival [get_property [get_pins $name] arrival_max_rise]
   if {$arrival eq ""} {
@@ -165,16 +170,21 @@ foreach round {1 2} {
     lassign [$buffer getLocation] buffer_x buffer_y
     set best ""
     set best_error 1e12
-    foreach tree_buffer [dict keys $tree_level] {
-      set inst [$block findInst $tree_buffer]
-      lassign [$inst getLocation] x y
-      if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
-        continue
+    foreach reach $reaches {
+      foreach tree_buffer [dict keys $tree_level] {
+        set inst [$block findInst $tree_buffer]
+        lassign [$inst getLocation] x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+          continue
+        }
+        set error [expr {abs([pin_arrival $tree_buffer/Y] + $through - $target)}]
+        if {$error < $best_error} {
+          set best $inst
+          set best_error $error
+        }
       }
-      set error [expr {abs([pin_arrival $tree_buffer/Y] + $through - $target)}]
-      if {$error < $best_error} {
-        set best $inst
-        set best_error $error
+      if {$best_error <= $reach_error} {
+        break
       }
     }
     if {$best eq ""} {
@@ -205,6 +215,30 @@ set pclk_buffer [buffer_at_pin $pclk_port [[ord::get_db] findMaster BUFx6f_ASAP7
   pclk_port_buffered]
 [[$pclk_buffer findITerm Y] getNet] setSigType CLOCK
 puts "cts: pclk buffered at its pin for $pclk_loads loads"
+
+# CLK PORT BUFFER
+# The tree builder puts the clk root buffer at the centre of its sinks. In
+# the one-lane outline that is 100 um of wire from the pin, and the Liberty
+# view read the clk ports' paths 3.6 ps off flat timing for it. A root
+# further than 20 um from the pin gets a buffer at the pin, as pclk does.
+set clk_port [$block findBTerm clk]
+set clk_port_net [$clk_port getNet]
+set clk_root [[lindex [$clk_port_net getITerms] 0] getInst]
+lassign [$clk_root getLocation] root_x root_y
+set clk_pin_box [$clk_port getBBox]
+set clk_port_wire [expr {(abs($root_x - [$clk_pin_box xMin]) + abs($root_y - [$clk_pin_box yMin])) / double($units)}]
+if {$clk_port_wire > 20.0} {
+  set clk_buffer [buffer_at_pin $clk_port [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] clk_port_buffer \
+    clk_port_buffered]
+  set clk_buffered [[$clk_buffer findITerm Y] getNet]
+  $clk_buffered setSigType CLOCK
+  if {[$clk_port_net getNonDefaultRule] ne "NULL"} {
+    $clk_buffered setNonDefaultRule [$clk_port_net getNonDefaultRule]
+  }
+  puts [format "cts: clk buffered at its pin, %.1f um from the root buffer [$clk_root getName]" $clk_port_wire]
+} else {
+  puts [format "cts: clk root buffer [$clk_root getName] %.1f um from the pin" $clk_port_wire]
+}
 detailed_placement
 estimate_parasitics -placement
 
