@@ -1029,9 +1029,13 @@ port budgets of releases 1.0 to 1.3 (Timing budget). Scan shift runs at
 100 MHz with 8 chains.
 
 With one lane the frame is one stripe of up to ``W = 240`` blocks, and
-``1024 N / ((N + W + 2) L)`` pixels retire a cycle. An 8K frame (``W = 240``,
-``R = 135``) at ``L = 548``, the step length of the one-lane workload, gives
-1.85, against the 1.475 that 8K60 needs.
+``1024 N / ((N + W + 2) L)`` pixels retire a cycle for steps of ``L``
+cycles, half the two-lane figure. The reference model gives 1.753 for the
+bench's workload (``W = 16``, ``R = 8``, ``N = 128``) at ``L = 512``, the
+fusion's two cells a cycle. The bench measures 1.645 on the RTL, so a step
+takes 546 cycles with the load phase and the drain of the last tile. An 8K
+frame (``W = 240``, ``R = 135``, ``N = 32,400``) at ``L = 546`` gives 1.86,
+against the 1.475 that 8K60 needs.
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
