@@ -478,3 +478,239 @@ Known limits
 - The SPEF is the flow's extraction, one set of rules for both corners.
   Sign-off extracts afresh.
 - DRC covered a sample of the die's windows, not the whole die.
+
+8K60 derivative
+---------------
+
+``woodpecker_tsr_8k60`` (release 3.0) is the same design with one stripe
+lane, hardened as a macro of its own with eight SRAMs, for the 8K60 product.
+It is integrated as the two-lane block is, with the differences below. Its
+ports, their names, widths, bit order and sides, the register map, the
+resets, the modes and the rules for using the views are the same. Every
+figure in this section comes from the derivative's record run, the recorded
+sign-off run of commit ``71df7fd`` (run record of release 3.0). It gave
+SIGNOFF PASS, and the netlist simulations, the checks of the routed layout
+and the equivalence proof that follow it passed too.
+
+``make views DESIGN=woodpecker_tsr_8k60`` builds its views into
+``build/woodpecker_tsr_8k60/views/`` and reads each one back, as for the
+two-lane block. Every file is named after the derivative
+(``woodpecker_tsr_8k60.gds``, ``.lef``, ``_ss.lib``, ``_ff.lib``, ``.v``,
+``.spef``, ``.pins``, ``sdc/woodpecker_tsr_8k60_func.sdc`` and
+``_shift.sdc``, ``box_report.txt``), and the macro in the LEF, GDS and
+Liberty is ``woodpecker_tsr_8k60``. The committed pin-order file is
+``doc/woodpecker_tsr_8k60.pins``. The abstract matched the routed DEF at
+all 645 pins, and the GDS holds the 8 SRAMs as the DEF places them.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 171.234 x 160.920 um, placed unrotated (R0), with the long edge
+south. The core starts 2.322 um inside the west and east edges and
+1.080 um inside the south and north edges. Pins have the shape, layers and
+pitches of the two-lane block's, in the same order, at these positions:
+
+.. list-table:: Pin spans of the 8K60 derivative
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - from
+     - to
+   * - ``s_lr_tdata[0]`` to ``s_lr_tlast``
+     - south, M5
+     - x = 20.940 um
+     - x = 40.620 um
+   * - ``s_win_tdata[0]`` to ``s_win_tlast``
+     - south, M5
+     - x = 40.860 um
+     - x = 79.740 um
+   * - ``s_pri_tdata[0]`` to ``s_pri_tlast``
+     - south, M5
+     - x = 79.980 um
+     - x = 115.020 um
+   * - ``m_fus_tdata[0]`` to ``m_fus_tlast``
+     - south, M5
+     - x = 115.260 um
+     - x = 150.300 um
+   * - ``pclk`` to ``pslverr`` (APB)
+     - west, M4
+     - y = 22.380 um
+     - y = 38.124 um
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west, M4
+     - y = 38.316 um
+     - y = 41.964 um
+
+The 540 south pins take the central 129.4 um of the 171.2 um edge, so the
+fabric's port wires arrive on M5 at 0.240 um over most of the edge.
+
+Power
+~~~~~
+
+The supply pins are 16 ``VDD`` and 16 ``VSS`` straps on M7, 0.544 um wide
+at a pitch of 10.8 um, from y = 1.071 to 159.849 um. The first ``VSS``
+strap's left edge is at x = 3.050 um and the first ``VDD`` strap's at
+4.074 um. The grid below them and the chip's M8 connection are the two-lane
+block's.
+
+.. list-table:: Power and IR drop of the 8K60 derivative
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload at 1.35 GHz, TT
+     - 72.2 mW, 23.8 mW of it in standard cells and 1.2 mW leakage; the
+       SRAMs 48.4 mW, an estimate
+   * - static IR drop inside the block, fed at its M7 pins
+     - 1.01% on ``VDD`` and 1.06% on ``VSS``, of the 2% limit
+
+Clocks
+~~~~~~
+
+Both trees are built as in the two-lane block. The tree builder put the
+``clk`` root at the centre of the sinks, 100 um from the pin, so ``clk``
+also enters through a BUFx6f at its pin (``clk_port_buffer``), as ``pclk``
+does.
+
+.. list-table:: Clock insertion from the clock pin in ps, 8K60 derivative
+   :header-rows: 1
+
+   * - clock, corner
+     - registers: least to most, mean (late)
+     - port registers: mean, worst offset (5% window)
+     - reference arrival, early to late
+     - Liberty clock-tree path: shortest minimum to longest maximum
+   * - ``clk``, SS
+     - 237.0 to 287.9, 258.0
+     - 263.5, +14.8 (37.0)
+     - 219.1 to 256.8
+     - 203.9 to 301.4
+   * - ``clk``, FF
+     - 139.5 to 168.3, 154.6
+     - 155.4, -7.1 (37.0)
+     - 132.2 to 154.2
+     - 125.4 to 185.7
+   * - ``pclk``, SS
+     - 90.7 to 93.1, 91.7
+     - 91.7, +0.8 (250.0)
+     - 77.9 to 91.7
+     - 75.6 to 115.1
+   * - ``pclk``, FF
+     - 54.1 to 56.2, 55.1
+     - 55.2, +0.8 (250.0)
+     - 47.3 to 55.1
+     - 46.2 to 65.2
+
+At SS and at FF every ``clk`` sink, the 8 SRAM clock pins included, is
+within 40 ps of the registers' mean. The sign-off measured 47.0 ps of skew
+and the port registers within 19.1 ps of their mean (37.0 ps allowed).
+
+Timing at the chip
+~~~~~~~~~~~~~~~~~~
+
+The chip times the derivative with its Liberty views by the rules of the
+two-lane block (section Timing at the chip), with the reference arrivals of
+the table above. Inside the block ``rst_n`` takes 62.7 ps of its 740.7 ps
+at SS. Every class of port paths reads within 0.34 ps of flat timing at SS
+and 0.17 ps at FF.
+
+.. list-table:: Worst slack in ps, Liberty against flat timing, 8K60 derivative
+   :header-rows: 1
+
+   * - paths
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - stream inputs
+     - 36.08 / 36.03
+     - 45.11 / 45.23
+     - 190.06 / 190.08
+     - 17.55 / 17.57
+   * - prior-plane inputs
+     - 197.53 / 197.55
+     - 46.94 / 47.01
+     - 304.79 / 304.83
+     - 19.48 / 19.52
+   * - stream outputs
+     - 66.83 / 67.01
+     - 99.59 / 99.93
+     - 195.00 / 194.83
+     - 49.20 / 49.28
+   * - APB inputs
+     - 1748.15 / 1748.12
+     - 42.54 / 42.62
+     - 2028.94 / 2028.97
+     - 15.18 / 15.20
+   * - APB outputs
+     - 2141.56 / 2141.79
+     - 125.23 / 125.27
+     - 2247.84 / 2247.74
+     - 62.88 / 62.90
+   * - scan outputs
+     - 115.03 / 115.18
+     - 86.31 / 86.41
+     - 231.66 / 231.68
+     - 37.51 / 37.43
+
+.. list-table:: Block timing of the 8K60 derivative
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, functional, at 740.7 ps
+     - +31.3 ps
+   * - hold at FF, functional and shift
+     - +10.2 ps
+   * - setup at SS, shift at 100 MHz
+     - +6.26 ns
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+The resets are the two-lane block's. The minimum of 20 ns is 4 ``pclk``
+cycles and 27 ``clk`` cycles at 1.35 GHz. The four-state simulation of the
+record run's netlist left no control output unknown in the 549 ``clk``
+cycles after the release, and none of 12 register reads returned an
+unknown ``prdata`` or ``pslverr``.
+
+The derivative keeps the 8 chains, ports and shift rules of the two-lane
+block, with about half the flops on each ``clk`` chain:
+
+.. list-table:: Scan chains of the 8K60 derivative
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,952
+   * - 2, 4, 6
+     - ``clk``
+     - 1,953
+   * - 7
+     - ``pclk``
+     - 278
+
+A full load takes 1,953 shift cycles, 19.5 us at 100 MHz. The shift
+simulation of the record run's netlist passed every chain with no mismatch
+and no unknown bit.
+
+Keep-outs, physical verification and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract blocks M1 to M7 over the whole die but the pins, as in the
+two-lane block. The accumulator, scatter and fusion units are held in a
+region 8 um above the core's bottom edge and 4 um inside its east edge, and
+in the record run their placed cells spanned 99.09 x 54.00 um from
+(65.77, 9.18) um. Partial placement blockages of 30% cover the channels
+beside the current and window SRAMs and reach 8 um into the band below.
+The GDS holds 2 ``fakeram_256x128``, 2 ``fakeram7_64x256`` and 4
+``fakeram_256x64`` as empty cells. DRC found no violation in the rules that
+it judges, on 62 of the die's 306 windows, and left 30,763 markers in 14
+rules that stock blocks break too. LVS traced no open among 60,243 nets,
+no short, and every one of the 645 ports had its label on its pin. The
+limits of the two-lane block's views, SRAM timing and power estimates
+(sections Estimates and Known limits) hold for the derivative too.
