@@ -183,7 +183,7 @@ they are estimates.
      - +18.9 ps
      - 0
      - +8.8 ps
-     - 63 tracks at the end
+     - 63 tracks after the first routing
      - 0
      - standard cells 50.34 mW; spare islands too spread
    * - release 2.0 run r2, commit 8523b53 (release_2_0.rst)
@@ -191,7 +191,7 @@ they are estimates.
      - +11.1 ps, flow
      - 0
      - +9.1 ps, flow
-     - 67 tracks at the end
+     - 67 tracks after the first routing
      - 0
      - spare check failed (41.36 um)
    * - release 2.0 run r3, commits bb5d57d and da4d183 (release_2_0.rst)
@@ -199,7 +199,7 @@ they are estimates.
      - +15.1 ps, flow
      - 0
      - +7.4 ps, flow
-     - 66 tracks at the end
+     - 66 tracks after the first routing
      - 0
      - 110,860 placed cells without taps and fill; SLVT 22.29%
    * - release 2.0 record run, commit 7afa5df (release_2_0.rst)
@@ -207,7 +207,7 @@ they are estimates.
      - +20.2 ps
      - 0
      - +9.4 ps
-     - 66 tracks at the end
+     - 66 tracks after the first routing, 50 at the end
      - 0
      - 110,844 placed cells, 67.6%; standard cells 51.14 mW
    * - release 2.0, commit f0a299c from a clean checkout (release_2_0.rst)
@@ -215,9 +215,61 @@ they are estimates.
      - +20.2 ps
      - 0
      - +9.4 ps
-     - 66 tracks at the end
+     - 66 tracks after the first routing, 50 at the end
      - 0
      - the record run's layout, byte for byte
+   * - release 3.0 trial t1: the derivative synthesized at 740.7 ps
+       (release_3_0.rst)
+     - synthesized; cells by unit against the two-lane RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48,565 cells, 7,662.9 um2 of cells
+   * - release 3.0 run p1: the derivative with the two-lane floorplan
+       settings (release_3_0.rst)
+     - routed, GDS; sign-off slack and electrical checks
+     - +19.8 ps
+     - 0
+     - +6.4 ps
+     - 61 tracks after the first routing, 42 at the end
+     - 0
+     - 
+   * - release 3.0 floorplan trials: partial channel blockages, the band
+       below the channels' mouths, the accumulate region's density, a strip
+       at the pin edge, a wider channel (release_3_0.rst)
+     - global routing
+     - 
+     - 
+     - 
+     - 1 to 50 tracks at the end
+     - 
+     - 
+   * - release 3.0 run p2, commit 02b52ff: setup repaired on the placed
+       wires (release_3_0.rst)
+     - placed, then routed, GDS; flow figures
+     - -78.5 ps placed before the repair, -31.1 ps after; +20.2 ps routed,
+       flow
+     - 0
+     - +9.5 ps, flow
+     - 2 tracks at the end
+     - 0
+     - 
+   * - release 3.0 run s1, commit 9270418: first whole sign-off of the
+       derivative (release_3_0.rst)
+     - routed, GDS, whole sign-off run: SIGNOFF FAIL on ``record`` alone;
+       Liberty read-back and clock report failed
+     - +25.6 ps
+     - 0
+     - +8.8 ps
+     - 2 tracks at the end
+     - 0
+     - 56,490 placed cells, 68.8%; standard cells 23.70 mW
+
+Release 2.0's runs recorded global routing's overflow after its first
+routing. The repairs' incremental routing that follows ends the record
+run's layout, rebuilt for release 3.0, at 50 tracks.
 
 ``power_area_1_0.rst`` breaks release 1.0's power on the workload down by
 unit, class and clock gate, and its cell area by class, from the release

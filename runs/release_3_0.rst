@@ -69,6 +69,43 @@ two lanes at the same period gives 90,933 cells.
 The plan's figure was about 47,000 placed cells. Synthesis alone gives
 48,565, and the placed layout more (below). Nothing was padded or cut.
 
+Trial t2 timed the trial's RTL placed in the derivative's final floorplan
+(commit ``9ded686``, ``make place`` with ``PLACE_REPAIR_MARGIN`` left
+empty, so without the setup repair of run p2) at SS, with wires estimated
+from the placement and ideal clocks, in the project's endpoint table
+(``flow/endpoints.tcl``). It was made after the record run, to give the
+failing endpoints by class that run p2's repair then closed. Every failing
+endpoint lies inside one unit, and nine in ten in the matcher:
+
+.. list-table:: Trial t2, the derivative placed at 740.7 ps: 269 failing endpoints, worst -62.6 ps, total -3.97 ns
+   :header-rows: 1
+
+   * - unit
+     - class
+     - endpoints
+     - worst
+     - worst stage
+   * - matcher
+     - within the unit
+     - 246
+     - -62.6 ps
+     - SAD totals (27), interpolated samples (45), SAD sums and vertical
+       blends (22), absolute differences (152)
+   * - fusion
+     - within the unit
+     - 21
+     - -16.9 ps
+     - divisor and dividend of the blend, the bilinear pairs
+   * - scatter
+     - within the unit
+     - 2
+     - -4.0 ps
+     - current address, visit sample
+
+The accumulate loop had 35.2 ps to spare, and no port, SRAM or crossing
+path failed. The worst path runs from a SAD sum register through two
+inverters that placement put in for a long wire into the total's adder.
+
 Outline
 -------
 
@@ -141,3 +178,183 @@ placed timing at SS read -78.5 ps (the matcher's interpolation adders,
 unsized for the scan flops), against the plan's bound of 37 ps. With the
 repair it reads -31.1 ps, with 0.9% less area, and global routing ends 2
 tracks over.
+
+First whole sign-off run (s1)
+-----------------------------
+
+Run s1 rebuilt commit ``9270418`` (settings of run p2) from synthesis and
+ran ``make signoff DESIGN=woodpecker_tsr_8k60``, 42 minutes on this
+machine. The sign-off command passed 30 checks and failed only ``record``,
+since the derivative had no record yet. Setup at SS was +25.6 ps, hold at FF
++8.8 ps, standard cells 23.70 mW against the goal's 26.9 mW, utilization
+68.77% against 70% and IR drop 1.15%. The scan shift run, the four-state
+reset run, the spare, box and SLVT checks and the equivalence proof passed.
+Two of the project's own checks failed:
+
+::
+
+    FAIL stream inputs hold: Liberty 40.87 ps, flat 44.46 ps
+    FAIL prior inputs hold: Liberty 45.02 ps, flat 48.61 ps
+    FAIL stream outputs setup: Liberty 86.04 ps, flat 89.71 ps
+    FAIL scan outputs setup: Liberty 137.5 ps, flat 141.18 ps
+    clk: budgets count from u_tsr/clk at 19.70 to 22.51 ps, the block's from 211.00 to 247.93 ps
+
+    clk SS: sink u_tsr/u_lane0/u_win0/u_ram/clk is -67.7 ps from the mean
+    FAIL clk: 1 sinks more than 40 ps from the mean arrival
+
+Both came from where the tree builder put the root of the ``clk`` tree. In
+the two-lane block its root buffer stands 2.8 um from the pin. In the
+derivative it stood at the centre of the sinks, 100.5 um from the pin, at
+the foot of the window SRAMs:
+
+- The Liberty view lumps a port's wire into the pin and times it from an
+  ideal ramp, so the 100 um wire reached the ``clk`` pin 20 ps late in the
+  chip stand-in and every class timed against ``clk`` differed from flat
+  timing by about 3.6 ps, over the 3 ps bound. The ``pclk`` port has had a
+  buffer at its pin for the same reason since release 1.1.
+- The first window SRAM's clock buffer looks for a tree net within 40 um
+  whose arrival lands its clock pin at the mean of the registers that launch
+  into it. Around the root only the tree's upper levels were within reach,
+  the nearest leaf 49 um away, so its clock pin came 66.9 ps before that
+  mean.
+
+Commit ``14c0f9b`` buffers the ``clk`` port at its pin where the root stands
+more than 20 um away, and lets an SRAM's clock buffer look within 80 um
+where nothing within 40 um lands within 30 ps. The two-lane block takes
+neither branch and rebuilds release 2.0's CTS, routed and final DEFs byte
+for byte.
+
+.. list-table:: Run s1 against the same layout with commit 14c0f9b
+   :header-rows: 1
+
+   * - figure
+     - s1
+     - with 14c0f9b
+   * - Liberty against flat timing, worst class at SS
+     - 3.68 ps
+     - 0.37 ps
+   * - ``u_win0`` clock pin from the launch mean
+     - -66.9 ps
+     - +1.0 ps
+   * - ``clk`` sinks more than 40 ps from the mean at SS
+     - 1
+     - 0
+   * - flow setup and hold after the closure stage
+     - +20.2 ps, +9.5 ps
+     - +28.1 ps, +10.4 ps
+   * - global routing, end
+     - 2 tracks
+     - 3 tracks
+
+The derivative's reset run ``status_core`` from random start 3 also failed
+its reach check (no ``STATUS`` read at the first edge after the first
+status arrived), so the derivative's landing test had left the reset runs
+out. The bench now aims one ``STATUS`` read at that edge in six rounds
+(testbench notes, Random start), and both designs pass every reset run from
+random starts 1 to 8.
+
+Record run
+----------
+
+The record run rebuilt commit ``71df7fd`` from synthesis in the derivative's
+build folder and ran ``make signoff DESIGN=woodpecker_tsr_8k60
+SIGNOFF_FLAGS=--record``, 46 minutes on this machine:
+
+::
+
+    SIGNOFF PASS woodpecker_tsr_8k60: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS  slack        36 of 36 items passed, 461 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+The goals read 1.645 pixels a cycle (at least 1.475), 23.808 mW of
+standard cells (at most 26.9), 68.712% utilization (at most 70) and
+27,555 um2 of die. The project's own scripts passed on the same layout:
+the views and their read-backs (every port class within 0.34 ps of flat
+timing at SS and 0.17 ps at FF), the scan shift through all 8 chains, the
+four-state reset run, the spare check (29 islands, worst point 29.48 um
+from one, 8 tie pairs spelling 0x13), the box report, the SLVT share
+(18.33%), the clock report at SS and FF, and the equivalence proof in two
+steps. Global routing ended 3 tracks over its adjusted capacity (7 after
+its first routing), on three gcell edges at the current SRAMs' pin edge
+(``runs/congestion_8k60.png``), and the detailed router ended clean.
+
+The two-lane block, built from the same commit in a folder of its own
+with ``make close``, gave release 2.0's synthesized netlist, routed DEF and
+final DEF byte for byte (``7be315b8...`` and ``f252915b...``), so its
+sign-off was not run again.
+
+Against release 1.3
+-------------------
+
+Release 1.3 is the two-lane block at the same clock. Its figures come from
+its record run (run record of release 1.3) and the derivative's from its
+record run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3, two lanes
+     - per lane
+     - release 3.0, one lane
+   * - synthesized cells
+     - 93,732
+     - 46,866
+     - 48,557
+   * - placed cells
+     - 105,233
+     - 52,617
+     - 56,583
+   * - standard-cell power on the workload
+     - 44.38 mW
+     - 22.19 mW
+     - 23.81 mW
+   * - power on the workload, SRAMs included
+     - 141.2 mW
+     - 70.6 mW
+     - 72.2 mW
+   * - die area
+     - 54,261 um2
+     - 27,131 um2
+     - 27,555 um2
+   * - utilization at the finish
+     - 66.8%
+     - 
+     - 68.7%
+   * - setup at SS, 740.7 ps
+     - +15.1 ps
+     - 
+     - +31.3 ps
+   * - hold at FF
+     - +8.4 ps
+     - 
+     - +10.2 ps
+   * - accumulator, scatter and fusion box
+     - 102.1 x 58.9 um
+     - 
+     - 99.09 x 54.00 um
+   * - SLVT share
+     - 18.8%
+     - 
+     - 18.33%
+   * - static IR drop
+     - 1.18%
+     - 
+     - 1.06%
+   * - throughput
+     - 3.264
+     - 1.632
+     - 1.645
+   * - global routing at the end
+     - 102 tracks
+     - 
+     - 3 tracks
+
+The shared units (APB, crossings, reset, scheduler, statistics, global
+vector) and most of the stream unit do not halve, so the derivative has
+3.6% more synthesized cells than half of release 1.3 and 7.3% more
+standard-cell power. Its die is 1.6% more than half, from the current
+SRAMs' column, which sets the height. The derivative retires slightly more
+per lane, since one stripe has no seam and its steps are 546 cycles
+against 550.
