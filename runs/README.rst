@@ -266,6 +266,31 @@ they are estimates.
      - 2 tracks at the end
      - 0
      - 56,490 placed cells, 68.8%; standard cells 23.70 mW
+   * - release 3.0 record run, commit 71df7fd (release_3_0.rst)
+     - routed, GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +31.3 ps
+     - 0
+     - +10.2 ps
+     - 7 tracks after the first routing, 3 at the end
+     - 0
+     - 56,583 placed cells, 68.7%; standard cells 23.81 mW
+   * - release 3.0 landing test, commit 727f5bb from a clean checkout
+       (release_3_0.rst)
+     - both designs routed, closed and checked; passed in 21 min 54 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - the two-lane block's DEFs are release 2.0's, byte for byte
+   * - release 3.0, commit 727f5bb from a clean checkout (release_3_0.rst)
+     - routed, GDS, whole sign-off run with ``--release``: SIGNOFF PASS
+     - +31.3 ps
+     - 0
+     - +10.2 ps
+     - 7 tracks after the first routing, 3 at the end
+     - 0
+     - the record run's layout, byte for byte
 
 Release 2.0's runs recorded global routing's overflow after its first
 routing. The repairs' incremental routing that follows ends the record

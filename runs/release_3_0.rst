@@ -279,10 +279,14 @@ steps. Global routing ended 3 tracks over its adjusted capacity (7 after
 its first routing), on three gcell edges at the current SRAMs' pin edge
 (``runs/congestion_8k60.png``), and the detailed router ended clean.
 
-The two-lane block, built from the same commit in a folder of its own
-with ``make close``, gave release 2.0's synthesized netlist, routed DEF and
-final DEF byte for byte (``7be315b8...`` and ``f252915b...``), so its
-sign-off was not run again.
+The two-lane block gave release 2.0's synthesized netlist, routed DEF,
+final DEF and final netlist byte for byte (``75b74951...``,
+``7be315b8...``, ``f252915b...`` and ``36dbfcda...``), built with ``make
+close`` from commit ``14c0f9b`` in a folder of its own and again by the
+landing test in a clean checkout of commit ``727f5bb``, so its sign-off was
+not run again. That landing test passed in 21 minutes 54 seconds, the
+two-lane block's part in 1,309 s and the derivative's in 901 s, and its
+derivative layout was the record run's, byte for byte.
 
 Against release 1.3
 -------------------
@@ -358,3 +362,73 @@ standard-cell power. Its die is 1.6% more than half, from the current
 SRAMs' column, which sets the height. The derivative retires slightly more
 per lane, since one stripe has no seam and its steps are 546 cycles
 against 550.
+
+Release run
+-----------
+
+Release 3.0 is commit ``727f5bb``, tagged ``release-3.0``. The release run
+cloned it next to the locked limits, with an empty build folder, and ran
+``make signoff DESIGN=woodpecker_tsr_8k60 SIGNOFF_FLAGS=--release``, 46
+minutes on this machine:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS woodpecker_tsr_8k60: 31 passed; not applicable: frozen, antenna, levels
+
+The views and their read-backs, the scan shift through all 8 chains, the
+four-state reset run, the spare, box, SLVT and clock checks and the
+equivalence proof passed on it too. It rebuilt the record run's files byte
+for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/woodpecker_tsr_8k60``
+     - sha256, record run and release run alike
+   * - ``synth/woodpecker_tsr_8k60.v``
+     - ``1c376261f66ecdf5116c4b3c16920f14fe04bbb9798d1665a27a58128f06eb79``
+   * - ``flow/results/5_route.def``
+     - ``be4e910f11d9a54d4f205ba5be8e86365c3dc56fd94ed4c0e71aecb802ce0c67``
+   * - ``close/results/6_final.def``
+     - ``2e2c30114c4efb7f666c37b8657b5d4184116a6c899d52bd6993b4dca77c3c9d``
+   * - ``close/results/6_final.v``
+     - ``db7f3bfe938744235f9b16a41e852a12343cce54a43cfd8091d156121e2a2dbf``
+
+The two GDS files have the same size and differ in 1,656 bytes, where the
+writer keeps its times. They were not compared record by record.
+
+What failed or went unchecked
+-----------------------------
+
+- Global routing ends 3 tracks over its adjusted capacity against the
+  target of none, on three gcell edges at the current SRAMs' pin edge. The
+  floorplan trials above cut it from 42 tracks, and the detailed router
+  ends clean. It stays open in ``signoff/pending`` with the two-lane
+  block's figure, which is 50 tracks at the end of global routing and not
+  66 as release 2.0's record gave (that was the figure after the first
+  routing).
+- The ``pclk`` scan chain holds 278 flops against 1,952 or 1,953 on each
+  ``clk`` chain, open in ``signoff/pending`` as for the two-lane block.
+- The derivative places 56,583 cells against the plan's about 47,000. The
+  shared units and the stream unit do not halve with the lanes.
+- One mutant of the sign-off's one-lane draw survives,
+  ``tsr_scatter_stream.sv:65``. It is listed in the testbench notes: the
+  simulator cuts the index to eight bits, so the mutant reads the same
+  sample as the design and no run can catch it.
+- Bits 16, 18 and 20 to 25 of the rejection count are read by no run, and
+  a ``STATS`` copy one or two ``pclk`` edges off ``STATUS`` is not caught
+  (testbench notes, Known survivors).
+- The testbench notes list the reset runs' open weaknesses. The aimed
+  ``STATUS`` reads serve ``status_core`` alone, the reach of each access
+  kind in core reset rests on the draw, and a late release of the core
+  logic is caught at some seeds only.
+- The bench runs took 36.5 s together in the record run, close to the
+  40 s that the sign-off command asks for. On a loaded machine they took
+  43 s.
+- DRC ran on 62 of the die's 306 windows. The kit has no LVS deck and no
+  antenna rules. The SRAMs have a typical view only, so slacks, power and
+  IR drop through them are estimates.
+- The two-lane block's sign-off was not run again, since its layout is
+  release 2.0's byte for byte. Its landing test passed on the final
+  commit.
