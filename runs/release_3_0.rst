@@ -367,7 +367,7 @@ Release run
 -----------
 
 Release 3.0 is commit ``727f5bb``, tagged ``release-3.0``. The release run
-cloned it next to the locked limits, with an empty build folder, and ran
+took a clean checkout of it, with an empty build folder, and ran
 ``make signoff DESIGN=woodpecker_tsr_8k60 SIGNOFF_FLAGS=--release``, 46
 minutes on this machine:
 
