@@ -198,7 +198,12 @@ Packet order
 
 A frame of ``N = W x R`` blocks per lane takes ``N + W + 2`` steps (numbered 0
 to ``N + W + 1``) and one load phase ahead of step 0. The data for step ``j``
-arrive during step ``j - 1`` (during the load phase for ``j = 0``):
+arrive during step ``j - 1`` (during the load phase for ``j = 0``). Each
+input port holds up to three beats ahead of the lanes, so while a frame is in
+progress a stream can take up to three beats beyond the packets of the next
+step, the first beats of the next frame included. Beats taken for a frame
+that does not start wait for the next frame, and only ``rst_n`` discards
+them.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +305,9 @@ once it has seen ``run`` at 0 and then at 1.
 core's status. The core sends its status whenever it changes: at each frame
 start (``busy``, ``frames``), when the centre is computed after step ``N - 1``,
 at each frame end, when a ``tlast`` error is seen, and after a reset of either
-domain. ``core_ready`` is 1 once the first status has arrived after a core
+domain. A frame ends, and ``busy`` falls, once its last fused tile has left
+the lanes; up to two of its beats can still wait in the ``m_fus`` port.
+``core_ready`` is 1 once the first status has arrived after a core
 reset, and 0 while the core is in reset. Software reads the centre for frame
 ``f + 1`` once ``CENTRE.frame`` equals ``f``, during steps ``N`` to
 ``N + W + 1`` of frame ``f``, and programs the fabric's fetches for frame
@@ -334,6 +341,10 @@ Where requests meet
        from the next frame.
    * - ``run`` cleared in mid-frame
      - The frame in progress completes, then the core is idle.
+   * - ``run`` cleared around a frame end
+     - a clear that completes at least three ``clk`` cycles before the frame
+       ends stops the core after that frame; a later one lets the next frame
+       start
    * - read of ``STATUS`` while the core is in reset
      - completes without ``pslverr`` and returns 0 (``core_ready``, ``busy``
        and ``frames`` 0), from the pclk edge given under Resets until the
@@ -356,14 +367,19 @@ Where requests meet
      - every ``tready`` and ``m_fus_tvalid`` falls at the third ``clk`` edge
        after ``rst_n`` falls and the core logic is reset at the fourth; the
        beats taken up to then are discarded; ``run`` is cleared, the centre,
-       frame count and ``STATS`` return to 0; the APB registers keep their values
+       frame count and ``STATS`` return to 0; the APB registers keep their values;
+       ``ERROR`` keeps its bits; an error seen in the last cycles before the
+       reset may be lost
    * - APB reset (``presetn``) alone, in mid-traffic
      - ``pready`` and ``pslverr`` fall at the third ``pclk`` edge; registers return to their
        reset values, so ``run`` is 0 and the core stops at the end of the
        frame in progress with the snapshot it took; the core clears the
        rejection count of the last finished frame and then sends its status
        again, so ``STATS`` reads 0 until the next frame end; a frame that
-       ends while ``presetn`` is low is not counted in ``STATS``
+       ends while ``presetn`` is low is not counted in ``STATS``; a ``tlast``
+       error seen while ``presetn`` is low sets its bit in ``ERROR`` after the
+       release; one seen in the last cycles before ``presetn`` falls may be
+       lost
    * - first transfer after ``rst_n`` rises
      - ``tready`` can rise at the fifth ``clk`` edge after the release, and
        only once a frame has started; a beat offered earlier waits

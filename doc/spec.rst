@@ -435,7 +435,8 @@ What each reset alone clears:
      - every ``clk`` register: scheduler, lanes, stream buffers, snapshot,
        centre, frame count, status; in ``pclk`` it clears ``CTRL.run`` and
        marks the status invalid (``core_ready`` = 0)
-     - the APB registers but ``run``
+     - the APB registers but ``run``; ``ERROR`` keeps its bits; an error
+       seen in the last cycles before the reset may be lost
    * - ``presetn``
      - every ``pclk`` register: the register file, the status copies
      - the frame in progress, with its snapshot; the core stops at its end,
@@ -471,7 +472,8 @@ Modes
      - ``pclk``
      - case analysis
    * - ``func``
-     - 740.7 ps
+     - 666.7 ps (release 2.0), 740.7 ps (releases 1.0 to 1.3 and the 8K60
+       derivative)
      - 5 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
