@@ -6,8 +6,7 @@ low-res frame is matched block by block against the previous low-res frame,
 its samples are splatted onto the 2x grid at their block's vector, and the
 splat is fused with the high-res history that the fabric sends back in. The
 block is one flat ASAP7 macro clocked at 1.5 GHz (666.7 ps) in release 2.0,
-and at 1.35 GHz (740.7 ps) in releases 1.0 to 1.3, with two stripe lanes that each own half of the frame width and retire two high-res pixels a
-cycle. Release 3.0 adds the 8K60 derivative, a second macro with one lane at
+and at 1.35 GHz (740.7 ps) in releases 1.0 to 1.3, with two stripe lanes that each own half of the frame width. Release 3.0 adds the 8K60 derivative, a second macro with one lane at
 1.35 GHz (Release 3.0 8K60 derivative). The ports, beat formats and registers are in the interface note
 (woodpecker_tsr interface); this note gives the function, the schedule and the
 implementation plan.
@@ -182,8 +181,13 @@ behind the matcher:
 During step ``j`` the streams load the data of step ``j + 1`` into the free
 banks and send the fused tile of step ``j``. A step ends when every unit of
 both lanes has finished, the loads for the next step are complete and the
-fused tile has left the lane. Steps take 512 cycles in steady state, set by the
-fusion at two cells a cycle. Frames do not overlap, so the tail of each frame
+fused tile has left the lane. The fusion takes 510 cycles of each step at two
+cells a cycle, and steps take 572.3 cycles on average in steady state (steps
+``W + 4`` to ``N - 2`` of the bench's workload). The other 62 fall before the
+tile's first fused beat and after its last, because each step reads the nine
+group vectors of its tile before the scatter and fusion start, the scatter
+runs ahead of the first fused beat, and the next step starts only after both
+lanes report done. Frames do not overlap, so the tail of each frame
 costs ``W + 2`` steps (0.75% on an 8K frame). The configuration is snapshot
 at the start of each frame and holds for all its steps.
 
@@ -191,10 +195,12 @@ Throughput
 ~~~~~~~~~~
 
 With step length ``L`` cycles, two lanes retire ``2048 N / ((N + W + 2) L)``
-pixels a cycle. On an 8K frame (``W = 120``, ``R = 135``) at ``L = 520`` that
-is 3.91; 8K120 needs 2.95. The bench's sustained workload (``W = 16``,
-``R = 8``) gives ``2048 x 128 / (146 L)``, which must be at least 2.95, so the
-bench's steps must average at most 608 cycles with every stream at full rate.
+pixels a cycle. On an 8K frame (``W = 120``, ``R = 135``) at the steady-state
+``L = 572.3`` that is 3.55; 8K120 needs 2.95. A lane retires 1024 / 572.3 =
+1.79 high-res pixels a cycle in steady state, short of the two that the
+requirements ask for. The bench's sustained workload (``W = 16``, ``R = 8``)
+gives ``2048 x 128 / (146 L)``, which must be at least 2.95 with every stream
+at full rate, and its steady-state steps may average at most 580 cycles.
 
 Lane
 ----
@@ -1034,9 +1040,10 @@ With one lane the frame is one stripe of up to ``W = 240`` blocks, and
 ``1024 N / ((N + W + 2) L)`` pixels retire a cycle for steps of ``L``
 cycles, half the two-lane figure. The reference model gives 1.753 for the
 bench's workload (``W = 16``, ``R = 8``, ``N = 128``) at ``L = 512``, the
-fusion's two cells a cycle. The bench measures 1.645 on the RTL, so a step
-takes 546 cycles with the load phase and the drain of the last tile. An 8K
-frame (``W = 240``, ``R = 135``, ``N = 32,400``) at ``L = 546`` gives 1.86,
+fusion's two cells a cycle. The bench measures 1.645 on the RTL, with
+steady-state steps of 567.0 cycles on average, so the lane retires 1.81
+high-res pixels a cycle against the two of the requirements. An 8K frame
+(``W = 240``, ``R = 135``, ``N = 32,400``) at ``L = 567.0`` gives 1.79,
 against the 1.475 that 8K60 needs.
 
 Trial synthesis

@@ -11,6 +11,7 @@ module tsr_tb;
   localparam real PX_PER_CYCLE_GOAL = LANES == 2 ? 2.95 : 1.475;   // 8K120, or 8K60 with one lane
   localparam int TILE_BEATS = 128 * LANES;                          // fused beats of a step
   localparam int FUSION_SPAN = (TILE_BEATS - 1) * 4 / LANES;       // first to last beat at two cells a cycle a lane
+  localparam int STEP_CYCLES_LIMIT = 580;                           // mean steady-state step
 
 
   // CLOCKS
@@ -184,6 +185,7 @@ module tsr_tb;
   longint last_fus_cycle = -1;
   longint tile_first_cycle = -1;
   int tile_spans[$];                  // clk cycles from the first to the last beat of each fused tile
+  longint tile_ends[$];               // clk cycle of the last beat of each fused tile
   realtime last_fus_time = 0.0;
   longint last_progress = 0;
   bit expect_traffic = 1'b0;
@@ -322,6 +324,7 @@ module tsr_tb;
     last_fus_cycle = -1;
     tile_first_cycle = -1;
     tile_spans.delete();
+    tile_ends.delete();
   endfunction
 
   function automatic int frame_of(const ref int ends[$], input int index);
@@ -471,8 +474,11 @@ module tsr_tb;
       fail({"wrong ", describe_fused(fus_taken, fus_q[fus_taken], actual)});
     if (fus_need_lr.exists(fus_taken))
       tile_first_cycle = clk_cycle;
-    else if (fus_need_lr.exists(fus_taken + 1 - TILE_BEATS) && tile_first_cycle >= 0)
-      tile_spans.push_back(int'(clk_cycle - tile_first_cycle));
+    if (fus_need_lr.exists(fus_taken + 1 - TILE_BEATS)) begin
+      tile_ends.push_back(clk_cycle);
+      if (tile_first_cycle >= 0)
+        tile_spans.push_back(int'(clk_cycle - tile_first_cycle));
+    end
     compared++;
     fused_compared++;
     fus_taken++;
@@ -1336,6 +1342,7 @@ module tsr_tb;
     if (px_per_cycle() < PX_PER_CYCLE_GOAL)
       fail($sformatf("sustained %0.3f pixels per cycle, below %0.2f", px_per_cycle(), PX_PER_CYCLE_GOAL));
     check_fusion_rate();
+    check_step_length(16, 8);
   endtask
 
   // With every stream at full rate and m_fus_tready held at 1, the steady
@@ -1354,6 +1361,35 @@ module tsr_tb;
     if (median > FUSION_SPAN)
       fail($sformatf("the median fused tile took %0d cycles from first to last beat, more than the %0d of the fusion's rate",
                      median, FUSION_SPAN));
+  endtask
+
+  // Step j ends with the last beat of tile j - W - 2. Steps W + 4 to N - 2
+  // have the matcher, the scatter and the fusion all at work, and their mean
+  // length may not exceed STEP_CYCLES_LIMIT.
+  task automatic check_step_length(int width, int rows);
+    int blocks = width * rows;
+    longint total = 0;
+    int shortest = 0;
+    int longest = 0;
+    int length;
+    real mean;
+    if (tile_ends.size() != blocks)
+      fail($sformatf("%0d fused tiles ended, of %0d", tile_ends.size(), blocks));
+    for (int tile = 2; tile <= blocks - width - 4; tile++) begin
+      length = int'(tile_ends[tile] - tile_ends[tile - 1]);
+      total += length;
+      if (tile == 2 || length < shortest)
+        shortest = length;
+      if (length > longest)
+        longest = length;
+    end
+    mean = real'(total) / real'(blocks - width - 5);
+    $display("FIGURE step_cycles %0.1f", mean);
+    $display("%s: steps %0d to %0d take %0d to %0d cycles, mean %0.1f, at most %0d",
+             test_name, width + 4, blocks - 2, shortest, longest, mean, STEP_CYCLES_LIMIT);
+    if (mean > real'(STEP_CYCLES_LIMIT))
+      fail($sformatf("steps %0d to %0d take %0.1f cycles on average, more than %0d",
+                     width + 4, blocks - 2, mean, STEP_CYCLES_LIMIT));
   endtask
 
   task automatic test_backpressure();
