@@ -165,4 +165,24 @@ set ::env(SDC) constraints/func.sdc
 set ::env(PENDING_FILE) signoff/pending
 expect_failure liberty_readback_short_setup {sta -no_splash -exit checks/liberty_readback.tcl} "FAIL stream inputs setup"
 
+# SDC
+# The project's own functional constraints, which take the period from the
+# environment and source the sign-off's helper, and the view with the
+# period of another design.
+set sdc_readback [list env -i PATH=$::env(PATH) tclsh checks/sdc_readback.tcl]
+expect_pass sdc_readback_view [list {*}$sdc_readback $::env(VIEW_SDC) $::env(CLOCK_PERIOD)]
+expect_failure sdc_readback_constraints [list {*}$sdc_readback constraints/func.sdc $::env(CLOCK_PERIOD)] \
+  {can't read "::env(CORE_PERIOD_PS)"}
+set source [open $::env(VIEW_SDC)]
+set view [read $source]
+close $source
+set other [expr {$::env(CLOCK_PERIOD) + 74.0}]
+if {[regsub -line {^set core_period \S+$} $view "set core_period $other" view] != 1} {
+  puts "SELFTEST FAIL sdc_readback: no core period in $::env(VIEW_SDC)"
+  exit 1
+}
+write_file [file join $work other_period.sdc] $view
+expect_failure sdc_readback_other_period [list {*}$sdc_readback [file join $work other_period.sdc] $::env(CLOCK_PERIOD)] \
+  "clk has a period of $other ps"
+
 puts "SELFTEST PASS views"

@@ -55,7 +55,12 @@ Views
        extraction rules, so the same SPEF serves SS and FF.
    * - constraints
      - ``sdc/woodpecker_tsr_func.sdc``, ``sdc/woodpecker_tsr_shift.sdc``
-     - the block's own constraints of each mode, as signed off
+     - the block's own constraints of each mode, as signed off, resolved on
+       the routed block (``flow/view_sdc.tcl``): the core period written
+       out, the clocks propagated, and each port budget counted from the
+       clock pin of a named reference register, whose arrivals the file's
+       header gives. Read back in a plain Tcl shell with no environment and
+       every SDC command empty (``checks/sdc_readback.tcl``)
    * - pin order
      - ``woodpecker_tsr.pins``, committed as ``doc/woodpecker_tsr.pins``
      - the routed DEF (``flow/pin_order.tcl``), which fails where the south
@@ -155,7 +160,11 @@ block's registers, so at the chip the fabric's port registers must be
 clocked that much after the block's clock pin. The reference arrival is
 that of the register nearest the mean, late for setup and early for hold. It
 includes the 5% derates and the BUFx4 driver that the constraints assume at
-the clock port.
+the clock port. The sign-off times each corner in a session of its own and
+takes the register nearest the mean at that corner. The view constraints
+name one register for each clock, the one nearest the mean at SS and FF
+together, and its arrivals are within 0.5 ps of the table's (2.2 ps in the
+8K60 derivative).
 
 .. list-table:: Clock insertion from the clock pin, in ps (release 2.0)
    :header-rows: 1
@@ -208,17 +217,16 @@ capacitance. The chip times the block with it as follows:
 - Derate the block's cell like every other cell (5%). The setup and hold arcs
   already hold the block's own derates and the clock-to-output arcs do not.
 - Count the port budgets from the reference arrival of the table above. The
-  block's constraints, read at the chip, count them from the model's clock
-  pin, its only register, so an input's launch and an output's capture must
-  be moved that much later.
+  model has no reference register, so an input's launch and an output's
+  capture must be moved that much later than the model's clock pin.
 - Bound the paths to ``rst_n`` and ``presetn`` as the block does, by one
   period of their own clock without clock latency and with no hold check.
   Inside the block ``rst_n`` takes 125.4 ps of its 666.7 ps at SS. The
   model's arcs for the reset pins count from the clock pin and are too
   optimistic by the clock latency.
-- Read the parasitics ahead of the constraints in a session that re-times the
-  block flat, because the reference register is chosen when the constraints
-  are read.
+- A session that re-times the block flat reads the view constraints as
+  they are. They name the reference registers from the block's top and need
+  no file outside the views.
 
 The read-back times the Liberty in a top of its own (``tests/cases/views_top.v``)
 under the block's functional constraints, with the budgets moved to the

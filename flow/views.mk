@@ -15,7 +15,9 @@ VIEW_THREADS = 4
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib) \
   $(VIEW).v $(VIEW).spef $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_shift.sdc \
   $(VIEW).pins $(VIEWS_DIR)/box_report.txt
-VIEW_READBACKS = $(VIEW_CHECKS)/lef_readback.pass $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/liberty_$(corner).pass)
+VIEW_MODES = func shift
+VIEW_READBACKS = $(VIEW_CHECKS)/lef_readback.pass $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/liberty_$(corner).pass) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/sdc_$(mode).pass)
 
 .PHONY: views views-selftest view-layout
 
@@ -96,17 +98,35 @@ $(VIEW_CHECKS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW_CHECKS)/block_%.txt $(VIEW_S
 	  || { grep -v 'Warning\|STA-' $(VIEW_CHECKS)/liberty_$*.log; exit 1; }
 	touch $@
 
-# NETLIST, PARASITICS AND CONSTRAINTS
+# NETLIST AND PARASITICS
 # The kit has one set of extraction rules, so the flow's SPEF serves both
-# corners. The SDC are the block's own, as signed off.
+# corners.
 $(VIEW).v: $(VIEW_LAYOUT)
 	cp $(FINAL_RESULTS)/6_final.v $@
 
 $(VIEW).spef: $(VIEW_LAYOUT)
 	cp $(FINAL_RESULTS)/6_final.spef $@
 
-$(VIEWS_DIR)/sdc/$(DESIGN_TOP)_%.sdc: constraints/%.sdc | $(VIEWS_DIR)/sdc
-	cp $< $@
+# CONSTRAINTS
+# The block's own constraints of each mode, as signed off, resolved on the
+# routed block so that they stand alone: the core period written out and
+# each port budget's reference register named. Each view is then read in a
+# plain Tcl shell with no environment.
+VIEW_CLOCK_PERIOD_func = $(CORE_PERIOD_PS)
+VIEW_CLOCK_PERIOD_shift = 10000
+
+$(VIEWS_DIR)/sdc/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(VIEW_LAYOUT) flow/view_sdc.tcl flow/read_layout.tcl $(SDC_HELPER) \
+    | $(VIEWS_DIR)/sdc $(VIEW_CHECKS)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def SPEF=$(FINAL_RESULTS)/6_final.spef SDC=$< \
+	  DESIGN_TOP=$(DESIGN_TOP) VIEW_SDC=$@ \
+	  openroad -no_splash -threads $(VIEW_THREADS) -exit flow/view_sdc.tcl > $(VIEW_CHECKS)/view_sdc_$*.log 2>&1 \
+	  || { rm -f $@; grep -v 'Warning' $(VIEW_CHECKS)/view_sdc_$*.log | tail -20; exit 1; }
+	grep '^\(FAIL\|clk\|pclk\)' $(VIEW_CHECKS)/view_sdc_$*.log
+
+$(VIEW_CHECKS)/sdc_%.pass: $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_%.sdc checks/sdc_readback.tcl
+	env -i PATH="$$PATH" tclsh checks/sdc_readback.tcl $< $(VIEW_CLOCK_PERIOD_$*) > $(VIEW_CHECKS)/sdc_$*.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/sdc_$*.log; test $$status -eq 0
+	touch $@
 
 # PIN ORDER
 $(VIEW).pins: $(VIEW_LAYOUT) flow/pin_order.tcl flow/read_layout.tcl doc/interface.rst
@@ -122,13 +142,16 @@ $(VIEWS_DIR)/box_report.txt: $(VIEW_LAYOUT) checks/box_report.tcl checks/load_la
 	  test $$status -eq 0 || { rm -f $@; exit 1; }
 
 # SELF-TEST
-# The GDS check and the pin order, LEF and Liberty read-backs each fail on
-# a view with one fault: an SRAM moved in the DEF, a swapped pair of stream
-# pins, a moved pin and a setup arc 20 ps too short.
-views-selftest: $(VIEW).gds $(VIEW).lef $(VIEW)_ss.lib $(VIEW_CHECKS)/block_ss.txt $(VIEW_STAND_IN)
+# The GDS check and the pin order, LEF, Liberty and SDC read-backs each fail
+# on a view with one fault: an SRAM moved in the DEF, a swapped pair of
+# stream pins, a moved pin, a setup arc 20 ps too short, and the period of
+# another design. The SDC read-back also fails on the project's own
+# functional constraints.
+views-selftest: $(VIEW).gds $(VIEW).lef $(VIEW)_ss.lib $(VIEW_CHECKS)/block_ss.txt $(VIEW_STAND_IN) $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_func.sdc
 	LAYOUT_SCRIPT="$(LAYOUT_SCRIPT) -threads $(VIEW_THREADS)" PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def \
 	  GDS=$(VIEW).gds SRAM_LEFS="$(VIEW_SRAM_LEFS)" DESIGN_TOP=$(DESIGN_TOP) \
 	  LEF=$(VIEW).lef TOP_LAYER=$(VIEW_TOP_LAYER) MODEL=$(VIEW)_ss.lib FIGURES=$(VIEW_CHECKS)/block_ss.txt \
 	  TOP_NETLIST=$(VIEW_STAND_IN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	  TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) SELFTEST_DIR=$(VIEW_CHECKS)/selftest \
+	  VIEW_SDC=$(VIEWS_DIR)/sdc/$(DESIGN_TOP)_func.sdc CLOCK_PERIOD=$(CORE_PERIOD_PS) \
 	  tclsh checks/views_selftest.tcl
