@@ -292,6 +292,17 @@ they are estimates.
      - 0
      - the record run's layout, byte for byte
 
+   * - two-lane block, commit 2bce452 with the step figure and the
+       stand-alone view constraints (handoff_constraints.rst)
+     - release 2.0's layout rebuilt, views, whole sign-off: SIGNOFF FAIL on
+       the record check alone (the new bench figure not yet recorded)
+     - +20.2 ps
+     - 0
+     - +9.4 ps
+     - 66 tracks after the first routing, 50 at the end
+     - 0
+     - release 2.0's layout, byte for byte
+
 Release 2.0's runs recorded global routing's overflow after its first
 routing. The repairs' incremental routing that follows ends the record
 run's layout, rebuilt for release 3.0, at 50 tracks.
@@ -301,6 +312,9 @@ unit, class and clock gate, and its cell area by class, from the release
 run's sign-off output (``make power-tables``).
 
 ``power_area_1_1.rst`` gives the same tables for the release 1.1 record run.
+
+``step_length.rst`` records the bench's steady-state step lengths, which
+listed the lane throughput as a miss.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run; the
 sign-off command writes it with ``--record``, and its record check compares

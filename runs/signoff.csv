@@ -1,5 +1,6 @@
 name,figure,value
 woodpecker_tsr,bench_px_per_cycle,3.264
+woodpecker_tsr,bench_step_cycles,572.3
 woodpecker_tsr,cell_area_um2,18015.4
 woodpecker_tsr,core_area_um2,52794.6
 woodpecker_tsr,die_area_um2,54261.1
@@ -15,6 +16,7 @@ woodpecker_tsr,synth_cells,95292
 woodpecker_tsr,timed_endpoints,107724
 woodpecker_tsr,wire_length_um,1.02511e+06
 woodpecker_tsr_8k60,bench_px_per_cycle,1.645
+woodpecker_tsr_8k60,bench_step_cycles,567
 woodpecker_tsr_8k60,cell_area_um2,9310.51
 woodpecker_tsr_8k60,core_area_um2,26447.8
 woodpecker_tsr_8k60,die_area_um2,27555
