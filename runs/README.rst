@@ -302,6 +302,15 @@ they are estimates.
      - 66 tracks after the first routing, 50 at the end
      - 0
      - release 2.0's layout, byte for byte
+   * - 8K60 derivative, commit 35f287f with the step figure in the record
+       (handoff_constraints.rst)
+     - release 3.0's layout rebuilt, views, whole sign-off: SIGNOFF PASS
+     - +31.3 ps
+     - 0
+     - +10.2 ps
+     - 7 tracks after the first routing, 3 at the end
+     - 0
+     - release 3.0's layout, byte for byte
 
 Release 2.0's runs recorded global routing's overflow after its first
 routing. The repairs' incremental routing that follows ends the record

@@ -153,5 +153,16 @@ passed (scan through all 8 chains, the four-state reset, the spare, box,
 SLVT and clock checks, and the two-step equivalence proof). The bench
 figures of both designs were then written to the record by the bench check
 alone (``signoff run ... --only bench --record``), and ``--only
-bench,record`` passed on the two-lane block against it. The whole run was
-not repeated after that.
+bench,record`` passed on the two-lane block against it. The two-lane
+block's whole run was not repeated after that.
+
+The derivative's whole sign-off then ran on commit ``35f287f``, with the
+renewed record (``make signoff DESIGN=woodpecker_tsr_8k60``, 81 minutes,
+the last half of it beside a landing test in another checkout)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS woodpecker_tsr_8k60: 31 passed; not applicable: frozen, antenna, levels
+
+Its view read-backs and self-test and the project's own scripts passed
+(scan through all 8 chains, the four-state reset, the spare, box, SLVT and
+clock checks, and the two-step equivalence proof).
